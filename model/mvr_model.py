@@ -76,54 +76,66 @@ def round_shift(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
-def refine_pixel(cfg, reference, current, x, y, vx, vy):
-    """One update step of pixel (x, y) from start vector (vx, vy).
-
-    Returns the final vector and the residual at the start vector.
-    """
-    last_line = cfg.height - 1
-    last_column = cfg.width - 1
-
-    # patch origin and phases
-    ix = x + (vx >> 3)
-    iy = y + (vy >> 3)
-    fx = vx & 7
-    fy = vy & 7
+def cell_terms(p00, p01, p10, p11, fx, fy):
+    """Sample times 64 and gradients times 8 of one 2 x 2 cell at phase (fx, fy)."""
     ux = 8 - fx
     uy = 8 - fy
+    h0 = ux * p00 + fx * p01
+    h1 = ux * p10 + fx * p11
+    sample = uy * h0 + fy * h1
+    gradient_x = uy * (p01 - p00) + fy * (p11 - p10)
+    gradient_y = h1 - h0
+    return sample, gradient_x, gradient_y
 
-    # patch with indices limited to the frame
-    lines = [limit(iy - 1 + a, 0, last_line) for a in range(4)]
-    columns = [limit(ix - 1 + b, 0, last_column) for b in range(4)]
-    patch = [[reference[line][column] for column in columns] for line in lines]
+
+def update_vector(patch, neighbourhood, vx, vy, gain, shift, clamp_x, clamp_y):
+    """Final vector and residual from the 4 x 4 patch and the 3 x 3 current pixels.
+
+    These are the inputs and outputs of one lane's datapath, with the patch
+    already read at the limited line and column indices.
+    """
+    fx = vx & 7
+    fy = vy & 7
 
     # nine neighbours
     sum_x = 0
     sum_y = 0
     sum_abs = 0
     for i in range(3):
-        current_line = current[limit(y - 1 + i, 0, last_line)]
         for j in range(3):
-            p00 = patch[i][j]
-            p01 = patch[i][j + 1]
-            p10 = patch[i + 1][j]
-            p11 = patch[i + 1][j + 1]
-            h0 = ux * p00 + fx * p01
-            h1 = ux * p10 + fx * p11
-            sample = uy * h0 + fy * h1
-            gradient_x = uy * (p01 - p00) + fy * (p11 - p10)
-            gradient_y = h1 - h0
-            error = 64 * current_line[limit(x - 1 + j, 0, last_column)] - sample
+            sample, gradient_x, gradient_y = cell_terms(
+                patch[i][j], patch[i][j + 1], patch[i + 1][j], patch[i + 1][j + 1], fx, fy)
+            error = 64 * neighbourhood[i][j] - sample
             sum_x += error * gradient_x
             sum_y += error * gradient_y
             sum_abs += abs(error)
 
     # step and clamp
-    step_x = round_shift(cfg.gain * sum_x, cfg.shift)
-    step_y = round_shift(cfg.gain * sum_y, cfg.shift)
-    final_x = limit(vx + step_x, -cfg.clamp_x, cfg.clamp_x)
-    final_y = limit(vy + step_y, -cfg.clamp_y, cfg.clamp_y)
+    step_x = round_shift(gain * sum_x, shift)
+    step_y = round_shift(gain * sum_y, shift)
+    final_x = limit(vx + step_x, -clamp_x, clamp_x)
+    final_y = limit(vy + step_y, -clamp_y, clamp_y)
     return final_x, final_y, min(RESIDUAL_LIMIT, sum_abs)
+
+
+def pixel_inputs(cfg, reference, current, x, y, vx, vy):
+    """Patch and current neighbourhood of pixel (x, y) at start vector (vx, vy)."""
+    last_line = cfg.height - 1
+    last_column = cfg.width - 1
+    ix = x + (vx >> 3)
+    iy = y + (vy >> 3)
+    lines = [limit(iy - 1 + a, 0, last_line) for a in range(4)]
+    columns = [limit(ix - 1 + b, 0, last_column) for b in range(4)]
+    patch = [[reference[line][column] for column in columns] for line in lines]
+    neighbourhood = [[current[limit(y - 1 + i, 0, last_line)][limit(x - 1 + j, 0, last_column)]
+                      for j in range(3)] for i in range(3)]
+    return patch, neighbourhood
+
+
+def refine_pixel(cfg, reference, current, x, y, vx, vy):
+    patch, neighbourhood = pixel_inputs(cfg, reference, current, x, y, vx, vy)
+    return update_vector(patch, neighbourhood, vx, vy, cfg.gain, cfg.shift,
+                         cfg.clamp_x, cfg.clamp_y)
 
 
 def stripe_columns(cfg, stripe):
@@ -377,6 +389,40 @@ def build_case(settings):
     return config_word, reference, current
 
 
+def datapath_words(cfg, reference, current, stripes=None):
+    """One word per vector of the frame, for a test of one lane's datapath alone.
+
+    Fields from the most significant end: patch (128 bits, P[a][b] at
+    8*(4a+b)), current neighbourhood (72 bits, c[i][j] at 8*(3i+j)), start
+    vx, start vy, gain, shift, cx, cy, final vx, final vy (8 bits each) and
+    the residual (16 bits), 280 bits in all.
+    """
+    if stripes is None:
+        stripes = range(cfg.stripes)
+    words = []
+    for stripe in stripes:
+        row_start = (0, 0)
+        for y in range(cfg.height):
+            vx, vy = row_start
+            for x in stripe_columns(cfg, stripe):
+                patch, neighbourhood = pixel_inputs(cfg, reference, current, x, y, vx, vy)
+                final_x, final_y, residual = update_vector(patch, neighbourhood, vx, vy, cfg.gain,
+                                                           cfg.shift, cfg.clamp_x, cfg.clamp_y)
+                patch_bits = sum(patch[a][b] << (8 * (4 * a + b)) for a in range(4) for b in range(4))
+                current_bits = sum(neighbourhood[i][j] << (8 * (3 * i + j))
+                                   for i in range(3) for j in range(3))
+                word = patch_bits
+                for value, width in ((current_bits, 72), (vx, 8), (vy, 8), (cfg.gain, 8),
+                                     (cfg.shift, 8), (cfg.clamp_x, 8), (cfg.clamp_y, 8),
+                                     (final_x, 8), (final_y, 8), (residual, 16)):
+                    word = word << width | (value & ((1 << width) - 1))
+                words.append(word)
+                if x == STRIPE_WIDTH * stripe:
+                    row_start = (final_x, final_y)
+                vx, vy = final_x, final_y
+    return words
+
+
 # command line
 
 def command_golden(arguments):
@@ -411,6 +457,16 @@ def command_run(arguments):
         write_hex(pathlib.Path(arguments.tag), [beat.tag for beat in beats], 4)
 
 
+def command_datapath(arguments):
+    config = decode_config(read_hex(arguments.cfg)[0])
+    reference = unpack_pixels(read_hex(arguments.ref), config.width, config.height)
+    current = unpack_pixels(read_hex(arguments.cur), config.width, config.height)
+    words = datapath_words(config, reference, current)
+    if arguments.count:
+        words = words[:arguments.count]
+    write_hex(pathlib.Path(arguments.out), words, 70)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="mvr_model.py")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -443,6 +499,15 @@ def main(argv=None):
     run.add_argument("--out", required=True)
     run.add_argument("--tag")
     run.set_defaults(handler=command_run)
+
+    datapath = commands.add_parser("datapath",
+                                   help="inputs and outputs of every vector update of one frame")
+    datapath.add_argument("--cfg", required=True)
+    datapath.add_argument("--ref", required=True)
+    datapath.add_argument("--cur", required=True)
+    datapath.add_argument("--out", required=True)
+    datapath.add_argument("--count", type=int, help="write only the first COUNT vectors")
+    datapath.set_defaults(handler=command_datapath)
 
     arguments = parser.parse_args(argv)
     arguments.handler(arguments)
