@@ -261,7 +261,9 @@ the stream that is behind is dropped up to its next frame start: with
 ``d = (ref_pair - cfg_pair) mod 4``, a ``d`` of 1 or 2 drops the current
 frame (its configuration beat and every beat up to the next configuration
 beat), and a ``d`` of 3 drops the reference frame (every beat up to the next
-first beat). Dropped beats are accepted and discarded.
+first beat). Dropped beats are accepted and discarded. Between frames, a
+reference beat without ``north_ref_first`` and a current beat without
+``north_cur_cfg`` are accepted and discarded in the same way.
 
 A reference beat with ``north_ref_first`` high that arrives in the middle of
 a reference frame ends nothing, so the source must send whole frames. A
@@ -280,6 +282,8 @@ times, once for each pass, each time with its own configuration beat and a
 new pair number. Pass ``p`` processes stripes ``p * LANES`` to
 ``p * LANES + LANES - 1``, and lane ``l`` takes stripe ``p * LANES + l``.
 The ingest counts passes from the width of the first pass's configuration.
+Only frames that start count as passes, so a frame dropped by the pairing
+rule takes no pass, and a reset starts the count again at pass 0.
 
 Reset
 -----
