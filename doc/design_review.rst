@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every fault below was shown by its failing case, and the
+specification carries its fix. The last three rows come from a second review
+of the stream protocol after the first fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane's band and the pocket beside its single SRAM give 0.54 mm2 for
+       about 0.41 mm2 of lane cells. That is 76% at the start of placement
+       and 86 to 95% after the clock tree and repair, walled in by SRAMs that
+       block Metal1 to Metal4, while the north and south bands stay near 15%.
+     - medium
+     - A lane's region is its whole tile column, with its slices of the north
+       and south bands (about 0.8 mm2, 51%). The row loop's wires are
+       budgeted at 1.6 mm, because the pins of a tile's SRAM pair span
+       1,547 um.
+     - Density and congestion per lane region at the first placement, from
+       the floorplan check, and the layout picture.
+   * - R2
+     - The SRAM's ``VDD!`` exists only within 38.8 um of its pin edge. At a
+       block-wide TopMetal1 pitch of 75.6 um no ``VDD`` strap lands on six of
+       the fifteen SRAMs, and their supply stays open.
+     - medium
+     - Each SRAM gets its own straps over each supply zone, placed by query
+       from the instance's position and orientation.
+     - The sign-off grid and macro checks, and the floorplan check that lists
+       the connection of every SRAM supply pin.
+   * - R3
+     - Stalling a lane by its clock gate breaks the SRAM schedule. With the
+       SRAMs running, the frozen sequencer reads again and overwrites the
+       read data, so the second read's word is taken as the third's. With the
+       SRAMs gated, window writes stop and a row that waits for its line
+       deadlocks.
+     - high
+     - A lane stalls by issue. A slot passes empty (``A_MEN`` low, vector
+       held), the SRAMs, write ports and slot counters never stop, and packer
+       room is reserved at issue. Clock gates stop only idle logic.
+     - Bench runs with random south back-pressure (``+test=backpressure``)
+       and with each north stream starved (``+test=starve``) at every slot
+       phase, the scoreboard comparing every record with the model.
+   * - R4
+     - Clamping in cycle 4 cannot recover lines or columns that were never
+       read. Row 0 with ``vy = -32`` reads slots 19 to 22, which still hold
+       lines 1075 to 1078 of the previous frame, and lane 0 at ``x = 0`` with
+       ``vx = -32`` reads window word 1, which is never written.
+     - medium
+     - The four line and four column indices are clamped to the frame in
+       cycle 0, before slot and word addressing. Cycle 4 only replicates.
+     - Bench run with vectors at the clamps on all four frame edges, in the
+       frame after a full-size frame (``+test=edges``), and the golden cases
+       (``+test=golden``).
+   * - R5
+     - A new configuration reaches the old frame. The first current beat of
+       frame ``n + 1`` is accepted when slot 0 frees, while rows 1076 to 1079
+       of frame ``n`` still have 5,760 vectors to go. The reference stream has
+       no frame marker, so a width change or a core reset in mid-frame
+       misframes every later reference frame.
+     - medium
+     - A shadow configuration, and ``north_ref_first`` on the reference
+       stream. After a reset, reference beats are discarded until a first
+       beat.
+     - Bench run of back-to-back frames with different size, gain and clamps
+       (``+test=reconfig``), and a core reset in mid-frame followed by correct
+       frames (``+test=reset``).
+   * - R6
+     - A valid-only pass-through with a reset loses beats and credits in
+       flight at a fabric reset, and a synchronized release drops beats sent
+       in the first two cycles after the reset ends.
+     - medium
+     - The pass-through stages have no reset and no enable, and
+       ``clk_fabric`` has no reset port. Its outputs are known two cycles
+       after its inputs.
+     - Every bench run checks the fixed two-cycle latency of every beat and
+       credit, through the core reset of ``+test=reset`` and from the first
+       cycles after power-up.
+   * - R7
+     - The throughput bound had no margin. A 128-line frame gives
+       124.9 Mvectors/s with 10,000 cycles of overhead, and 121.9 if the fill
+       writes only in the slots' free cycles. A frame of fewer than 13 lines
+       never completes its fill.
+     - medium
+     - Window writes use every cycle before the first row, the fill is
+       ``min(13, H)`` lines, and the workload frame is 256 lines.
+     - The ``FIGURE mvectors_per_s`` of the sustained workload
+       (``+test=workload``) against 124.4, and a frame of fewer than 13 lines
+       (``+test=short``).
+   * - R8
+     - Band widths fixed at 250 and 200 um fit the 62% die only for 1.73 to
+       1.97 mm2 of cells. At 1.70 mm2 the die is 3,136 um wide and the tiles
+       need 3,148 um.
+     - medium
+     - Band widths are derived from the frozen die.
+     - The floorplan record at RTL freeze, which checks both bounds.
+   * - R9
+     - The useful skew rested on negative setup, which only ``A_ADDR`` and
+       ``A_DIN`` have. ``A_MEN``, ``A_REN`` and ``A_WEN`` need about +0.4 ns.
+       ``A_ADDR`` and ``A_DIN`` need 0.8 to 1.1 ns of hold at the slow corner,
+       and without the skew their hold buffers take 2.4% of cell area on
+       ``A_DIN`` alone, over the 2% budget.
+     - medium
+     - The early SRAM clock branch is kept for the read path and for hold at
+       the SRAM inputs. The enables come straight from registers, and SRAM
+       input hold buffers count inside the 2%.
+     - Timing of the SRAM read and SRAM input hold paths after the clock
+       tree at both corners, and the hold-buffer area count.
+   * - S1
+     - A core reset can leave the two north streams paired one frame apart.
+       The configuration beat of frame ``n + 1`` is taken into the shadow
+       copy ahead of its reference frame, and a reset then loses it. After
+       the release the next first reference beat belongs to frame ``n + 1``
+       and the next configuration beat to frame ``n + 2``, so every later
+       frame is computed against the wrong reference.
+     - high
+     - A pair number, modulo 4, on ``north_ref_pair`` with the first beat and
+       in the configuration beat. The ingest starts a frame only on equal
+       numbers and otherwise drops the stream that is behind, up to its next
+       frame start.
+     - Bench run with core resets at several points of a frame and with the
+       streams restarted one frame apart (``+test=reset``), and the model's
+       pairing tests.
+   * - S2
+     - The next frame's fill and settings can overtake the last rows of the
+       current frame. Lines 0 to 12 of frame ``n + 1`` go to slots 0 to 12,
+       while row 1077 of frame ``n`` may still read line 1068 in slot 12, and
+       a new width, gain or clamp would reach rows still in flight.
+     - medium
+     - The next configuration beat and first reference beat are accepted only
+       after every lane has retired the current frame's last vector. The
+       fill then no longer overlaps the drain, and the frame time counts it.
+     - Back-to-back frames with changed settings and the sources always
+       ready (``+test=reconfig``), and the workload figure, which includes
+       the cost.
+   * - S3
+     - After a reset early in a frame the interpolator cannot tell a new row 0
+       from the old one. Stripe row (``s``, 0) of the lost frame is partly
+       sent, and the next frame's row 0 of stripe ``s`` carries the same tag,
+       so its records are appended to the partial row.
+     - medium
+     - ``south_first`` marks the beat that holds column ``480s``. The
+       receiver restarts its column count at every ``south_first`` and drops
+       a partial row of the same tag.
+     - Bench run with a core reset while row 0 is being sent
+       (``+test=reset``), and the tags of the golden cases, which hold
+       ``south_first`` for every beat (``+test=golden``).
+
+The review also worked through the following and found them to hold: the
+skewed window mapping (highest address 511, at most three reads in any SRAM,
+clamped patches included), the 22 window slots for three rows and the time to
+write the next line, the load of the current line store, the packer's
+bursts, the 1080-line frame time and the two passes at ``LANES = 2``, the
+north, south and pass-through port budgets, the row loop stage by stage at
+the slow corner with scan flops (cycle 11 has about 0.9 ns of slack), the
+IR-drop budget, and scan hops at the fast corner. The specification derives
+each of them.
