@@ -123,7 +123,8 @@ which pairs records into beats and serves the lanes on the south edge.
      - 1
      - two-flop release of ``rst_core_n`` on ``clk_core``
 
-Stripe ``s`` covers columns ``480s`` to ``480s + 479``. Lane ``l`` takes
+Stripe ``s`` covers columns ``480s`` to ``480s + 479`` of the frame, or up to
+``W - 1`` in the last stripe of a narrower frame. Lane ``l`` takes
 stripes ``l``, ``l + LANES`` and so on, so at ``LANES = 4`` every lane owns one
 stripe. At ``LANES = 2`` a frame is processed in two passes and only 30 Hz
 sources are served. The RTL is written for any ``LANES`` from 2 to 4, and the
