@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Prove a netlist of mvr equal to the RTL with eqcheck, scan outputs left out.
+
+eqcheck refuses paths through symbolic links and inputs in its own folder, so the
+job runs in the real path of the work folder, with every input copied to in/.
+"""
+
+import argparse
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+UNKNOWN_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+
+
+def drop_output(text, port):
+    """Turn an output port of the top into an inner wire, keeping its drivers."""
+    declaration = re.compile(rf"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?{re.escape(port)}\s*;)", re.M)
+    if len(declaration.findall(text)) != 1:
+        raise SystemExit(f"the netlist does not declare output {port} exactly once")
+    text = declaration.sub(r"\1wire\2", text)
+    header = re.compile(r"(module\s+mvr\s*\()(.*?)(\)\s*;)", re.S)
+    match = header.search(text)
+    if not match:
+        raise SystemExit("the netlist has no module mvr")
+    ports = [name.strip() for name in match.group(2).split(",")]
+    if port not in ports:
+        raise SystemExit(f"{port} is not in the port list of mvr")
+    kept = ", ".join(name for name in ports if name != port)
+    return text[:match.start(2)] + kept + text[match.end(2):]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--hints", type=Path, help="the --stages folder of the synthesis run")
+    parser.add_argument("--kit", default="build/kit", type=Path)
+    parser.add_argument("--work", default="build/equiv", type=Path)
+    parser.add_argument("--wall", default=3600, type=int, help="seconds before eqcheck gives up")
+    parser.add_argument("--threads", default=4, type=int)
+    parser.add_argument("--sources", nargs="*", help="RTL files (default: rtl/*.sv)")
+    options = parser.parse_args()
+
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+    libraries = [options.kit / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib",
+                 pdk / "ihp-sg13g2/libs.ref/sg13g2_sram/lib" / f"{SRAM}_slow_1p08V_125C.lib"]
+    sources = options.sources or sorted(glob.glob("rtl/*.sv"))
+    if not sources:
+        raise SystemExit("no RTL in rtl/")
+
+    # inputs, one folder below the real work folder
+    options.work.mkdir(parents=True, exist_ok=True)
+    work = options.work.resolve()
+    inputs = work / "in"
+    shutil.rmtree(inputs, ignore_errors=True)
+    inputs.mkdir()
+    for stale in ("report.json", "eqcheck.log", "job.yaml"):
+        (work / stale).unlink(missing_ok=True)
+    for library in libraries:
+        shutil.copy(library.resolve(), inputs / library.name)
+    (inputs / "net.v").write_text(drop_output(options.netlist.read_text(), "scan_out"))
+    if options.hints:
+        shutil.copytree(options.hints.resolve(), inputs / "stages")
+    else:
+        (inputs / "stages").mkdir()
+
+    # reference from the RTL, without the scan outputs
+    reference = ["gatesyn", "ref", "--top", "mvr", "-G", "LANES=4", "--remove-port", "scan_out",
+                 "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.found")]
+    for library in libraries:
+        reference += ["--lib", str(inputs / library.name)]
+    result = subprocess.run(reference + [str(Path(source).resolve()) for source in sources],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stderr.write(result.stdout + result.stderr)
+        raise SystemExit(f"gatesyn ref failed with exit {result.returncode}")
+    findings = {line.split()[0] for line in (inputs / "ref.found").read_text().splitlines() if line.strip()}
+    if "stop" in findings:
+        raise SystemExit("gatesyn ref wrote no reference (finding 'stop')")
+    golden_x = "dont_care" if findings & UNKNOWN_FINDINGS else "free"
+    if golden_x == "dont_care":
+        print(f"the reference leaves values open ({', '.join(sorted(findings & UNKNOWN_FINDINGS))}), "
+              "so an x of the RTL may take any value")
+
+    job = (HERE / "job.yaml.in").read_text()
+    job = job.replace("@LIBERTY@", ", ".join(f"'in/{library.name}'" for library in libraries))
+    job = job.replace("@GOLDEN_X@", golden_x).replace("@WALL@", str(options.wall))
+    job = job.replace("@THREADS@", str(options.threads))
+    (work / "job.yaml").write_text(job)
+
+    start = time.monotonic()
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    seconds = time.monotonic() - start
+    verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer", 3: "netlist refused",
+               4: "job, library or reference refused", 5: "eqcheck could not run"}.get(result.returncode, "failed")
+    print(f"equivalence: {verdict} (exit {result.returncode}) after {seconds:.0f} s; log in {work / 'eqcheck.log'}")
+    return result.returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())

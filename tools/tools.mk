@@ -1,0 +1,34 @@
+# programs
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# synthesis
+KIT_DIR ?= build/kit
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/mvr.v
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/mvr_func.sdc tools/synth.tcl \
+                $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+                $(KIT_DIR)/removed.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+	mkdir -p $(SYNTH_DIR)
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json \
+		tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt
+
+# equivalence of a netlist with the RTL
+EQUIV_DIR ?= build/equiv
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_WALL_S ?= 3600
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	python3 tools/eqcheck_job/run.py --netlist $(EQUIV_NETLIST) --hints $(EQUIV_HINTS) \
+		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S)
