@@ -63,24 +63,20 @@ set_output_delay {*}$fabric -max 2.25 $pass_outputs
 set_output_delay {*}$fabric -min 0.0 $pass_outputs
 
 # scan chains
-# chains 0 to 14 shift on clk_core and chain 15 on clk_fabric
+# chains 0 to 14 shift on clk_core and chain 15 on clk_fabric. Their ends lie
+# beside the scan pins, so in this mode the ports take the budgets of their
+# clock's other ports rather than being cut
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 10.0 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 3.8 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0.0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 10.0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 3.1 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max 10.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -max 2.75 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric -max 10.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -max 2.25 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[15]}]
-
-# With scan_en at 0 the first flop of each chain ignores scan_in and the tester
-# samples no scan_out, so neither port has a functional path. The timer keeps
-# the scan input's check under case analysis, hence the false paths.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
