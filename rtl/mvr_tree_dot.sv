@@ -1,0 +1,160 @@
+module mvr_tree_dot
+  import mvr_arith_pkg::*;
+#(
+  parameter int FIRST_LEVELS = 7
+) (
+  input  logic               clk,
+  input  logic [9*15-1:0]    difference,
+  input  logic [9*12-1:0]    gradient,
+  output logic signed [29:0] sum
+);
+
+  localparam int TERMS = 9;
+  localparam int DIGITS = 6;
+  localparam int ROW_WIDTH = 16;
+  localparam int WIDTH = 30;
+
+  // one radix-4 Booth row per digit of the gradient, row k at column 2k
+  function automatic int first_digit(int column);
+    return column >= ROW_WIDTH ? (column - ROW_WIDTH + 2) / 2 : 0;
+  endfunction
+
+  function automatic int row_count(int column);
+    int last;
+    last = column / 2 < DIGITS - 1 ? column / 2 : DIGITS - 1;
+    return last >= first_digit(column) ? last - first_digit(column) + 1 : 0;
+  endfunction
+
+  function automatic bit has_negate(int column);
+    return column % 2 == 0 && column / 2 < DIGITS;
+  endfunction
+
+  function automatic profile_t product_profile();
+    profile_t profile;
+    profile = '0;
+    for (int column = 0; column < WIDTH; column++) begin
+      profile[column] = 8'(TERMS * row_count(column) + (has_negate(column) ? TERMS : 0));
+    end
+    return profile;
+  endfunction
+
+  // Each row's sign bit is inverted and its weight taken out as a constant,
+  // so the rows need no sign extension.
+  function automatic logic [WIDTH-1:0] sign_offset();
+    longint offset;
+    offset = 0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      offset -= longint'(TERMS) << (ROW_WIDTH - 1 + 2 * digit);
+    end
+    return WIDTH'(offset);
+  endfunction
+
+  function automatic profile_t offset_profile(profile_t profile, logic [WIDTH-1:0] offset);
+    profile_t result;
+    result = profile;
+    for (int column = 0; column < WIDTH; column++) begin
+      result[column] = profile[column] + 8'(offset[column]);
+    end
+    return result;
+  endfunction
+
+  localparam profile_t PRODUCTS = product_profile();
+  localparam profile_t PARTIAL = reduced_profile(PRODUCTS, WIDTH, FIRST_LEVELS);
+  localparam logic [WIDTH-1:0] SIGN_OFFSET = sign_offset();
+  localparam profile_t SECOND = offset_profile(PARTIAL, SIGN_OFFSET);
+  localparam profile_t FINAL = reduced_profile(SECOND, WIDTH, 0);
+
+  logic [total_bits(PRODUCTS)-1:0] product_bits;
+  logic [total_bits(PARTIAL)-1:0]  partial_next;
+  logic [total_bits(PARTIAL)-1:0]  partial;
+  logic [total_bits(SECOND)-1:0]   second_bits;
+  logic [total_bits(FINAL)-1:0]    final_bits;
+  logic [WIDTH-1:0]                first_row;
+  logic [WIDTH-1:0]                second_row;
+
+  // partial products, cycle 7
+  for (genvar term = 0; term < TERMS; term++) begin : g_term
+    logic [ROW_WIDTH-1:0] multiplicand;
+    logic [12:0]          recode;
+
+    assign multiplicand = {difference[15 * term + 14], difference[15 * term +: 15]};
+    assign recode = {gradient[12 * term +: 12], 1'b0};
+
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+      logic                 once;
+      logic                 twice;
+      logic                 negate;
+      logic [ROW_WIDTH-1:0] multiple;
+      logic [ROW_WIDTH-1:0] row;
+
+      assign {negate, twice, once} = booth_digit(recode[2 * digit +: 3]);
+      assign multiple = ({ROW_WIDTH{once}} & multiplicand)
+                      | ({ROW_WIDTH{twice}} & {multiplicand[ROW_WIDTH-2:0], 1'b0});
+      assign row = multiple ^ {ROW_WIDTH{negate}};
+
+      for (genvar index = 0; index < ROW_WIDTH; index++) begin : g_bit
+        localparam int COLUMN = 2 * digit + index;
+        localparam int POSITION = column_base(PRODUCTS, COLUMN) + term * row_count(COLUMN)
+                                  + digit - first_digit(COLUMN);
+        if (index == ROW_WIDTH - 1) begin : g_sign
+          assign product_bits[POSITION] = ~row[index];
+        end else begin : g_magnitude
+          assign product_bits[POSITION] = row[index];
+        end
+      end
+
+      // the +1 that completes a negated row
+      assign product_bits[column_base(PRODUCTS, 2 * digit) + TERMS * row_count(2 * digit) + term] = negate;
+    end
+  end
+
+  mvr_tree_reduce #(
+    .WIDTH       (WIDTH),
+    .PROFILE     (PRODUCTS),
+    .FIRST_LEVELS(FIRST_LEVELS)
+  ) u_first (
+    .bits_in (product_bits),
+    .bits_out(partial_next)
+  );
+
+  always_ff @(posedge clk) begin
+    partial <= partial_next;
+  end
+
+  // rest of the tree and the carry-propagate adder, cycle 8
+  for (genvar column = 0; column < WIDTH; column++) begin : g_second
+    localparam int FROM = column_base(PARTIAL, column);
+    localparam int TO = column_base(SECOND, column);
+    localparam int HEIGHT = int'(PARTIAL[column]);
+
+    if (HEIGHT > 0) begin : g_partial
+      assign second_bits[TO +: HEIGHT] = partial[FROM +: HEIGHT];
+    end
+    if (SIGN_OFFSET[column]) begin : g_offset
+      assign second_bits[TO + HEIGHT] = 1'b1;
+    end
+  end
+
+  mvr_tree_reduce #(
+    .WIDTH       (WIDTH),
+    .PROFILE     (SECOND),
+    .FIRST_LEVELS(0)
+  ) u_second (
+    .bits_in (second_bits),
+    .bits_out(final_bits)
+  );
+
+  mvr_tree_rows #(
+    .WIDTH  (WIDTH),
+    .PROFILE(FINAL)
+  ) u_rows (
+    .bits_in(final_bits),
+    .first  (first_row),
+    .second (second_row)
+  );
+
+  always_ff @(posedge clk) begin
+    sum <= signed'(first_row + second_row);
+  end
+
+endmodule
