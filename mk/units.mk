@@ -1,0 +1,22 @@
+VERILATOR ?= verilator
+UNIT_DIR ?= build/unit
+UNIT_SEED ?= 1
+VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4
+
+DATAPATH_RTL := rtl/mvr_arith_pkg.sv rtl/mvr_tree_reduce.sv rtl/mvr_tree_rows.sv rtl/mvr_tree_dot.sv \
+                rtl/mvr_lane_step.sv rtl/mvr_lane_datapath.sv
+DATAPATH_VECTORS := tests/cases/datapath_vectors.hex
+
+.PHONY: unit-datapath unit-vectors
+
+# lane datapath against the reference in its bench and the model's vectors
+unit-datapath: $(UNIT_DIR)/datapath/tb
+	$< +vectors=$(DATAPATH_VECTORS) +seed=$(UNIT_SEED)
+
+$(UNIT_DIR)/datapath/tb: $(DATAPATH_RTL) tests/datapath/mvr_lane_datapath_tb.sv
+	mkdir -p $(@D)
+	$(VERILATE) --top-module mvr_lane_datapath_tb -Mdir $(@D) -o tb $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+# vectors written by the reference model
+unit-vectors:
+	python3 tests/datapath/make_vectors.py --out $(DATAPATH_VECTORS)
