@@ -1,13 +1,15 @@
 VERILATOR ?= verilator
 UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
-VERILATE := $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4
+VERILATE := $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4
 
 DATAPATH_RTL := rtl/mvr_arith_pkg.sv rtl/mvr_tree_reduce.sv rtl/mvr_tree_rows.sv rtl/mvr_tree_dot.sv \
                 rtl/mvr_lane_step.sv rtl/mvr_lane_datapath.sv
 DATAPATH_VECTORS := tests/cases/datapath_vectors.hex
+PACKER_RTL := rtl/mvr_packer_queue.sv rtl/mvr_packer.sv
+PACKER_LANES := 4 3 2
 
-.PHONY: unit-datapath unit-vectors
+.PHONY: unit-datapath unit-packer unit-vectors
 
 # lane datapath against the reference in its bench and the model's vectors
 unit-datapath: $(UNIT_DIR)/datapath/tb
@@ -16,6 +18,14 @@ unit-datapath: $(UNIT_DIR)/datapath/tb
 $(UNIT_DIR)/datapath/tb: $(DATAPATH_RTL) tests/datapath/mvr_lane_datapath_tb.sv
 	mkdir -p $(@D)
 	$(VERILATE) --top-module mvr_lane_datapath_tb -Mdir $(@D) -o tb $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+# output packer at each number of lanes
+unit-packer: $(foreach lanes,$(PACKER_LANES),$(UNIT_DIR)/packer_$(lanes)/tb)
+	$(foreach lanes,$(PACKER_LANES),$(UNIT_DIR)/packer_$(lanes)/tb +seed=$(UNIT_SEED) &&) true
+
+$(UNIT_DIR)/packer_%/tb: $(PACKER_RTL) tests/packer/mvr_packer_tb.sv
+	mkdir -p $(@D)
+	$(VERILATE) -GLANES=$* --top-module mvr_packer_tb -Mdir $(@D) -o tb $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 
 # vectors written by the reference model
 unit-vectors:
