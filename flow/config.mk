@@ -1,0 +1,54 @@
+export MVR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = mvr
+export DESIGN_NICKNAME = mvr
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(MVR_ROOT)/build/platform/ihp-sg13g2
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(MVR_ROOT)/build/synth/mvr.v
+export SDC_FILE ?= $(MVR_ROOT)/constraints/mvr_func.sdc
+export MVR_SHIFT_SDC = $(MVR_ROOT)/constraints/mvr_shift.sdc
+
+# views
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export LOAD_ADDITIONAL_FILES = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(MVR_ROOT)/flow/floorplan.tcl
+export MVR_START_UTILIZATION = 0.62
+export MVR_DIE_ASPECT = 1.5
+export MVR_MAX_DIE_AREA = 7000000
+export MVR_OUTLINE = $(MVR_ROOT)/flow/outline.txt
+export MVR_CORRIDOR_HEIGHT = 120
+export MVR_PASS_PIN_ORDER = $(MVR_ROOT)/flow/pass_pin_order.txt
+export MAKE_TRACKS = $(MVR_ROOT)/flow/make_tracks.tcl
+export POST_FLOORPLAN_TCL = $(MVR_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MVR_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(MVR_ROOT)/flow/pdn.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MVR_ROOT)/flow/placed.tcl
+export MVR_CHAINS ?= $(MVR_ROOT)/build/flow/chains.txt
+export MVR_SCAN_CHAINS = 16
+export PLACE_DENSITY = 0.68
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(MVR_ROOT)/flow/fastroute.tcl
