@@ -39,7 +39,7 @@ module mvr_packer_queue #(
   assign head = entry[read_pointer];
 
   // the room that the lanes reserve at issue keeps the queue from overflowing
-  no_overflow: assert property (@(posedge clk) push && !pop |-> count < 4'd8);
-  no_underflow: assert property (@(posedge clk) pop |-> count > 4'd0);
+  no_overflow: assert property (@(posedge clk) !(push && !pop && count == 4'd8));
+  no_underflow: assert property (@(posedge clk) !(pop && count == 4'd0));
 
 endmodule
