@@ -14,7 +14,7 @@ module mvr_packer_tb #(
   } entry_t;
 
   logic                clk = 1'b0;
-  logic                rst_n = 1'b0;
+  logic                rst_n = 1'b1;
   logic [LANES-1:0]    rec_valid = '0;
   logic [32*LANES-1:0] rec_data = '0;
   logic [2*LANES-1:0]  rec_stripe = '0;
@@ -226,7 +226,10 @@ module mvr_packer_tb #(
   int cycle;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      rec_valid <= '0;
+      south_ready <= 1'b0;
+    end else begin
       cycle++;
       for (int lane = 0; lane < LANES; lane++) begin
         int slot;
@@ -274,8 +277,6 @@ module mvr_packer_tb #(
 
   task automatic reset_all();
     rst_n <= 1'b0;
-    rec_valid <= '0;
-    south_ready <= 1'b0;
     repeat (2) begin
       @(posedge clk);
       if (south_valid !== 1'b0 || south_first !== 1'b0 || south_data !== '0 || south_row !== '0
