@@ -56,7 +56,7 @@ module mvr_tree_reduce
           logic [2:0] operand;
           assign operand = g_level[level - 1].bits[LOWER + 3 * index +: 3];
           assign bits[TO + KEPT + FULL + HALF + index] = (operand[0] & operand[1])
-                                                       | (operand[2] & (operand[0] | operand[1]));
+                                                       | (operand[2] & (operand[0] ^ operand[1]));
         end
         for (genvar index = 0; index < LOWER_HALF; index++) begin : g_half_carry
           logic [1:0] operand;
