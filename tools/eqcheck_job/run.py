@@ -84,14 +84,17 @@ def main():
     findings = {line.split()[0] for line in (inputs / "ref.found").read_text().splitlines() if line.strip()}
     if "stop" in findings:
         raise SystemExit("gatesyn ref wrote no reference (finding 'stop')")
+    # an x of the RTL may take any value only between free registers, so such a
+    # reference is proved one way from the netlist's power-up instead of pairwise
     golden_x = "dont_care" if findings & UNKNOWN_FINDINGS else "free"
+    mode = "mode: replace\n" if golden_x == "dont_care" else ""
     if golden_x == "dont_care":
         print(f"the reference leaves values open ({', '.join(sorted(findings & UNKNOWN_FINDINGS))}), "
-              "so an x of the RTL may take any value")
+              "so an x of the RTL may take any value and registers are not paired")
 
     job = (HERE / "job.yaml.in").read_text()
     job = job.replace("@LIBERTY@", ", ".join(f"'in/{library.name}'" for library in libraries))
-    job = job.replace("@GOLDEN_X@", golden_x).replace("@WALL@", str(options.wall))
+    job = job.replace("@GOLDEN_X@", golden_x).replace("@MODE@", mode).replace("@WALL@", str(options.wall))
     job = job.replace("@THREADS@", str(options.threads))
     (work / "job.yaml").write_text(job)
 
