@@ -1,0 +1,434 @@
+module mvr_ingest #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [63:0]           north_ref_data,
+  input  logic                  north_ref_first,
+  input  logic [1:0]            north_ref_pair,
+  input  logic                  north_ref_valid,
+  output logic                  north_ref_ready,
+  input  logic [63:0]           north_cur_data,
+  input  logic                  north_cur_cfg,
+  input  logic                  north_cur_valid,
+  output logic                  north_cur_ready,
+
+  output logic                  frame_start,
+  output logic [10:0]           frame_width,
+  output logic [10:0]           frame_height,
+  output logic [7:0]            frame_gain,
+  output logic [4:0]            frame_shift,
+  output logic [6:0]            frame_clamp_x,
+  output logic [6:0]            frame_clamp_y,
+  output logic [1:0]            frame_pass,
+
+  input  logic [LANES-1:0]      lane_done,
+  input  logic [11*LANES-1:0]   lane_rows_retired,
+
+  output logic [LANES-1:0]      ref_pending,
+  input  logic [LANES-1:0]      ref_can_take,
+  output logic [63:0]           ref_data,
+  output logic [7:0]            ref_beat,
+  output logic [2:0]            ref_group,
+  output logic [1:0]            ref_offset,
+  output logic [10:0]           ref_lines,
+
+  output logic                  cur_valid,
+  input  logic                  cur_ready,
+  output logic [1:0]            cur_sram,
+  output logic [8:0]            cur_address,
+  output logic [63:0]           cur_data,
+  output logic                  cur_line_end
+);
+
+  localparam logic [1:0] SEEK = 2'd0;
+  localparam logic [1:0] HEAD = 2'd1;
+  localparam logic [1:0] FRAME = 2'd2;
+  localparam logic [1:0] DONE = 2'd3;
+
+  // skid buffers at the north ports
+  logic        ref_admit;
+  logic        ref_head_valid;
+  logic [66:0] ref_head;
+  logic        ref_pop;
+  logic        cur_admit;
+  logic        cur_head_valid;
+  logic [64:0] cur_head;
+  logic        cur_pop;
+
+  mvr_skid #(.WIDTH(67)) u_ref_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (north_ref_valid),
+    .in_data   ({north_ref_pair, north_ref_first, north_ref_data}),
+    .in_ready  (north_ref_ready),
+    .admit     (ref_admit),
+    .out_valid (ref_head_valid),
+    .out_data  (ref_head),
+    .out_pop   (ref_pop)
+  );
+
+  mvr_skid #(.WIDTH(65)) u_cur_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (north_cur_valid),
+    .in_data   ({north_cur_cfg, north_cur_data}),
+    .in_ready  (north_cur_ready),
+    .admit     (cur_admit),
+    .out_valid (cur_head_valid),
+    .out_data  (cur_head),
+    .out_pop   (cur_pop)
+  );
+
+  logic        ref_head_first;
+  logic [1:0]  ref_head_pair;
+  logic        cur_head_cfg;
+  logic [63:0] cur_head_data;
+
+  assign ref_head_first = ref_head[64];
+  assign ref_head_pair = ref_head[66:65];
+  assign cur_head_cfg = cur_head[64];
+  assign cur_head_data = cur_head[63:0];
+
+  // configuration decode with limits
+  logic [10:0] decoded_width;
+  logic [10:0] decoded_height;
+  logic [6:0]  decoded_clamp_x;
+  logic [6:0]  decoded_clamp_y;
+  logic [10:0] rounded_width;
+
+  assign rounded_width = {cur_head_data[10:3], 3'b000};
+  assign decoded_width = (rounded_width == 11'd0) ? 11'd8
+                       : (rounded_width > 11'd1920) ? 11'd1920 : rounded_width;
+  assign decoded_height = (cur_head_data[26:16] == 11'd0) ? 11'd1
+                        : (cur_head_data[26:16] > 11'd1080) ? 11'd1080 : cur_head_data[26:16];
+  assign decoded_clamp_x = (cur_head_data[54:48] > 7'd96) ? 7'd96 : cur_head_data[54:48];
+  assign decoded_clamp_y = (cur_head_data[62:56] > 7'd64) ? 7'd64 : cur_head_data[62:56];
+
+  // pairing of the two frame starts
+  logic       ref_in_frame;
+  logic       cur_in_frame;
+  logic       frame_busy;
+  logic       pair_ready;
+  logic [1:0] pair_distance;
+  logic       start;
+  logic       drop_cur;
+  logic       drop_ref;
+
+  assign pair_ready = !ref_in_frame && !cur_in_frame && !frame_busy
+                      && ref_head_valid && ref_head_first && cur_head_valid && cur_head_cfg;
+  assign pair_distance = ref_head_pair - cur_head_data[29:28];
+  assign start = pair_ready && pair_distance == 2'd0;
+  assign drop_cur = pair_ready && (pair_distance == 2'd1 || pair_distance == 2'd2);
+  assign drop_ref = pair_ready && pair_distance == 2'd3;
+
+  // shadow configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_width <= 11'd8;
+      frame_height <= 11'd1;
+      frame_gain <= 8'd0;
+      frame_shift <= 5'd0;
+      frame_clamp_x <= 7'd0;
+      frame_clamp_y <= 7'd0;
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= start;
+      if (start) begin
+        frame_width <= decoded_width;
+        frame_height <= decoded_height;
+        frame_gain <= cur_head_data[39:32];
+        frame_shift <= cur_head_data[44:40];
+        frame_clamp_x <= decoded_clamp_x;
+        frame_clamp_y <= decoded_clamp_y;
+      end
+    end
+  end
+
+  // passes at fewer than four lanes
+  if (LANES < 4) begin : g_passes
+    logic [1:0] pass;
+    logic [1:0] passes;
+    logic [1:0] passes_now;
+    logic [2:0] stripes;
+
+    assign stripes = (decoded_width > 11'd1440) ? 3'd4
+                   : (decoded_width > 11'd960) ? 3'd3
+                   : (decoded_width > 11'd480) ? 3'd2 : 3'd1;
+    assign passes_now = (pass != 2'd0) ? passes
+                      : (stripes > 3'(LANES)) ? 2'd2 : 2'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pass <= 2'd0;
+        passes <= 2'd1;
+        frame_pass <= 2'd0;
+      end else if (start) begin
+        frame_pass <= pass;
+        passes <= passes_now;
+        pass <= (pass + 2'd1 >= passes_now) ? 2'd0 : pass + 2'd1;
+      end
+    end
+  end else begin : g_one_pass
+    assign frame_pass = 2'd0;
+  end
+
+  // frame retirement
+  logic [1:0]  settle;
+  logic [10:0] rows_retired;
+  logic [10:0] rows_retired_min;
+
+  always_comb begin
+    rows_retired_min = lane_rows_retired[10:0];
+    for (int l = 1; l < LANES; l++) begin
+      if (lane_rows_retired[11*l +: 11] < rows_retired_min) begin
+        rows_retired_min = lane_rows_retired[11*l +: 11];
+      end
+    end
+  end
+
+  // the lanes take a few cycles to load a new frame, so their reports are
+  // ignored until then
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_busy <= 1'b0;
+      settle <= 2'd0;
+      rows_retired <= 11'd0;
+    end else begin
+      if (start) begin
+        frame_busy <= 1'b1;
+        settle <= 2'd3;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end else if (&lane_done) begin
+        frame_busy <= 1'b0;
+      end
+      rows_retired <= (start || settle != 2'd0) ? 11'd0 : rows_retired_min;
+    end
+  end
+
+  // port admission: a marker beat stops admission until the pairing has
+  // decided, and the last beat of a frame stops it until the frame retires
+  logic [1:0]  ref_port;
+  logic [1:0]  ref_port_next;
+  logic [7:0]  ref_port_beat;
+  logic [10:0] ref_port_line;
+  logic [1:0]  cur_port;
+  logic [1:0]  cur_port_next;
+  logic [7:0]  cur_port_beat;
+  logic [10:0] cur_port_line;
+  logic        ref_push;
+  logic        cur_push;
+  logic [7:0]  last_beat;
+  logic [10:0] last_line;
+  logic        ref_port_last;
+  logic        cur_port_last;
+  logic        ref_one_beat;
+
+  assign last_beat = frame_width[10:3] - 8'd1;
+  assign last_line = frame_height - 11'd1;
+  assign ref_push = north_ref_valid && north_ref_ready;
+  assign cur_push = north_cur_valid && north_cur_ready;
+  assign ref_port_last = ref_port_beat == last_beat && ref_port_line == last_line;
+  assign cur_port_last = cur_port_beat == last_beat && cur_port_line == last_line;
+  assign ref_one_beat = decoded_width == 11'd8 && decoded_height == 11'd1;
+
+  always_comb begin
+    ref_port_next = ref_port;
+    case (ref_port)
+      SEEK: if (ref_push && north_ref_first) ref_port_next = HEAD;
+      HEAD: begin
+        if (start) ref_port_next = ref_one_beat ? DONE : FRAME;
+        else if (drop_ref) ref_port_next = SEEK;
+      end
+      FRAME: if (ref_push && ref_port_last) ref_port_next = DONE;
+      default: if (!frame_busy) ref_port_next = SEEK;
+    endcase
+  end
+
+  always_comb begin
+    cur_port_next = cur_port;
+    case (cur_port)
+      SEEK: if (cur_push && north_cur_cfg) cur_port_next = HEAD;
+      HEAD: begin
+        if (start) cur_port_next = FRAME;
+        else if (drop_cur) cur_port_next = SEEK;
+      end
+      FRAME: if (cur_push && cur_port_last) cur_port_next = DONE;
+      default: if (!frame_busy) cur_port_next = SEEK;
+    endcase
+  end
+
+  assign ref_admit = ref_port_next == SEEK || ref_port_next == FRAME;
+  assign cur_admit = cur_port_next == SEEK || cur_port_next == FRAME;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_port <= SEEK;
+      cur_port <= SEEK;
+      ref_port_beat <= 8'd0;
+      ref_port_line <= 11'd0;
+      cur_port_beat <= 8'd0;
+      cur_port_line <= 11'd0;
+    end else begin
+      ref_port <= ref_port_next;
+      cur_port <= cur_port_next;
+
+      // the first reference beat is beat 0 of its frame
+      if (start) begin
+        ref_port_beat <= (decoded_width == 11'd8) ? 8'd0 : 8'd1;
+        ref_port_line <= (decoded_width == 11'd8) ? 11'd1 : 11'd0;
+      end else if (ref_push && ref_port == FRAME) begin
+        ref_port_beat <= (ref_port_beat == last_beat) ? 8'd0 : ref_port_beat + 8'd1;
+        ref_port_line <= ref_port_line + ((ref_port_beat == last_beat) ? 11'd1 : 11'd0);
+      end
+
+      if (start) begin
+        cur_port_beat <= 8'd0;
+        cur_port_line <= 11'd0;
+      end else if (cur_push && cur_port == FRAME) begin
+        cur_port_beat <= (cur_port_beat == last_beat) ? 8'd0 : cur_port_beat + 8'd1;
+        cur_port_line <= cur_port_line + ((cur_port_beat == last_beat) ? 11'd1 : 11'd0);
+      end
+    end
+  end
+
+  // reference beats to the lanes' windows
+  logic [LANES-1:0] ref_take;
+  logic [LANES-1:0] ref_left;
+  logic [LANES-1:0] ref_mask;
+  logic             ref_line_end;
+  logic             ref_line_end_next;
+  logic             ref_frame_end;
+  logic             ref_gate;
+  logic             ref_load;
+  logic [7:0]       ref_next_beat;
+  logic [10:0]      ref_next_line;
+  logic [2:0]       ref_next_group;
+  logic [1:0]       ref_next_offset;
+  logic [1:0]       ref_lines_step;
+
+  assign ref_take = ref_pending & ref_can_take;
+  assign ref_left = ref_pending & ~ref_take;
+
+  // a line replaces the one 24 lines above it, which rows up to 15 lines
+  // above it may still read
+  assign ref_gate = ref_next_line < 11'd24 || ref_next_line <= rows_retired + 11'd14;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [9:0] first_word;
+      first_word = 10'(60 * l) + 10'(60 * LANES) * {8'd0, frame_pass};
+      ref_mask[l] = {2'b00, ref_next_beat} + 10'd2 >= first_word
+                    && {2'b00, ref_next_beat} <= first_word + 10'd61
+                    && {first_word[8:0], 3'b000} < {1'b0, frame_width};
+    end
+  end
+
+  assign ref_line_end_next = ref_next_beat == last_beat;
+  assign ref_frame_end = ref_line_end_next && ref_next_line == last_line;
+  assign ref_load = ref_in_frame && ref_head_valid && ref_left == '0 && ref_gate;
+  assign ref_lines_step = {1'b0, ref_pending != '0 && ref_left == '0 && ref_line_end}
+                        + {1'b0, ref_load && ref_mask == '0 && ref_line_end_next};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_in_frame <= 1'b0;
+      ref_pending <= '0;
+      ref_next_beat <= 8'd0;
+      ref_next_line <= 11'd0;
+      ref_next_group <= 3'd0;
+      ref_next_offset <= 2'd0;
+      ref_lines <= 11'd0;
+    end else begin
+      if (start) begin
+        ref_in_frame <= 1'b1;
+      end else if (ref_load && ref_frame_end) begin
+        ref_in_frame <= 1'b0;
+      end
+
+      ref_pending <= ref_load ? ref_mask : ref_left;
+
+      if (start) begin
+        ref_next_beat <= 8'd0;
+        ref_next_line <= 11'd0;
+        ref_next_group <= 3'd0;
+        ref_next_offset <= 2'd0;
+      end else if (ref_load) begin
+        ref_next_beat <= ref_line_end_next ? 8'd0 : ref_next_beat + 8'd1;
+        if (ref_line_end_next) begin
+          ref_next_line <= ref_next_line + 11'd1;
+          ref_next_offset <= (ref_next_offset == 2'd2) ? 2'd0 : ref_next_offset + 2'd1;
+          if (ref_next_offset == 2'd2) begin
+            ref_next_group <= ref_next_group + 3'd1;
+          end
+        end
+      end
+
+      ref_lines <= start ? 11'd0 : ref_lines + {9'd0, ref_lines_step};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ref_load) begin
+      ref_data <= ref_head[63:0];
+      ref_beat <= ref_next_beat;
+      ref_group <= ref_next_group;
+      ref_offset <= ref_next_offset;
+      ref_line_end <= ref_line_end_next;
+    end
+  end
+
+  // current beats to the line store
+  logic [7:0]  cur_next_beat;
+  logic [10:0] cur_next_line;
+  logic [2:0]  cur_line_mod6;
+  logic        cur_gate;
+  logic        cur_frame_end;
+
+  // a line replaces the one six lines above it, which rows up to five lines
+  // above it may still read
+  assign cur_gate = cur_next_line < 11'd6 || cur_next_line <= rows_retired + 11'd4;
+  assign cur_valid = cur_in_frame && cur_head_valid && cur_gate;
+  assign cur_sram = (cur_line_mod6 >= 3'd3) ? 2'(cur_line_mod6 - 3'd3) : cur_line_mod6[1:0];
+  assign cur_address = {cur_line_mod6 >= 3'd3, cur_next_beat};
+  assign cur_data = cur_head_data;
+  assign cur_line_end = cur_next_beat == last_beat;
+  assign cur_frame_end = cur_line_end && cur_next_line == last_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_in_frame <= 1'b0;
+      cur_next_beat <= 8'd0;
+      cur_next_line <= 11'd0;
+      cur_line_mod6 <= 3'd0;
+    end else begin
+      if (start) begin
+        cur_in_frame <= 1'b1;
+      end else if (cur_valid && cur_ready && cur_frame_end) begin
+        cur_in_frame <= 1'b0;
+      end
+
+      if (start) begin
+        cur_next_beat <= 8'd0;
+        cur_next_line <= 11'd0;
+        cur_line_mod6 <= 3'd0;
+      end else if (cur_valid && cur_ready) begin
+        cur_next_beat <= cur_line_end ? 8'd0 : cur_next_beat + 8'd1;
+        if (cur_line_end) begin
+          cur_next_line <= cur_next_line + 11'd1;
+          cur_line_mod6 <= (cur_line_mod6 == 3'd5) ? 3'd0 : cur_line_mod6 + 3'd1;
+        end
+      end
+    end
+  end
+
+  // skid heads: beats ahead of a frame start are dropped, and a dropped
+  // marker beat restarts the search
+  assign ref_pop = ref_in_frame ? ref_load
+                 : (ref_head_valid && (!ref_head_first || drop_ref));
+  assign cur_pop = cur_in_frame ? (cur_valid && cur_ready)
+                 : (cur_head_valid && (!cur_head_cfg || drop_cur || start));
+
+endmodule
