@@ -45,7 +45,7 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC constraints/mvr_func.sdc]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -stages $out_dir/stages
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $out_dir/stages
 
 # netlist and reports
 write_netlist -flat -paths $out_dir/mvr.v
