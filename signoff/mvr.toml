@@ -15,6 +15,24 @@ sdc = ["constraints/mvr_func.sdc"]
 name = "shift"
 sdc = ["constraints/mvr_shift.sdc"]
 
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -24,10 +42,34 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 2.75]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["north_*", "south_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["pass_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.75]
+output_ns = [0.0, 2.25]
 
 [[inserted]]
 hold = { scan_en = 0 }
