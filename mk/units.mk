@@ -1,5 +1,5 @@
 VERILATOR ?= verilator
-UNIT_DIR ?= build/unit
+UNIT_DIR ?= build/datapath/unit
 UNIT_SEED ?= 1
 VERILATE := $(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4
 

@@ -60,9 +60,8 @@ module mvr_lane_step
   logic [WIDTH-1:0]                first_sum;
   logic [WIDTH-1:0]                second_sum;
   logic signed [WIDTH-1:0]         scaled;
-  logic signed [7:0]               start_late;
 
-  // gain product, cycle 9
+  // gain product
   assign multiplicand = {sum[29], sum};
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
@@ -122,16 +121,16 @@ module mvr_lane_step
 
   always_ff @(posedge clk) begin
     scaled <= signed'(first_sum + second_sum);
-    start_late <= start;
   end
 
-  // rounding shift and add, cycle 10
+  // rounding shift, add and clamp
   logic signed [9:0] halves;
   logic [28:0]       reach;
   logic              overflow;
   logic signed [9:0] moved;
   logic              high;
   logic              low;
+  logic signed [9:0] limit;
 
   // round(t / 2^s) is (t >>> s) plus the last bit shifted out, for every s,
   // 0 included, so the rounding is a carry into the add.
@@ -142,15 +141,9 @@ module mvr_lane_step
   assign reach = ~29'd0 << shift;
   assign overflow = |((scaled[36:8] ^ {29{scaled[WIDTH-1]}}) & reach);
 
-  always_ff @(posedge clk) begin
-    moved <= 10'(start_late) + (halves >>> 1) + signed'({9'd0, halves[0]});
-    high <= overflow & ~scaled[WIDTH-1];
-    low <= overflow & scaled[WIDTH-1];
-  end
-
-  // clamp, cycle 11
-  logic signed [9:0] limit;
-
+  assign moved = 10'(signed'(start)) + (halves >>> 1) + signed'({9'd0, halves[0]});
+  assign high = overflow & ~scaled[WIDTH-1];
+  assign low = overflow & scaled[WIDTH-1];
   assign limit = signed'({3'b000, clamp});
 
   always_ff @(posedge clk) begin

@@ -312,6 +312,7 @@ module mvr_lane_datapath_tb;
   int      failed;
   int      sent;
   int      seed;
+  int      spacing;
 
   task automatic send(stimulus_t stimulus, result_t want);
     in_valid <= 1'b1;
@@ -327,12 +328,26 @@ module mvr_lane_datapath_tb;
     pending.push_back(want);
     sent++;
     @(posedge clk);
+    idle(spacing - 1);
+  endtask
+
+  // Inputs other than the configuration carry other rows' values between
+  // vectors, as the lane's registers may.
+  task automatic idle(int cycles);
     in_valid <= 1'b0;
+    repeat (cycles) begin
+      in_tag <= TAG_WIDTH'($urandom);
+      in_patch <= {$urandom, $urandom, $urandom, $urandom};
+      in_current <= {8'($urandom), $urandom, $urandom};
+      in_vx <= 8'($urandom);
+      in_vy <= 8'($urandom);
+      @(posedge clk);
+    end
   endtask
 
   // The configuration inputs change only while nothing is in flight.
   task automatic drain();
-    repeat (LATENCY + 1) @(posedge clk);
+    idle(LATENCY + 1);
   endtask
 
   always @(posedge clk) begin
@@ -374,7 +389,7 @@ module mvr_lane_datapath_tb;
       count_kinds(stimulus, want, detail);
       send(stimulus, want);
       if ($urandom_range(3) == 0) begin
-        repeat ($urandom_range(3)) @(posedge clk);
+        idle(int'($urandom_range(1, 9)));
       end
     end
   endtask
@@ -416,6 +431,9 @@ module mvr_lane_datapath_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    if (!$value$plusargs("spacing=%d", spacing)) begin
+      spacing = 4;
+    end
     load_file();
 
     repeat (3) @(posedge clk);
