@@ -70,10 +70,5 @@ foreach {from to} $edges {
 
 # sram pins to the straps above them
 # The Metal4 pins run east to west once the sram is turned, so every strap crosses them.
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    define_pdn_grid -name "sram_[$inst getId]" -macro -instances [$inst getName] -grid_over_boundary \
-      -voltage_domains CORE
-    add_pdn_connect -grid "sram_[$inst getId]" -layers {Metal4 TopMetal1}
-  }
-}
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
