@@ -2,7 +2,8 @@ module mvr_packer_tb #(
   parameter int LANES = 4
 );
 
-  localparam int LATENCY = 7;
+  localparam int DEPTH = 6;
+  localparam int ISSUE_TO_RECORD = 15;
   localparam int CYCLES = 60000;
 
   typedef struct packed {
@@ -28,6 +29,7 @@ module mvr_packer_tb #(
   logic                south_first;
   logic                south_valid;
   logic                south_ready = 1'b0;
+  logic                scan_en = 1'b0;
 
   mvr_packer #(
     .LANES(LANES)
@@ -46,27 +48,35 @@ module mvr_packer_tb #(
     .south_row   (south_row),
     .south_first (south_first),
     .south_valid (south_valid),
-    .south_ready (south_ready)
+    .south_ready (south_ready),
+    .scan_en     (scan_en)
   );
 
   always #3.846 clk = ~clk;
 
-  // Each lane runs three rows of its stripe in slots 0 to 2 and may issue a
-  // vector every fourth cycle, for the slots in turn, while the room rule
-  // allows. It returns each record LATENCY cycles after issue. Rows are short so that row changes
+  // Each lane runs three rows of its stripe in slots 0 to 2. As in the lane,
+  // all lanes decide in the same cycle of four, for the slots in turn, and a
+  // slot issues while the lane's vectors in flight are fewer than its space.
+  // The record reaches the packer ISSUE_TO_RECORD cycles after the decision
+  // and leaves the count two cycles later. Rows are short so that row changes
   // and first beats are frequent.
   int       row_of [LANES][3];
   int       column_of [LANES][3];
   int       end_of [LANES][3];
   int       next_row [LANES];
   int       in_flight [LANES];
-  bit       pending_valid [LANES][LATENCY];
-  int       pending_slot [LANES][LATENCY];
-  int       pending_row [LANES][LATENCY];
-  int       pending_column [LANES][LATENCY];
+  bit       record_sent [LANES];
+  bit       pending_valid [LANES][ISSUE_TO_RECORD];
+  int       pending_slot [LANES][ISSUE_TO_RECORD];
+  int       pending_row [LANES][ISSUE_TO_RECORD];
+  int       pending_column [LANES][ISSUE_TO_RECORD];
   int       stall_percent;
   int       ready_percent;
   int       seed;
+  bit       measuring;
+  int       decisions;
+  int       refused;
+  int       most_in_flight;
 
   function automatic int stripe_of(int lane);
     return lane;
@@ -87,10 +97,11 @@ module mvr_packer_tb #(
     for (int lane = 0; lane < LANES; lane++) begin
       next_row[lane] = 0;
       in_flight[lane] = 0;
+      record_sent[lane] = 1'b0;
       for (int slot = 0; slot < 3; slot++) begin
         start_row(lane, slot);
       end
-      for (int stage = 0; stage < LATENCY; stage++) begin
+      for (int stage = 0; stage < ISSUE_TO_RECORD; stage++) begin
         pending_valid[lane][stage] = 1'b0;
       end
     end
@@ -162,11 +173,11 @@ module mvr_packer_tb #(
         check_beat(model_out);
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (int'(space[4 * lane +: 4]) != (model_running ? 8 - model_queue[lane].size() : 0)) begin
+        if (int'(space[4 * lane +: 4]) != (model_running ? DEPTH - model_queue[lane].size() : 0)) begin
           fail($sformatf("lane %0d space %0d with %0d beats queued", lane, space[4 * lane +: 4],
                          model_queue[lane].size()));
         end
-        if (model_queue[lane].size() == 8) begin
+        if (model_queue[lane].size() == DEPTH) begin
           full++;
         end
       end
@@ -216,6 +227,9 @@ module mvr_packer_tb #(
             entry.odd = rec_data[32 * lane +: 32];
             entry.even = model_even[lane][slot];
             model_queue[lane].push_back(entry);
+            if (model_queue[lane].size() > DEPTH) begin
+              fail($sformatf("lane %0d queue overflows", lane));
+            end
           end
         end
       end
@@ -232,44 +246,50 @@ module mvr_packer_tb #(
     end else begin
       cycle++;
       for (int lane = 0; lane < LANES; lane++) begin
+        bit issue;
         int slot;
 
-        // a record returns
-        rec_valid[lane] <= pending_valid[lane][LATENCY - 1];
-        rec_slot[2 * lane +: 2] <= 2'(pending_slot[lane][LATENCY - 1]);
-        rec_row[11 * lane +: 11] <= 11'(pending_row[lane][LATENCY - 1]);
-        rec_column[11 * lane +: 11] <= 11'(pending_column[lane][LATENCY - 1]);
-        rec_stripe[2 * lane +: 2] <= 2'(stripe_of(lane));
-        rec_data[32 * lane +: 32] <= record_of(lane, pending_row[lane][LATENCY - 1],
-                                               pending_column[lane][LATENCY - 1]);
-        for (int stage = LATENCY - 1; stage > 0; stage--) begin
+        for (int stage = ISSUE_TO_RECORD - 1; stage > 0; stage--) begin
           pending_valid[lane][stage] = pending_valid[lane][stage - 1];
           pending_slot[lane][stage] = pending_slot[lane][stage - 1];
           pending_row[lane][stage] = pending_row[lane][stage - 1];
           pending_column[lane][stage] = pending_column[lane][stage - 1];
         end
 
-        // a slot issues while its vectors in flight are fewer than the space
-        slot = (cycle + lane) / 4 % 3;
-        pending_valid[lane][0] = 1'b0;
-        if ((cycle + lane) % 4 == 0 && in_flight[lane] < int'(space[4 * lane +: 4])
-            && int'($urandom_range(99)) >= stall_percent) begin
-          pending_valid[lane][0] = 1'b1;
-          pending_slot[lane][0] = slot;
-          pending_row[lane][0] = row_of[lane][slot];
-          pending_column[lane][0] = column_of[lane][slot];
-          in_flight[lane]++;
-          column_of[lane][slot]++;
-          if (column_of[lane][slot] == end_of[lane][slot]) begin
-            start_row(lane, slot);
+        // a record returns
+        rec_valid[lane] <= pending_valid[lane][ISSUE_TO_RECORD - 1];
+        rec_slot[2 * lane +: 2] <= 2'(pending_slot[lane][ISSUE_TO_RECORD - 1]);
+        rec_row[11 * lane +: 11] <= 11'(pending_row[lane][ISSUE_TO_RECORD - 1]);
+        rec_column[11 * lane +: 11] <= 11'(pending_column[lane][ISSUE_TO_RECORD - 1]);
+        rec_stripe[2 * lane +: 2] <= 2'(stripe_of(lane));
+        rec_data[32 * lane +: 32] <= record_of(lane, pending_row[lane][ISSUE_TO_RECORD - 1],
+                                               pending_column[lane][ISSUE_TO_RECORD - 1]);
+
+        // the decision of this cycle
+        issue = 1'b0;
+        slot = cycle / 4 % 3;
+        if (cycle % 4 == 2 && int'($urandom_range(99)) >= stall_percent) begin
+          if (measuring) begin
+            decisions++;
+            most_in_flight = in_flight[lane] > most_in_flight ? in_flight[lane] : most_in_flight;
+          end
+          if (in_flight[lane] < int'(space[4 * lane +: 4])) begin
+            issue = 1'b1;
+            pending_slot[lane][0] = slot;
+            pending_row[lane][0] = row_of[lane][slot];
+            pending_column[lane][0] = column_of[lane][slot];
+            column_of[lane][slot]++;
+            if (column_of[lane][slot] == end_of[lane][slot]) begin
+              start_row(lane, slot);
+            end
+          end else if (measuring) begin
+            refused++;
           end
         end
+        pending_valid[lane][0] = issue;
 
-        // A vector counts as in flight up to the edge that pushes its record,
-        // so the space that the issue sees already holds its entry.
-        if (rec_valid[lane]) begin
-          in_flight[lane]--;
-        end
+        in_flight[lane] += int'(issue) - int'(record_sent[lane]);
+        record_sent[lane] = rec_valid[lane];
       end
       south_ready <= int'($urandom_range(99)) < ready_percent;
     end
@@ -304,20 +324,30 @@ module mvr_packer_tb #(
     ready_percent = 100;
     reset_all();
 
-    // phases of back-pressure, from none to a nearly stopped port
+    // full rate with the south port always ready, where no decision may be
+    // refused for room, then phases of back-pressure down to a nearly stopped
+    // port
     for (int phase = 0; phase < 6; phase++) begin
       ready_percent = phase == 0 ? 100 : phase == 5 ? 5 : 100 - 18 * phase;
       stall_percent = phase % 2 == 0 ? 0 : 30;
-      repeat (CYCLES / 6) @(posedge clk);
+      repeat (20) @(posedge clk);
+      measuring = phase == 0;
+      repeat (CYCLES / 6 - 20) @(posedge clk);
+      measuring = 1'b0;
       if (phase == 3) begin
         reset_all();
       end
+    end
+    $display("full rate: %0d issue decisions, %0d refused for room, up to %0d vectors in flight", decisions,
+             refused, most_in_flight);
+    if (decisions == 0 || refused != 0) begin
+      fail("a lane lost its rate with the south port ready");
     end
 
     // drain
     stall_percent = 100;
     ready_percent = 100;
-    repeat (LATENCY + 8 * LANES + 10) @(posedge clk);
+    repeat (ISSUE_TO_RECORD + DEPTH * LANES + 10) @(posedge clk);
     for (int lane = 0; lane < LANES; lane++) begin
       if (model_queue[lane].size() != 0 || in_flight[lane] != 0) begin
         fail($sformatf("lane %0d left %0d beats", lane, model_queue[lane].size()));
