@@ -308,6 +308,7 @@ module mvr #(
     .south_row    (south_row),
     .south_first  (south_first),
     .south_valid  (south_valid),
+    .scan_en      (scan_en),
     .south_ready  (south_ready)
   );
 
