@@ -11,8 +11,9 @@ DATAPATH_RTL := rtl/mvr_arith_pkg.sv rtl/mvr_tree_reduce.sv rtl/mvr_tree_rows.sv
 DATAPATH_VECTORS := tests/cases/datapath_vectors.hex
 PACKER_RTL := rtl/mvr_clock_gate.sv rtl/mvr_packer_queue.sv rtl/mvr_packer.sv
 PACKER_LANES := 4 3 2
+PASS_RTL := rtl/mvr_pass_through.sv
 
-.PHONY: unit-datapath unit-packer unit-vectors
+.PHONY: unit-datapath unit-packer unit-pass-through unit-vectors
 
 # lane datapath against the reference in its bench and the model's vectors
 unit-datapath: $(UNIT_DIR)/datapath/tb
@@ -29,6 +30,14 @@ unit-packer: $(foreach lanes,$(PACKER_LANES),$(UNIT_DIR)/packer_$(lanes)/tb)
 $(UNIT_DIR)/packer_%/tb: $(PACKER_RTL) tests/packer/mvr_packer_tb.sv
 	mkdir -p $(@D)
 	$(VERILATE) -GLANES=$* --top-module mvr_packer_tb -Mdir $(@D) -o tb $^ $(CELL_MODELS) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+# pass-through latency, both directions
+unit-pass-through: $(UNIT_DIR)/pass_through/tb
+	$< +seed=$(UNIT_SEED)
+
+$(UNIT_DIR)/pass_through/tb: $(PASS_RTL) tests/pass_through/mvr_pass_through_tb.sv
+	mkdir -p $(@D)
+	$(VERILATE) --top-module mvr_pass_through_tb -Mdir $(@D) -o tb $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 
 # vectors written by the reference model
 unit-vectors:
