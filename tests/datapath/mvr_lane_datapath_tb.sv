@@ -308,6 +308,8 @@ module mvr_lane_datapath_tb;
 
   // driver and scoreboard
   result_t pending[$];
+  int      due[$];
+  int      edges;
   int      passed;
   int      failed;
   int      sent;
@@ -326,13 +328,14 @@ module mvr_lane_datapath_tb;
     clamp_x <= stimulus.clamp_x;
     clamp_y <= stimulus.clamp_y;
     pending.push_back(want);
+    due.push_back(edges + LATENCY);
     sent++;
-    @(posedge clk);
+    @(negedge clk);
     idle(spacing - 1);
   endtask
 
-  // Inputs other than the configuration carry other rows' values between
-  // vectors, as the lane's registers may.
+  // Inputs change between clock edges. Those other than the configuration
+  // carry other rows' values between vectors, as the lane's registers may.
   task automatic idle(int cycles);
     in_valid <= 1'b0;
     repeat (cycles) begin
@@ -341,7 +344,7 @@ module mvr_lane_datapath_tb;
       in_current <= {8'($urandom), $urandom, $urandom};
       in_vx <= 8'($urandom);
       in_vy <= 8'($urandom);
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
@@ -357,8 +360,13 @@ module mvr_lane_datapath_tb;
         $error("output with no vector in flight, tag %h", out_tag);
       end else begin
         result_t want;
+        int      edge_due;
         want = pending.pop_front();
-        if (out_tag !== want.tag || out_vx !== want.vx || out_vy !== want.vy || out_residual !== want.residual) begin
+        edge_due = due.pop_front();
+        if (edges != edge_due) begin
+          failed++;
+          $error("tag %h came out at edge %0d, expected at %0d", out_tag, edges, edge_due);
+        end else if (out_tag !== want.tag || out_vx !== want.vx || out_vy !== want.vy || out_residual !== want.residual) begin
           failed++;
           if (failed <= 10) begin
             $error("tag %h: got %0d %0d %0d, expected tag %h, %0d %0d %0d", out_tag, signed'(out_vx),
@@ -369,6 +377,7 @@ module mvr_lane_datapath_tb;
         end
       end
     end
+    edges++;
   end
 
   // a frame's configuration, then its vectors in a burst with random gaps
@@ -408,13 +417,14 @@ module mvr_lane_datapath_tb;
       send(stimulus, expected(stimulus, TAG_WIDTH'(sent), detail));
     end
     rst_n <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
     if (out_valid !== 1'b0) begin
       failed++;
       $error("out_valid is high in reset");
     end
     pending.delete();
-    repeat (2) @(posedge clk);
+    due.delete();
+    repeat (2) @(negedge clk);
     rst_n <= 1'b1;
     stimulus = random_stimulus(2);
     stimulus.gain = gain;
@@ -436,13 +446,13 @@ module mvr_lane_datapath_tb;
     end
     load_file();
 
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     if (out_valid !== 1'b0) begin
       failed++;
       $error("out_valid is not low in reset");
     end
     rst_n <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
 
     for (int index = 0; index < file_count; index++) begin
       stimulus_t stimulus;
