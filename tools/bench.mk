@@ -1,0 +1,10 @@
+# testbench runs and the four-state reset check in the simulator
+BENCH_SIM_DIR ?= build/tb/sim
+XCHECK_DIR ?= build/tb/xcheck
+
+.PHONY: bench-sim xcheck
+bench-sim:
+	SIM=$(SIM) tools/bench_sim.sh $(BENCH_SIM_DIR)
+
+xcheck:
+	SIM=$(SIM) tools/xcheck.sh $(XCHECK_DIR)
