@@ -175,15 +175,16 @@ module mvr_ingest #(
   end
 
   // frame retirement
-  logic [1:0]  settle;
-  logic [10:0] rows_retired;
-  logic [10:0] rows_retired_min;
+  logic [2:0]          settle;
+  logic [10:0]         rows_retired;
+  logic [10:0]         rows_retired_min;
+  logic [11*LANES-1:0] lane_retired;
 
   always_comb begin
-    rows_retired_min = lane_rows_retired[10:0];
+    rows_retired_min = lane_retired[10:0];
     for (int l = 1; l < LANES; l++) begin
-      if (lane_rows_retired[11*l +: 11] < rows_retired_min) begin
-        rows_retired_min = lane_rows_retired[11*l +: 11];
+      if (lane_retired[11*l +: 11] < rows_retired_min) begin
+        rows_retired_min = lane_retired[11*l +: 11];
       end
     end
   end
@@ -193,18 +194,20 @@ module mvr_ingest #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_busy <= 1'b0;
-      settle <= 2'd0;
+      settle <= 3'd0;
       rows_retired <= 11'd0;
+      lane_retired <= '0;
     end else begin
       if (start) begin
         frame_busy <= 1'b1;
-        settle <= 2'd3;
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
+        settle <= 3'd5;
+      end else if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
       end else if (&lane_done) begin
         frame_busy <= 1'b0;
       end
-      rows_retired <= (start || settle != 2'd0) ? 11'd0 : rows_retired_min;
+      lane_retired <= lane_rows_retired;
+      rows_retired <= (start || settle != 3'd0) ? 11'd0 : rows_retired_min;
     end
   end
 

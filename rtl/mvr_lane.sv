@@ -63,7 +63,7 @@ module mvr_lane #(
   logic [6:0]  clamp_x;
   logic [6:0]  clamp_y;
   logic [1:0]  stripe;
-  logic        last_stripe;
+  logic [10:0] stripe_span;
   logic [10:0] stripe_start;
   logic [8:0]  stripe_width;
   logic [8:0]  stagger;
@@ -85,7 +85,7 @@ module mvr_lane #(
       clamp_x <= 7'd0;
       clamp_y <= 7'd0;
       stripe <= 2'd0;
-      last_stripe <= 1'b0;
+      stripe_span <= 11'd0;
       stripe_start <= 11'd0;
       stripe_width <= 9'd0;
       stagger <= 9'd0;
@@ -98,7 +98,7 @@ module mvr_lane #(
       clamp_x <= frame_clamp_x;
       clamp_y <= frame_clamp_y;
       stripe <= stripe_next[1:0];
-      last_stripe <= beyond_next <= 11'd480;
+      stripe_span <= beyond_next - 11'd1;
       stripe_start <= start_next[10:0];
       stripe_width <= width_next;
       // a third of a row, a little under, for the stagger of row starts
@@ -161,9 +161,11 @@ module mvr_lane #(
   logic [26:0]  second_address;
   logic [2:0]   third_enable;
   logic [26:0]  third_address;
-  logic [191:0] first_read;
-  logic [191:0] second_read;
-  logic [191:0] third_read;
+  logic [2:0]   read_rotation;
+  logic [2:0]   read_offset;
+  logic [95:0]  first_read;
+  logic [95:0]  second_read;
+  logic [63:0]  third_read;
 
   mvr_window u_window (
     .clk            (clk),
@@ -184,6 +186,8 @@ module mvr_lane #(
     .write_beat     (ref_beat),
     .write_group    (ref_group),
     .write_offset   (ref_offset),
+    .rotation       (read_rotation),
+    .offset         (read_offset),
     .first_read     (first_read),
     .second_read    (second_read),
     .third_read     (third_read)
@@ -202,16 +206,18 @@ module mvr_lane #(
   logic [7:0]   out_vy;
   logic [15:0]  out_residual;
   logic [10:0]  out_row;
+  logic [10:0]  row_retired_count;
 
   mvr_lane_control #(.INDEX(INDEX)) u_control (
     .clk            (lane_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .phase          (phase),
     .slot           (slot),
     .frame_start    (frame_start),
     .has_stripe     (start_next < {1'b0, frame_width}),
     .stripe         (stripe),
-    .last_stripe    (last_stripe),
+    .stripe_span    (stripe_span),
     .stripe_start   (stripe_start),
     .stripe_width   (stripe_width),
     .stagger        (stagger),
@@ -229,6 +235,8 @@ module mvr_lane #(
     .second_address (second_address),
     .third_enable   (third_enable),
     .third_address  (third_address),
+    .read_rotation  (read_rotation),
+    .read_offset    (read_offset),
     .first_read     (first_read),
     .second_read    (second_read),
     .third_read     (third_read),
@@ -251,7 +259,7 @@ module mvr_lane #(
     .out_vy         (out_vy),
     .record_row     (out_row),
     .running        (running),
-    .rows_retired   (rows_retired)
+    .rows_retired   (row_retired_count)
   );
 
   mvr_lane_datapath #(.TAG_WIDTH(15)) u_datapath (
@@ -290,6 +298,8 @@ module mvr_lane #(
     record_slot <= out_tag[12:11];
   end
 
+  // a lane without a stripe in this frame holds no line
+  assign rows_retired = running ? row_retired_count : height;
   assign record_stripe = stripe;
   assign done = !running && in_flight == 3'd0;
 

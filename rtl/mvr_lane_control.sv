@@ -3,13 +3,14 @@ module mvr_lane_control #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   phase,
   input  logic [1:0]   slot,
   input  logic         frame_start,
 
   input  logic         has_stripe,
   input  logic [1:0]   stripe,
-  input  logic         last_stripe,
+  input  logic [10:0]  stripe_span,
   input  logic [10:0]  stripe_start,
   input  logic [8:0]   stripe_width,
   input  logic [8:0]   stagger,
@@ -29,9 +30,11 @@ module mvr_lane_control #(
   output logic [26:0]  second_address,
   output logic [2:0]   third_enable,
   output logic [26:0]  third_address,
-  input  logic [191:0] first_read,
-  input  logic [191:0] second_read,
-  input  logic [191:0] third_read,
+  output logic [2:0]   read_rotation,
+  output logic [2:0]   read_offset,
+  input  logic [95:0]  first_read,
+  input  logic [95:0]  second_read,
+  input  logic [63:0]  third_read,
 
   output logic         request_valid,
   output logic [2:0]   request_enable,
@@ -72,17 +75,15 @@ module mvr_lane_control #(
   logic [4:0]  row_slot [3];
   logic [8:0]  column [3];
   logic [15:0] held [3];
-  logic [10:0] ref_need [3];
-  logic [10:0] cur_need [3];
   logic        ref_ready [3];
   logic        cur_ready [3];
 
-  // current neighbourhood of each row
+  // current neighbourhood of each row: the three pixels of the next vector
+  // and the four-pixel group holding the pixel that comes after them
   logic [1:0]  primes [3];
-  logic        word_valid [3];
+  logic        group_valid [3];
   logic        before_frame [3];
   logic [10:0] next_column [3];
-  logic [63:0] word [3][3];
   logic [23:0] window [3][3];
   logic [1:0]  source [3][3];
   logic [2:0]  read_enable [3];
@@ -104,10 +105,10 @@ module mvr_lane_control #(
                          || (start_ready && column[row_last] >= stagger));
 
   // lines and memories of the new row's current neighbourhood
-  logic [2:0]  line_mod6 [3];
-  logic [1:0]  line_sram [3];
-  logic [2:0]  start_enable;
-  logic [2:0]  start_half;
+  logic [2:0] line_mod6 [3];
+  logic [1:0] line_sram [3];
+  logic [2:0] start_enable;
+  logic [2:0] start_half;
 
   always_comb begin
     line_mod6[0] = (row_next == 11'd0) ? row_next_mod6
@@ -127,13 +128,10 @@ module mvr_lane_control #(
   // slot turns: the decision is made in phase 2 for the slot that starts
   // after phase 3
   logic [1:0] turn;
-  logic       room_ready;
 
   assign turn = next_slot(slot);
-  assign room_ready = room;
   assign issue_decide = phase == 2'd2 && active[turn] && primes[turn] == 2'd0
-                        && !all_issued[turn] && word_valid[turn] && ref_ready[turn]
-                        && room_ready;
+                        && !all_issued[turn] && group_valid[turn] && ref_ready[turn] && room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,25 +146,6 @@ module mvr_lane_control #(
   end
 
   // constants of the next vector of the row whose turn comes, loaded in phase 3
-  logic signed [5:0] turn_offset_less_one;
-  logic signed [5:0] turn_left_limit;
-  logic signed [5:0] turn_right_limit;
-  logic signed [5:0] turn_left_position;
-  logic signed [5:0] turn_right_position;
-  logic [3:0]        turn_left_room;
-  logic [3:0]        turn_right_room;
-  logic [5:0]        turn_word;
-  logic [89:0]       turn_low_address;
-  logic [9:0]        turn_word_residue;
-  logic [2:0]        turn_base_group;
-  logic [1:0]        turn_base_offset;
-  logic [4:0]        turn_top_limit;
-  logic [4:0]        turn_bottom_limit;
-  logic [3:0]        turn_top_room;
-  logic [3:0]        turn_bottom_room;
-  logic [15:0]       turn_vector;
-  logic [14:0]       turn_tag;
-
   logic signed [5:0] offset_less_one;
   logic signed [5:0] left_limit;
   logic signed [5:0] right_limit;
@@ -174,31 +153,31 @@ module mvr_lane_control #(
   logic signed [5:0] right_position;
   logic [3:0]        left_room;
   logic [3:0]        right_room;
-  logic [89:0]       low_address;
-  logic [9:0]        word_residue;
+  logic [53:0]       low_address;
+  logic [5:0]        word_residue;
   logic [2:0]        base_group;
   logic [1:0]        base_offset;
   logic [4:0]        top_limit;
   logic [4:0]        bottom_limit;
   logic [8:0]        place;
-  logic [8:0]        remaining;
+  logic [10:0]       remaining;
   logic [4:0]        base_slot;
   logic [10:0]       below;
 
   always_comb begin
     place = column[turn] + 9'd16;
-    remaining = stripe_width - 9'd1 - column[turn];
+    remaining = stripe_span - {2'b00, column[turn]};
     left_room = (stripe == 2'd0) ? saturate({2'b00, column[turn]}) : 4'd15;
-    right_room = last_stripe ? saturate({2'b00, remaining}) : 4'd15;
+    right_room = saturate(remaining);
     offset_less_one = $signed({3'b000, place[2:0]}) - 6'sd1;
     left_limit = 6'sd1 - $signed({2'b00, left_room});
     right_limit = 6'sd1 + $signed({2'b00, right_room});
     left_position = $signed({3'b000, place[2:0]}) - $signed({2'b00, left_room});
     right_position = $signed({3'b000, place[2:0]}) + $signed({2'b00, right_room});
 
-    // low address bits of the first read in each memory, for every word the
-    // patch can start in
-    for (int d = 0; d < 5; d++) begin
+    // low address bits of the first read in each memory, for the first three
+    // words the patch can start in
+    for (int d = 0; d < 3; d++) begin
       logic [5:0] candidate;
       logic [4:0] quotient;
       logic [1:0] remainder;
@@ -224,28 +203,51 @@ module mvr_lane_control #(
     bottom_limit = (below > 11'd22) ? 5'd31 : 5'(below + 11'd9);
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd3) begin
-      turn_offset_less_one <= offset_less_one;
-      turn_left_limit <= left_limit;
-      turn_right_limit <= right_limit;
-      turn_left_position <= left_position;
-      turn_right_position <= right_position;
-      turn_left_room <= left_room;
-      turn_right_room <= right_room;
-      turn_word <= place[8:3];
-      turn_low_address <= low_address;
-      turn_word_residue <= word_residue;
-      turn_base_group <= base_group;
-      turn_base_offset <= base_offset;
-      turn_top_limit <= top_limit;
-      turn_bottom_limit <= bottom_limit;
-      turn_top_room <= saturate(row_line[turn]);
-      turn_bottom_room <= saturate(below);
-      turn_vector <= held[turn];
-      turn_tag <= {column[turn] == 9'd0, column[turn] == stripe_width - 9'd1, turn,
-                   stripe_start + {2'b00, column[turn]}};
-    end
+  logic              turn_clk;
+  logic signed [5:0] turn_offset_less_one;
+  logic signed [5:0] turn_left_limit;
+  logic signed [5:0] turn_right_limit;
+  logic signed [5:0] turn_left_position;
+  logic signed [5:0] turn_right_position;
+  logic [3:0]        turn_left_room;
+  logic [3:0]        turn_right_room;
+  logic [53:0]       turn_low_address;
+  logic [5:0]        turn_word_residue;
+  logic [2:0]        turn_base_group;
+  logic [1:0]        turn_base_offset;
+  logic [4:0]        turn_top_limit;
+  logic [4:0]        turn_bottom_limit;
+  logic [3:0]        turn_top_room;
+  logic [3:0]        turn_bottom_room;
+  logic [15:0]       turn_vector;
+  logic [14:0]       turn_tag;
+
+  mvr_clock_gate u_turn_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk) begin
+    turn_offset_less_one <= offset_less_one;
+    turn_left_limit <= left_limit;
+    turn_right_limit <= right_limit;
+    turn_left_position <= left_position;
+    turn_right_position <= right_position;
+    turn_left_room <= left_room;
+    turn_right_room <= right_room;
+    turn_low_address <= low_address;
+    turn_word_residue <= word_residue;
+    turn_base_group <= base_group;
+    turn_base_offset <= base_offset;
+    turn_top_limit <= top_limit;
+    turn_bottom_limit <= bottom_limit;
+    turn_top_room <= saturate(row_line[turn]);
+    turn_bottom_room <= saturate(below);
+    turn_vector <= held[turn];
+    turn_tag <= {column[turn] == 9'd0, column[turn] == stripe_width - 9'd1, turn,
+                 stripe_start + {2'b00, column[turn]}};
   end
 
   // cycle 0: the row's start vector comes straight from the datapath when the
@@ -253,7 +255,8 @@ module mvr_lane_control #(
   logic [15:0] vector;
   logic [2:0]  rotation;
   logic [4:0]  line_select;
-  logic [15:0] positions;
+  logic [2:0]  column_offset;
+  logic [4:0]  column_select;
   logic [2:0]  third_enable_next;
   logic [26:0] third_address_next;
 
@@ -269,7 +272,6 @@ module mvr_lane_control #(
     .right_position  (turn_right_position),
     .left_room       (turn_left_room),
     .right_room      (turn_right_room),
-    .word            (turn_word),
     .low_address     (turn_low_address),
     .word_residue    (turn_word_residue),
     .base_group      (turn_base_group),
@@ -287,52 +289,62 @@ module mvr_lane_control #(
     .third_address   (third_address_next),
     .rotation        (rotation),
     .line_select     (line_select),
-    .positions       (positions)
+    .column_offset   (column_offset),
+    .column_select   (column_select)
   );
 
-  // cycles 1 to 4
+  // cycles 1 to 4, and the datapath inputs written at the end of cycle 4
+  logic        stage_clk;
   logic        stage_valid;
-  logic [2:0]  stage_rotation;
   logic [4:0]  stage_line_select;
-  logic [15:0] stage_positions;
+  logic [4:0]  stage_column_select;
   logic [15:0] stage_vector;
   logic [14:0] stage_tag;
   logic [71:0] stage_current;
+  logic [127:0] patch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  mvr_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-    end else if (phase == 2'd0) begin
+    end else begin
       stage_valid <= issued;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      third_enable <= third_enable_next;
-      third_address <= third_address_next;
-      stage_rotation <= rotation;
-      stage_line_select <= line_select;
-      stage_positions <= positions;
-      stage_vector <= vector;
-      stage_tag <= turn_tag;
-      stage_current <= {window[slot][2], window[slot][1], window[slot][0]};
-    end
+  always_ff @(posedge stage_clk) begin
+    third_enable <= third_enable_next;
+    third_address <= third_address_next;
+    read_rotation <= rotation;
+    read_offset <= column_offset;
+    stage_line_select <= line_select;
+    stage_column_select <= column_select;
+    stage_vector <= vector;
+    stage_tag <= turn_tag;
+    stage_current <= {window[slot][2], window[slot][1], window[slot][0]};
+    in_tag <= stage_tag;
+    in_patch <= patch;
+    in_current <= stage_current;
+    in_vx <= stage_vector[7:0];
+    in_vy <= stage_vector[15:8];
   end
 
-  logic [127:0] patch;
-
   mvr_pixel_select u_select (
-    .first_read  (first_read),
-    .second_read (second_read),
-    .third_read  (third_read),
-    .rotation    (stage_rotation),
-    .line_select (stage_line_select),
-    .positions   (stage_positions),
-    .patch       (patch)
+    .first_read    (first_read),
+    .second_read   (second_read),
+    .third_read    (third_read),
+    .offset        (read_offset),
+    .line_select   (stage_line_select),
+    .column_select (stage_column_select),
+    .patch         (patch)
   );
 
-  // datapath inputs, written at the end of cycle 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -341,30 +353,22 @@ module mvr_lane_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      in_tag <= stage_tag;
-      in_patch <= patch;
-      in_current <= stage_current;
-      in_vx <= stage_vector[7:0];
-      in_vy <= stage_vector[15:8];
-    end
-  end
-
   // current words: lane INDEX reads the line store in the cycles of phase
   // INDEX, on behalf of the row whose vector started four to seven cycles
   // earlier, and takes the data four cycles after its request
   localparam logic [1:0] REQUEST_PHASE = 2'((INDEX + 2) % 4);
 
+  logic        request_phase;
   logic [1:0]  request_row;
+  logic        request_wanted;
   logic        fetch_valid;
   logic [1:0]  fetch_row;
-  logic [63:0] fetch_word [3];
-  logic        request_phase;
-
-  logic        request_wanted;
+  logic        fetch_half;
+  logic        fetch_load;
+  logic [31:0] fetch_group [3];
 
   assign request_phase = phase == REQUEST_PHASE;
+
   if (INDEX >= 2) begin : g_request_late
     assign request_row = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
   end else begin : g_request_early
@@ -372,11 +376,12 @@ module mvr_lane_control #(
   end
 
   assign request_wanted = active[request_row] && !all_issued[request_row]
-                          && !word_valid[request_row] && cur_ready[request_row];
+                          && !group_valid[request_row] && cur_ready[request_row];
+  assign fetch_load = request_phase && fetch_valid;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      fetch_word[i] = store_data[64 * source[fetch_row][i] +: 64];
+      fetch_group[i] = store_data[64 * source[fetch_row][i] + 32 * fetch_half +: 32];
     end
   end
 
@@ -385,11 +390,13 @@ module mvr_lane_control #(
       request_valid <= 1'b0;
       fetch_valid <= 1'b0;
       fetch_row <= 2'd0;
+      fetch_half <= 1'b0;
     end else begin
       request_valid <= request_phase && request_wanted;
       if (request_phase) begin
         fetch_valid <= request_wanted;
         fetch_row <= request_row;
+        fetch_half <= next_column[request_row][2];
       end
     end
   end
@@ -400,13 +407,34 @@ module mvr_lane_control #(
     request_word <= next_column[request_row][10:3];
   end
 
-  // row state
-  logic shift [3];
+  // every row below the lowest row in flight has retired, found over two
+  // cycles since the count only has to trail
+  logic [10:0] row_or_next [3];
+  logic [10:0] lower_pair;
+  logic [10:0] third_row;
+  logic [10:0] lowest_row;
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      shift[r] = (primes[r] != 2'd0 && word_valid[r] && active[r])
-                 || (phase == 2'd0 && issued && slot == 2'(r));
+      row_or_next[r] = active[r] ? row_line[r] : row_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lower_pair <= (row_or_next[0] < row_or_next[1]) ? row_or_next[0] : row_or_next[1];
+    third_row <= row_or_next[2];
+  end
+
+  assign lowest_row = (lower_pair < third_row) ? lower_pair : third_row;
+
+  // row state
+  logic shift [3];
+  logic issue_shift [3];
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      issue_shift[r] = phase == 2'd0 && issued && slot == 2'(r);
+      shift[r] = (primes[r] != 2'd0 && group_valid[r] && active[r]) || issue_shift[r];
     end
   end
 
@@ -418,11 +446,12 @@ module mvr_lane_control #(
       row_next_mod6 <= 3'd0;
       row_last <= 2'd0;
       start_ready <= 1'b0;
+      rows_retired <= 11'd0;
       for (int r = 0; r < 3; r++) begin
         active[r] <= 1'b0;
         all_issued[r] <= 1'b0;
         primes[r] <= 2'd0;
-        word_valid[r] <= 1'b0;
+        group_valid[r] <= 1'b0;
         before_frame[r] <= 1'b0;
         ref_ready[r] <= 1'b0;
         cur_ready[r] <= 1'b0;
@@ -449,16 +478,20 @@ module mvr_lane_control #(
         start_ready <= 1'b1;
       end
 
+      rows_retired <= lowest_row;
+
       for (int r = 0; r < 3; r++) begin
-        ref_ready[r] <= ref_lines >= ref_need[r];
-        cur_ready[r] <= cur_lines >= cur_need[r];
+        // a row needs lines up to ten below it in the window, and the line
+        // below it in the store, or all of them near the bottom
+        ref_ready[r] <= ref_lines == height || ref_lines > row_line[r] + 11'd10;
+        cur_ready[r] <= cur_lines == height || cur_lines > row_line[r] + 11'd1;
 
         if (start_row && start_index == 2'(r)) begin
           active[r] <= 1'b1;
           all_issued[r] <= 1'b0;
           column[r] <= 9'd0;
           primes[r] <= 2'd3;
-          word_valid[r] <= 1'b0;
+          group_valid[r] <= 1'b0;
           before_frame[r] <= stripe == 2'd0;
           ref_ready[r] <= 1'b0;
           cur_ready[r] <= 1'b0;
@@ -466,7 +499,7 @@ module mvr_lane_control #(
           if (out_valid && out_last && out_slot == 2'(r)) begin
             active[r] <= 1'b0;
           end
-          if (phase == 2'd0 && issued && slot == 2'(r)) begin
+          if (issue_shift[r]) begin
             column[r] <= column[r] + 9'd1;
             if (column[r] == stripe_width - 9'd1) begin
               all_issued[r] <= 1'b1;
@@ -478,11 +511,11 @@ module mvr_lane_control #(
           if (shift[r]) begin
             before_frame[r] <= 1'b0;
             if (!before_frame[r] && next_column[r] != width - 11'd1
-                && next_column[r][2:0] == 3'd7) begin
-              word_valid[r] <= 1'b0;
+                && next_column[r][1:0] == 2'd3) begin
+              group_valid[r] <= 1'b0;
             end
-          end else if (fetch_valid && request_phase && fetch_row == 2'(r)) begin
-            word_valid[r] <= 1'b1;
+          end else if (fetch_load && fetch_row == 2'(r)) begin
+            group_valid[r] <= 1'b1;
           end
         end
       end
@@ -499,8 +532,6 @@ module mvr_lane_control #(
         row_line[r] <= row_next;
         row_slot[r] <= row_next_slot;
         held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
-        ref_need[r] <= (row_next + 11'd11 > height) ? height : row_next + 11'd11;
-        cur_need[r] <= (row_next + 11'd2 > height) ? height : row_next + 11'd2;
         next_column[r] <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
         read_enable[r] <= start_enable;
         read_half[r] <= start_half;
@@ -515,27 +546,48 @@ module mvr_lane_control #(
           next_column[r] <= next_column[r] + 11'd1;
         end
       end
+    end
+  end
 
+  // pixel registers of each row, clocked only when they load
+  for (genvar r = 0; r < 3; r++) begin : g_row
+    logic group_clk;
+    logic window_clk;
+
+    mvr_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (fetch_load && fetch_row == 2'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    mvr_clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (shift[r]),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    logic [31:0] row_group [3];
+    logic [23:0] row_window [3];
+
+    always_ff @(posedge group_clk) begin
       for (int i = 0; i < 3; i++) begin
-        if (shift[r]) begin
-          window[r][i] <= {word[r][i][8 * next_column[r][2:0] +: 8], window[r][i][23:8]};
-        end
-        if (fetch_valid && request_phase && fetch_row == 2'(r)) begin
-          word[r][i] <= fetch_word[i];
-        end
+        row_group[i] <= fetch_group[i];
       end
+    end
+
+    always_ff @(posedge window_clk) begin
+      for (int i = 0; i < 3; i++) begin
+        row_window[i] <= {row_group[i][8 * next_column[r][1:0] +: 8], row_window[i][23:8]};
+      end
+    end
+
+    for (genvar i = 0; i < 3; i++) begin : g_line
+      assign window[r][i] = row_window[i];
     end
   end
 
-  // progress of the stripe
-  always_comb begin
-    record_row = row_line[out_slot];
-    rows_retired = running ? row_next : height;
-    for (int r = 0; r < 3; r++) begin
-      if (running && active[r] && row_line[r] < rows_retired) begin
-        rows_retired = row_line[r];
-      end
-    end
-  end
+  assign record_row = row_line[out_slot];
 
 endmodule

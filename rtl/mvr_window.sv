@@ -20,9 +20,11 @@ module mvr_window (
   input  logic [2:0]   write_group,
   input  logic [1:0]   write_offset,
 
-  output logic [191:0] first_read,
-  output logic [191:0] second_read,
-  output logic [191:0] third_read
+  input  logic [2:0]   rotation,
+  input  logic [2:0]   offset,
+  output logic [95:0]  first_read,
+  output logic [95:0]  second_read,
+  output logic [63:0]  third_read
 );
 
   // The three reads of an issued slot leave the pins to themselves in its
@@ -112,6 +114,7 @@ module mvr_window (
   // memories and read registers: the first read of a vector is addressed
   // straight from cycle 0, the others from registers
   logic [63:0] sram_out [3];
+  logic [63:0] captured [3];
 
   for (genvar b = 0; b < 3; b++) begin : g_sram
     mvr_sram_512x64 u_sram (
@@ -124,10 +127,35 @@ module mvr_window (
     );
 
     always_ff @(posedge clk) begin
-      third_read[64*b +: 64] <= sram_out[b];
-      second_read[64*b +: 64] <= third_read[64*b +: 64];
-      first_read[64*b +: 64] <= second_read[64*b +: 64];
+      captured[b] <= sram_out[b];
     end
   end
+
+  // Only four pixels of a word reach the patch, those from the patch's first
+  // column on, turned so that pixel offset + i lands at place i. The words are
+  // then put in the order of their residue class.
+  logic [31:0] turned [3];
+  logic [31:0] by_class [3];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        turned[b][8*i +: 8] = captured[b][8 * ((int'(offset) + i) % 8) +: 8];
+      end
+    end
+    for (int q = 0; q < 3; q++) begin
+      by_class[q] = '0;
+      for (int s = 0; s < 3; s++) begin
+        if (rotation[s]) by_class[q] = turned[(q + s) % 3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_read <= {by_class[2], by_class[1], by_class[0]};
+    first_read <= second_read;
+  end
+
+  assign third_read = {by_class[1], by_class[0]};
 
 endmodule
