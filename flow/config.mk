@@ -40,13 +40,27 @@ export PDN_TCL = $(MVR_ROOT)/flow/pdn.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(MVR_ROOT)/flow/placed.tcl
 export MVR_CHAINS ?= $(MVR_ROOT)/build/flow/chains.txt
 export MVR_SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+
+# The kit allows 2.5 ns of slew and 0.3 pF on any pin, which let long lane nets hang on one weak
+# cell, so repairs aim at half the capacitance and 40% of the slew.
+export CAP_MARGIN = 50
+export SLEW_MARGIN = 60
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MVR_ROOT)/flow/cts_sram_off.tcl
+export POST_CTS_TCL = $(MVR_ROOT)/flow/cts_sram_branch.tcl
+export MVR_FUNC_SDC = $(SDC_FILE)
+export MVR_SRAM_CLOCK_LEAD = 0.4
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -7,13 +7,6 @@ proc area { box } {
   return [expr { double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu }]
 }
 
-proc overlap { a b } {
-  set dx [expr { min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]) }]
-  set dy [expr { min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]) }]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr { $dx > 0 && $dy > 0 ? double($dx) * $dy / $dbu / $dbu : 0.0 }]
-}
-
 # utilization over the core, macros included
 set cell_area 0.0
 set macro_area 0.0
@@ -29,35 +22,39 @@ set line [format "placed: cells %.0f um2, macros %.0f um2, utilization %.1f%%" $
 puts $line
 puts $report $line
 
-# density of each region: its own cells, and all cells whose centre lies in it, over its free area
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set free [area $box]
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      set free [expr { $free - [overlap $box [$inst getBBox]] }]
-    }
+# density of each former region over its free area, and for a lane the share of its cells outside it
+foreach property [odb::dbProperty_getProperties $block] {
+  if { ![regexp {^region (.*)$} [$property getName] -> name] } {
+    continue
   }
-  set own 0.0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      set own [expr { $own + [area [$inst getBBox]] }]
-    }
-  }
+  lassign [$property getValue] x0 y0 x1 y1
+  set free [expr { double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu }]
   set inside 0.0
+  set own 0
+  set strays 0
   foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
     if { [[$inst getMaster] isBlock] } {
+      set dx [expr { min([$cell xMax], $x1) - max([$cell xMin], $x0) }]
+      set dy [expr { min([$cell yMax], $y1) - max([$cell yMin], $y0) }]
+      if { $dx > 0 && $dy > 0 } {
+        set free [expr { $free - double($dx) * $dy / $dbu / $dbu }]
+      }
       continue
     }
-    set cell [$inst getBBox]
     set x [expr { ([$cell xMin] + [$cell xMax]) / 2 }]
     set y [expr { ([$cell yMin] + [$cell yMax]) / 2 }]
-    if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+    set in [expr { $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 }]
+    if { $in } {
       set inside [expr { $inside + [area $cell] }]
     }
+    if { [regexp {^lane_(\d+)$} $name -> lane] && [regexp "(?:^|\[./\])u_lane_?$lane\[./\]" [$inst getName]] } {
+      incr own
+      incr strays [expr { !$in }]
+    }
   }
-  set line [format "region %-16s free %9.0f um2, own cells %5.1f%%, all cells %5.1f%%" [$region getName] $free \
-    [expr { 100 * $own / $free }] [expr { 100 * $inside / $free }]]
+  set line [format "region %-16s free %9.0f um2, cells %5.1f%%, own cells outside %d of %d" $name $free \
+    [expr { 100 * $inside / $free }] $strays $own]
   puts $line
   puts $report $line
 }

@@ -1,0 +1,18 @@
+source $::env(MVR_ROOT)/flow/scan_stitch.tcl
+
+# The lane regions guide global placement only. Repair and clock buffers join no group, and
+# legalization would drive every such cell out of a region, so the regions go now and their
+# boxes stay behind as properties for the density report.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  odb::dbStringProperty_create $block "region [$region getName]" \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
