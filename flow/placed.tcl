@@ -1,0 +1,2 @@
+source $::env(MVR_ROOT)/flow/report.tcl
+stage_report 3_place
