@@ -55,13 +55,16 @@ module mvr #(
   logic [4:0]          frame_shift;
   logic [6:0]          frame_clamp_x;
   logic [6:0]          frame_clamp_y;
+  logic [2:0]          frame_bottom_group;
+  logic [1:0]          frame_bottom_offset;
   logic [1:0]          frame_pass;
   logic [LANES-1:0]    lane_done;
   logic [11*LANES-1:0] lane_rows_retired;
   logic [LANES-1:0]    ref_pending;
   logic [LANES-1:0]    ref_can_take;
   logic [63:0]         ref_data;
-  logic [7:0]          ref_beat;
+  logic [6:0]          ref_third;
+  logic [1:0]          ref_residue;
   logic [2:0]          ref_group;
   logic [1:0]          ref_offset;
   logic [10:0]         ref_lines;
@@ -91,13 +94,16 @@ module mvr #(
     .frame_shift       (frame_shift),
     .frame_clamp_x     (frame_clamp_x),
     .frame_clamp_y     (frame_clamp_y),
+    .frame_bottom_group  (frame_bottom_group),
+    .frame_bottom_offset (frame_bottom_offset),
     .frame_pass        (frame_pass),
     .lane_done         (lane_done),
     .lane_rows_retired (lane_rows_retired),
     .ref_pending       (ref_pending),
     .ref_can_take      (ref_can_take),
     .ref_data          (ref_data),
-    .ref_beat          (ref_beat),
+    .ref_third         (ref_third),
+    .ref_residue       (ref_residue),
     .ref_group         (ref_group),
     .ref_offset        (ref_offset),
     .ref_lines         (ref_lines),
@@ -155,11 +161,14 @@ module mvr #(
     .frame_shift    (frame_shift),
     .frame_clamp_x  (frame_clamp_x),
     .frame_clamp_y  (frame_clamp_y),
+    .frame_bottom_group  (frame_bottom_group),
+    .frame_bottom_offset (frame_bottom_offset),
     .frame_pass     (frame_pass),
     .ref_pending    (ref_pending[0]),
     .ref_can_take   (ref_can_take[0]),
     .ref_data       (ref_data),
-    .ref_beat       (ref_beat),
+    .ref_third      (ref_third),
+    .ref_residue    (ref_residue),
     .ref_group      (ref_group),
     .ref_offset     (ref_offset),
     .ref_lines      (ref_lines),
@@ -191,11 +200,14 @@ module mvr #(
     .frame_shift    (frame_shift),
     .frame_clamp_x  (frame_clamp_x),
     .frame_clamp_y  (frame_clamp_y),
+    .frame_bottom_group  (frame_bottom_group),
+    .frame_bottom_offset (frame_bottom_offset),
     .frame_pass     (frame_pass),
     .ref_pending    (ref_pending[1]),
     .ref_can_take   (ref_can_take[1]),
     .ref_data       (ref_data),
-    .ref_beat       (ref_beat),
+    .ref_third      (ref_third),
+    .ref_residue    (ref_residue),
     .ref_group      (ref_group),
     .ref_offset     (ref_offset),
     .ref_lines      (ref_lines),
@@ -228,11 +240,14 @@ module mvr #(
       .frame_shift    (frame_shift),
       .frame_clamp_x  (frame_clamp_x),
       .frame_clamp_y  (frame_clamp_y),
+      .frame_bottom_group  (frame_bottom_group),
+      .frame_bottom_offset (frame_bottom_offset),
       .frame_pass     (frame_pass),
       .ref_pending    (ref_pending[2]),
       .ref_can_take   (ref_can_take[2]),
       .ref_data       (ref_data),
-      .ref_beat       (ref_beat),
+      .ref_third      (ref_third),
+    .ref_residue    (ref_residue),
       .ref_group      (ref_group),
       .ref_offset     (ref_offset),
       .ref_lines      (ref_lines),
@@ -266,11 +281,14 @@ module mvr #(
       .frame_shift    (frame_shift),
       .frame_clamp_x  (frame_clamp_x),
       .frame_clamp_y  (frame_clamp_y),
+      .frame_bottom_group  (frame_bottom_group),
+      .frame_bottom_offset (frame_bottom_offset),
       .frame_pass     (frame_pass),
       .ref_pending    (ref_pending[3]),
       .ref_can_take   (ref_can_take[3]),
       .ref_data       (ref_data),
-      .ref_beat       (ref_beat),
+      .ref_third      (ref_third),
+    .ref_residue    (ref_residue),
       .ref_group      (ref_group),
       .ref_offset     (ref_offset),
       .ref_lines      (ref_lines),

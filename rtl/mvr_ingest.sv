@@ -21,6 +21,8 @@ module mvr_ingest #(
   output logic [4:0]            frame_shift,
   output logic [6:0]            frame_clamp_x,
   output logic [6:0]            frame_clamp_y,
+  output logic [2:0]            frame_bottom_group,
+  output logic [1:0]            frame_bottom_offset,
   output logic [1:0]            frame_pass,
 
   input  logic [LANES-1:0]      lane_done,
@@ -29,7 +31,8 @@ module mvr_ingest #(
   output logic [LANES-1:0]      ref_pending,
   input  logic [LANES-1:0]      ref_can_take,
   output logic [63:0]           ref_data,
-  output logic [7:0]            ref_beat,
+  output logic [6:0]            ref_third,
+  output logic [1:0]            ref_residue,
   output logic [2:0]            ref_group,
   output logic [1:0]            ref_offset,
   output logic [10:0]           ref_lines,
@@ -123,7 +126,25 @@ module mvr_ingest #(
   assign drop_cur = pair_ready && (pair_distance == 2'd1 || pair_distance == 2'd2);
   assign drop_ref = pair_ready && pair_distance == 2'd3;
 
-  // shadow configuration
+  // shadow configuration; the window slot of the last line follows from its
+  // residues by 8 and by 3 over the next two cycles, and the lanes take all
+  // of it with frame_start
+  logic        frame_prepare;
+  logic        frame_residue;
+  logic        frame_slot;
+  logic [10:0] final_line;
+  logic [2:0]  last_octet;
+  logic [1:0]  last_residue;
+  logic [4:0]  last_slot;
+
+
+  always_comb begin
+    last_slot = 5'd0;
+    for (int l = 0; l < 24; l++) begin
+      if (last_octet == 3'(l % 8) && last_residue == 2'(l % 3)) last_slot = 5'(l);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_width <= 11'd8;
@@ -132,9 +153,31 @@ module mvr_ingest #(
       frame_shift <= 5'd0;
       frame_clamp_x <= 7'd0;
       frame_clamp_y <= 7'd0;
+      frame_bottom_group <= 3'd0;
+      frame_bottom_offset <= 2'd0;
+      frame_prepare <= 1'b0;
+      frame_residue <= 1'b0;
+      frame_slot <= 1'b0;
       frame_start <= 1'b0;
+      final_line <= 11'd0;
+      last_octet <= 3'd0;
+      last_residue <= 2'd0;
     end else begin
-      frame_start <= start;
+      frame_prepare <= start;
+      frame_residue <= frame_prepare;
+      frame_slot <= frame_residue;
+      frame_start <= frame_slot;
+      if (frame_prepare) begin
+        final_line <= frame_height - 11'd1;
+      end
+      if (frame_residue) begin
+        last_octet <= final_line[2:0];
+        last_residue <= 2'(final_line % 11'd3);
+      end
+      if (frame_slot) begin
+        frame_bottom_group <= 3'(last_slot / 5'd3);
+        frame_bottom_offset <= last_residue;
+      end
       if (start) begin
         frame_width <= decoded_width;
         frame_height <= decoded_height;
@@ -175,39 +218,36 @@ module mvr_ingest #(
   end
 
   // frame retirement
-  logic [2:0]          settle;
-  logic [10:0]         rows_retired;
-  logic [10:0]         rows_retired_min;
-  logic [11*LANES-1:0] lane_retired;
-
-  always_comb begin
-    rows_retired_min = lane_retired[10:0];
-    for (int l = 1; l < LANES; l++) begin
-      if (lane_retired[11*l +: 11] < rows_retired_min) begin
-        rows_retired_min = lane_retired[11*l +: 11];
-      end
+  function automatic logic all_retired(input logic [11*LANES-1:0] retired,
+                                       input logic [10:0] line);
+    logic clear;
+    clear = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (retired[11*l +: 11] < line) clear = 1'b0;
     end
-  end
+    return clear;
+  endfunction
+
+  logic [3:0]          settle;
+  logic [11*LANES-1:0] lane_retired;
 
   // the lanes take a few cycles to load a new frame, so their reports are
   // ignored until then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_busy <= 1'b0;
-      settle <= 3'd0;
-      rows_retired <= 11'd0;
+      settle <= 4'd0;
       lane_retired <= '0;
     end else begin
       if (start) begin
         frame_busy <= 1'b1;
-        settle <= 3'd5;
-      end else if (settle != 3'd0) begin
-        settle <= settle - 3'd1;
+        settle <= 4'd10;
+      end else if (settle != 4'd0) begin
+        settle <= settle - 4'd1;
       end else if (&lane_done) begin
         frame_busy <= 1'b0;
       end
-      lane_retired <= lane_rows_retired;
-      rows_retired <= (start || settle != 3'd0) ? 11'd0 : rows_retired_min;
+      lane_retired <= (start || settle != 4'd0) ? '0 : lane_rows_retired;
     end
   end
 
@@ -298,6 +338,8 @@ module mvr_ingest #(
   end
 
   // reference beats to the lanes' windows
+  logic             ref_valid;
+  logic             ref_done;
   logic [LANES-1:0] ref_take;
   logic [LANES-1:0] ref_left;
   logic [LANES-1:0] ref_mask;
@@ -307,17 +349,36 @@ module mvr_ingest #(
   logic             ref_gate;
   logic             ref_load;
   logic [7:0]       ref_next_beat;
+  logic [6:0]       ref_next_third;
+  logic [1:0]       ref_next_residue;
   logic [10:0]      ref_next_line;
   logic [2:0]       ref_next_group;
   logic [1:0]       ref_next_offset;
-  logic [1:0]       ref_lines_step;
 
   assign ref_take = ref_pending & ref_can_take;
   assign ref_left = ref_pending & ~ref_take;
+  assign ref_done = ref_valid && ref_left == '0;
 
-  // a line replaces the one 24 lines above it, which rows up to 15 lines
-  // above it may still read
-  assign ref_gate = ref_next_line < 11'd24 || ref_next_line <= rows_retired + 11'd14;
+  // A reference line replaces the one 24 lines above it, which rows up to 15
+  // lines above it may still read. The test is registered for the line being
+  // loaded and the one after it, since either can be current next cycle.
+  logic ref_clear;
+  logic ref_clear_after;
+  logic ref_line_moved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_clear <= 1'b0;
+      ref_clear_after <= 1'b0;
+      ref_line_moved <= 1'b0;
+    end else begin
+      ref_clear <= all_retired(lane_retired, ref_next_line - 11'd14);
+      ref_clear_after <= all_retired(lane_retired, ref_next_line - 11'd13);
+      ref_line_moved <= ref_load && ref_line_end_next;
+    end
+  end
+
+  assign ref_gate = ref_next_line < 11'd24 || (ref_line_moved ? ref_clear_after : ref_clear);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -331,35 +392,50 @@ module mvr_ingest #(
 
   assign ref_line_end_next = ref_next_beat == last_beat;
   assign ref_frame_end = ref_line_end_next && ref_next_line == last_line;
-  assign ref_load = ref_in_frame && ref_head_valid && ref_left == '0 && ref_gate;
-  assign ref_lines_step = {1'b0, ref_pending != '0 && ref_left == '0 && ref_line_end}
-                        + {1'b0, ref_load && ref_mask == '0 && ref_line_end_next};
+  assign ref_load = ref_in_frame && ref_head_valid && (!ref_valid || ref_done) && ref_gate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_in_frame <= 1'b0;
+      ref_valid <= 1'b0;
       ref_pending <= '0;
       ref_next_beat <= 8'd0;
+      ref_next_third <= 7'd0;
+      ref_next_residue <= 2'd2;
       ref_next_line <= 11'd0;
       ref_next_group <= 3'd0;
       ref_next_offset <= 2'd0;
       ref_lines <= 11'd0;
     end else begin
-      if (start) begin
+      if (frame_start) begin
         ref_in_frame <= 1'b1;
       end else if (ref_load && ref_frame_end) begin
         ref_in_frame <= 1'b0;
       end
 
+      ref_valid <= ref_load || (ref_valid && !ref_done);
       ref_pending <= ref_load ? ref_mask : ref_left;
 
+      // the window word of a beat is its index plus two, less a multiple of 60,
+      // so its quotient and residue by three are counted here once for all lanes
       if (start) begin
         ref_next_beat <= 8'd0;
+        ref_next_third <= 7'd0;
+        ref_next_residue <= 2'd2;
         ref_next_line <= 11'd0;
         ref_next_group <= 3'd0;
         ref_next_offset <= 2'd0;
       end else if (ref_load) begin
         ref_next_beat <= ref_line_end_next ? 8'd0 : ref_next_beat + 8'd1;
+        if (ref_line_end_next) begin
+          ref_next_third <= 7'd0;
+          ref_next_residue <= 2'd2;
+        end else if (ref_next_residue == 2'd2) begin
+          ref_next_third <= ref_next_third + 7'd1;
+          ref_next_residue <= 2'd0;
+        end else begin
+          ref_next_residue <= ref_next_residue + 2'd1;
+        end
         if (ref_line_end_next) begin
           ref_next_line <= ref_next_line + 11'd1;
           ref_next_offset <= (ref_next_offset == 2'd2) ? 2'd0 : ref_next_offset + 2'd1;
@@ -369,14 +445,19 @@ module mvr_ingest #(
         end
       end
 
-      ref_lines <= start ? 11'd0 : ref_lines + {9'd0, ref_lines_step};
+      if (start) begin
+        ref_lines <= 11'd0;
+      end else if (ref_done && ref_line_end) begin
+        ref_lines <= ref_lines + 11'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (ref_load) begin
       ref_data <= ref_head[63:0];
-      ref_beat <= ref_next_beat;
+      ref_third <= ref_next_third;
+      ref_residue <= ref_next_residue;
       ref_group <= ref_next_group;
       ref_offset <= ref_next_offset;
       ref_line_end <= ref_line_end_next;
@@ -390,9 +471,25 @@ module mvr_ingest #(
   logic        cur_gate;
   logic        cur_frame_end;
 
-  // a line replaces the one six lines above it, which rows up to five lines
-  // above it may still read
-  assign cur_gate = cur_next_line < 11'd6 || cur_next_line <= rows_retired + 11'd4;
+  // a current line replaces the one six lines above it, which rows up to five
+  // lines above it may still read
+  logic cur_clear;
+  logic cur_clear_after;
+  logic cur_line_moved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_clear <= 1'b0;
+      cur_clear_after <= 1'b0;
+      cur_line_moved <= 1'b0;
+    end else begin
+      cur_clear <= all_retired(lane_retired, cur_next_line - 11'd4);
+      cur_clear_after <= all_retired(lane_retired, cur_next_line - 11'd3);
+      cur_line_moved <= cur_valid && cur_ready && cur_line_end;
+    end
+  end
+
+  assign cur_gate = cur_next_line < 11'd6 || (cur_line_moved ? cur_clear_after : cur_clear);
   assign cur_valid = cur_in_frame && cur_head_valid && cur_gate;
   assign cur_sram = (cur_line_mod6 >= 3'd3) ? 2'(cur_line_mod6 - 3'd3) : cur_line_mod6[1:0];
   assign cur_address = {cur_line_mod6 >= 3'd3, cur_next_beat};
@@ -407,7 +504,7 @@ module mvr_ingest #(
       cur_next_line <= 11'd0;
       cur_line_mod6 <= 3'd0;
     end else begin
-      if (start) begin
+      if (frame_start) begin
         cur_in_frame <= 1'b1;
       end else if (cur_valid && cur_ready && cur_frame_end) begin
         cur_in_frame <= 1'b0;
@@ -430,8 +527,8 @@ module mvr_ingest #(
   // skid heads: beats ahead of a frame start are dropped, and a dropped
   // marker beat restarts the search
   assign ref_pop = ref_in_frame ? ref_load
-                 : (ref_head_valid && (!ref_head_first || drop_ref));
+                 : (ref_head_valid && ((!frame_busy && !ref_head_first) || drop_ref));
   assign cur_pop = cur_in_frame ? (cur_valid && cur_ready)
-                 : (cur_head_valid && (!cur_head_cfg || drop_cur || start));
+                 : (cur_head_valid && ((!frame_busy && !cur_head_cfg) || drop_cur || start));
 
 endmodule

@@ -13,12 +13,15 @@ module mvr_lane #(
   input  logic [4:0]   frame_shift,
   input  logic [6:0]   frame_clamp_x,
   input  logic [6:0]   frame_clamp_y,
+  input  logic [2:0]   frame_bottom_group,
+  input  logic [1:0]   frame_bottom_offset,
   input  logic [1:0]   frame_pass,
 
   input  logic         ref_pending,
   output logic         ref_can_take,
   input  logic [63:0]  ref_data,
-  input  logic [7:0]   ref_beat,
+  input  logic [6:0]   ref_third,
+  input  logic [1:0]   ref_residue,
   input  logic [2:0]   ref_group,
   input  logic [1:0]   ref_offset,
   input  logic [10:0]  ref_lines,
@@ -47,13 +50,11 @@ module mvr_lane #(
   logic [11:0] start_next;
   logic [10:0] beyond_next;
   logic [8:0]  width_next;
-  logic [10:0] last_line;
 
   assign stripe_next = 3'(frame_pass * 3'(LANES) + 3'(INDEX));
   assign start_next = 12'd480 * {9'd0, stripe_next};
   assign beyond_next = frame_width - start_next[10:0];
   assign width_next = (beyond_next > 11'd480) ? 9'd480 : beyond_next[8:0];
-  assign last_line = frame_height - 11'd1;
 
   logic        config_clk;
   logic [10:0] width;
@@ -63,11 +64,13 @@ module mvr_lane #(
   logic [6:0]  clamp_x;
   logic [6:0]  clamp_y;
   logic [1:0]  stripe;
+  logic [6:0]  stripe_third;
   logic [10:0] stripe_span;
   logic [10:0] stripe_start;
   logic [8:0]  stripe_width;
   logic [8:0]  stagger;
-  logic [4:0]  bottom_slot;
+  logic [2:0]  bottom_group;
+  logic [1:0]  bottom_offset;
 
   mvr_clock_gate u_config_gate (
     .clk         (clk),
@@ -85,11 +88,13 @@ module mvr_lane #(
       clamp_x <= 7'd0;
       clamp_y <= 7'd0;
       stripe <= 2'd0;
+      stripe_third <= 7'd0;
       stripe_span <= 11'd0;
       stripe_start <= 11'd0;
       stripe_width <= 9'd0;
       stagger <= 9'd0;
-      bottom_slot <= 5'd0;
+      bottom_group <= 3'd0;
+      bottom_offset <= 2'd0;
     end else begin
       width <= frame_width;
       height <= frame_height;
@@ -98,12 +103,14 @@ module mvr_lane #(
       clamp_x <= frame_clamp_x;
       clamp_y <= frame_clamp_y;
       stripe <= stripe_next[1:0];
+      stripe_third <= 7'd20 * {4'd0, stripe_next};
       stripe_span <= beyond_next - 11'd1;
       stripe_start <= start_next[10:0];
       stripe_width <= width_next;
       // a third of a row, a little under, for the stagger of row starts
       stagger <= {2'b00, width_next[8:2]} + {4'd0, width_next[8:4]} + {6'd0, width_next[8:6]};
-      bottom_slot <= 5'(last_line % 11'd24);
+      bottom_group <= frame_bottom_group;
+      bottom_offset <= frame_bottom_offset;
     end
   end
 
@@ -158,10 +165,7 @@ module mvr_lane #(
   logic         issued;
   logic [26:0]  first_address;
   logic [2:0]   second_enable;
-  logic [26:0]  second_address;
-  logic [2:0]   third_enable;
-  logic [26:0]  third_address;
-  logic [2:0]   read_rotation;
+  logic [59:0]  later_reads;
   logic [2:0]   read_offset;
   logic [95:0]  first_read;
   logic [95:0]  second_read;
@@ -176,17 +180,15 @@ module mvr_lane #(
     .issued         (issued),
     .first_address  (first_address),
     .second_enable  (second_enable),
-    .second_address (second_address),
-    .third_enable   (third_enable),
-    .third_address  (third_address),
-    .stripe         (stripe),
+    .later_reads    (later_reads),
+    .stripe_third   (stripe_third),
     .write_pending  (ref_pending),
     .write_free     (ref_can_take),
     .write_data     (ref_data),
-    .write_beat     (ref_beat),
+    .write_third    (ref_third),
+    .write_residue  (ref_residue),
     .write_group    (ref_group),
     .write_offset   (ref_offset),
-    .rotation       (read_rotation),
     .offset         (read_offset),
     .first_read     (first_read),
     .second_read    (second_read),
@@ -223,7 +225,8 @@ module mvr_lane #(
     .stagger        (stagger),
     .width          (width),
     .height         (height),
-    .bottom_slot    (bottom_slot),
+    .bottom_group   (bottom_group),
+    .bottom_offset  (bottom_offset),
     .ref_lines      (ref_lines),
     .cur_lines      (cur_lines),
     .room           (room),
@@ -232,10 +235,7 @@ module mvr_lane #(
     .issued         (issued),
     .first_address  (first_address),
     .second_enable  (second_enable),
-    .second_address (second_address),
-    .third_enable   (third_enable),
-    .third_address  (third_address),
-    .read_rotation  (read_rotation),
+    .later_reads    (later_reads),
     .read_offset    (read_offset),
     .first_read     (first_read),
     .second_read    (second_read),

@@ -16,7 +16,8 @@ module mvr_lane_control #(
   input  logic [8:0]   stagger,
   input  logic [10:0]  width,
   input  logic [10:0]  height,
-  input  logic [4:0]   bottom_slot,
+  input  logic [2:0]   bottom_group,
+  input  logic [1:0]   bottom_offset,
 
   input  logic [10:0]  ref_lines,
   input  logic [10:0]  cur_lines,
@@ -27,10 +28,7 @@ module mvr_lane_control #(
   output logic         issued,
   output logic [26:0]  first_address,
   output logic [2:0]   second_enable,
-  output logic [26:0]  second_address,
-  output logic [2:0]   third_enable,
-  output logic [26:0]  third_address,
-  output logic [2:0]   read_rotation,
+  output logic [59:0]  later_reads,
   output logic [2:0]   read_offset,
   input  logic [95:0]  first_read,
   input  logic [95:0]  second_read,
@@ -74,6 +72,10 @@ module mvr_lane_control #(
   logic [10:0] row_line [3];
   logic [4:0]  row_slot [3];
   logic [8:0]  column [3];
+  logic [10:0] room_right [3];
+  logic [4:0]  word_quotient [3];
+  logic [1:0]  word_remainder [3];
+  logic        last_issued [3];
   logic [15:0] held [3];
   logic        ref_ready [3];
   logic        cur_ready [3];
@@ -96,19 +98,30 @@ module mvr_lane_control #(
   logic [1:0]  row_last;
   logic [15:0] start_vector;
   logic        start_ready;
+  logic        start_allowed;
   logic        start_row;
+  logic        started;
   logic [1:0]  start_index;
 
+  // the decision to start a row is registered, and a start blocks the next
+  // cycle so that the decision is always taken on the state after a start
   assign start_index = !active[0] ? 2'd0 : !active[1] ? 2'd1 : 2'd2;
-  assign start_row = running && row_next < height && !(active[0] && active[1] && active[2])
-                     && (row_next == 11'd0
-                         || (start_ready && column[row_last] >= stagger));
+  assign start_row = start_allowed && !started && !(active[0] && active[1] && active[2]);
 
   // lines and memories of the new row's current neighbourhood
   logic [2:0] line_mod6 [3];
   logic [1:0] line_sram [3];
   logic [2:0] start_enable;
   logic [2:0] start_half;
+  logic [1:0] start_source [3];
+  logic [2:0] next_enable;
+  logic [2:0] next_half;
+
+  always_ff @(posedge clk) begin
+    start_enable <= next_enable;
+    start_half <= next_half;
+    start_source <= line_sram;
+  end
 
   always_comb begin
     line_mod6[0] = (row_next == 11'd0) ? row_next_mod6
@@ -116,12 +129,12 @@ module mvr_lane_control #(
     line_mod6[1] = row_next_mod6;
     line_mod6[2] = (row_next == height - 11'd1) ? row_next_mod6
                  : (row_next_mod6 == 3'd5) ? 3'd0 : row_next_mod6 + 3'd1;
-    start_enable = 3'b000;
-    start_half = 3'b000;
+    next_enable = 3'b000;
+    next_half = 3'b000;
     for (int i = 0; i < 3; i++) begin
       line_sram[i] = (line_mod6[i] >= 3'd3) ? 2'(line_mod6[i] - 3'd3) : line_mod6[i][1:0];
-      start_enable[line_sram[i]] = 1'b1;
-      start_half[line_sram[i]] = line_mod6[i] >= 3'd3;
+      next_enable[line_sram[i]] = 1'b1;
+      next_half[line_sram[i]] = line_mod6[i] >= 3'd3;
     end
   end
 
@@ -145,6 +158,32 @@ module mvr_lane_control #(
     end
   end
 
+  // position of the row whose turn comes, taken in phase 2 so that the
+  // constants below start from registers
+  logic        snapshot_clk;
+  logic [8:0]  snap_column;
+  logic [4:0]  snap_quotient;
+  logic [1:0]  snap_remainder;
+  logic [10:0] snap_room_right;
+  logic [4:0]  snap_slot;
+  logic [10:0] snap_line;
+
+  mvr_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snap_column <= column[turn];
+    snap_quotient <= word_quotient[turn];
+    snap_remainder <= word_remainder[turn];
+    snap_room_right <= room_right[turn];
+    snap_slot <= row_slot[turn];
+    snap_line <= row_line[turn];
+  end
+
   // constants of the next vector of the row whose turn comes, loaded in phase 3
   logic signed [5:0] offset_less_one;
   logic signed [5:0] left_limit;
@@ -155,51 +194,50 @@ module mvr_lane_control #(
   logic [3:0]        right_room;
   logic [53:0]       low_address;
   logic [5:0]        word_residue;
+  logic [17:0]       slot_residue;
   logic [2:0]        base_group;
   logic [1:0]        base_offset;
   logic [4:0]        top_limit;
   logic [4:0]        bottom_limit;
-  logic [8:0]        place;
-  logic [10:0]       remaining;
   logic [4:0]        base_slot;
   logic [10:0]       below;
 
   always_comb begin
-    place = column[turn] + 9'd16;
-    remaining = stripe_span - {2'b00, column[turn]};
-    left_room = (stripe == 2'd0) ? saturate({2'b00, column[turn]}) : 4'd15;
-    right_room = saturate(remaining);
-    offset_less_one = $signed({3'b000, place[2:0]}) - 6'sd1;
+    left_room = (stripe == 2'd0) ? saturate({2'b00, snap_column}) : 4'd15;
+    right_room = saturate(snap_room_right);
+    offset_less_one = $signed({3'b000, snap_column[2:0]}) - 6'sd1;
     left_limit = 6'sd1 - $signed({2'b00, left_room});
     right_limit = 6'sd1 + $signed({2'b00, right_room});
-    left_position = $signed({3'b000, place[2:0]}) - $signed({2'b00, left_room});
-    right_position = $signed({3'b000, place[2:0]}) + $signed({2'b00, right_room});
+    left_position = $signed({3'b000, snap_column[2:0]}) - $signed({2'b00, left_room});
+    right_position = $signed({3'b000, snap_column[2:0]}) + $signed({2'b00, right_room});
 
     // low address bits of the first read in each memory, for the first three
-    // words the patch can start in
+    // words the patch can start in, from the word of the pixel's column (the
+    // window starts two words before the stripe)
     for (int d = 0; d < 3; d++) begin
-      logic [5:0] candidate;
       logic [4:0] quotient;
+      logic [2:0] remainder_sum;
       logic [1:0] remainder;
-      candidate = place[8:3] + 6'(d) - 6'd2;
-      quotient = 5'(candidate / 6'd3);
-      remainder = 2'(candidate % 6'd3);
+      remainder_sum = {1'b0, snap_remainder} + 3'(d);
+      remainder = (remainder_sum >= 3'd3) ? 2'(remainder_sum - 3'd3) : remainder_sum[1:0];
+      quotient = snap_quotient + {4'd0, remainder_sum >= 3'd3};
       word_residue[2*d +: 2] = remainder;
       for (int b = 0; b < 3; b++) begin
         logic [2:0] slot_sum;
         logic [1:0] slot_offset;
         slot_sum = 3'(b) + 3'd3 - {1'b0, remainder};
         slot_offset = (slot_sum >= 3'd3) ? 2'(slot_sum - 3'd3) : slot_sum[1:0];
+        slot_residue[6*d + 2*b +: 2] = slot_offset;
         low_address[18*d + 6*b +: 6] = 6'd21 * {4'd0, slot_offset} + {1'b0, quotient}
                                        + {5'd0, {1'b0, remainder} > 3'(b)};
       end
     end
 
-    base_slot = (row_slot[turn] >= 5'd9) ? row_slot[turn] - 5'd9 : row_slot[turn] + 5'd15;
-    below = height - 11'd1 - row_line[turn];
+    base_slot = (snap_slot >= 5'd9) ? snap_slot - 5'd9 : snap_slot + 5'd15;
+    below = height - 11'd1 - snap_line;
     base_group = 3'(base_slot / 5'd3);
     base_offset = 2'(base_slot % 5'd3);
-    top_limit = (row_line[turn] < 11'd9) ? 5'(11'd9 - row_line[turn]) : 5'd0;
+    top_limit = (snap_line < 11'd9) ? 5'(11'd9 - snap_line) : 5'd0;
     bottom_limit = (below > 11'd22) ? 5'd31 : 5'(below + 11'd9);
   end
 
@@ -213,6 +251,7 @@ module mvr_lane_control #(
   logic [3:0]        turn_right_room;
   logic [53:0]       turn_low_address;
   logic [5:0]        turn_word_residue;
+  logic [17:0]       turn_slot_residue;
   logic [2:0]        turn_base_group;
   logic [1:0]        turn_base_offset;
   logic [4:0]        turn_top_limit;
@@ -220,6 +259,7 @@ module mvr_lane_control #(
   logic [3:0]        turn_top_room;
   logic [3:0]        turn_bottom_room;
   logic [15:0]       turn_vector;
+  logic [15:0]       turn_bypass;
   logic [14:0]       turn_tag;
 
   mvr_clock_gate u_turn_gate (
@@ -239,28 +279,29 @@ module mvr_lane_control #(
     turn_right_room <= right_room;
     turn_low_address <= low_address;
     turn_word_residue <= word_residue;
+    turn_slot_residue <= slot_residue;
     turn_base_group <= base_group;
     turn_base_offset <= base_offset;
     turn_top_limit <= top_limit;
     turn_bottom_limit <= bottom_limit;
-    turn_top_room <= saturate(row_line[turn]);
+    turn_top_room <= saturate(snap_line);
     turn_bottom_room <= saturate(below);
-    turn_vector <= held[turn];
-    turn_tag <= {column[turn] == 9'd0, column[turn] == stripe_width - 9'd1, turn,
-                 stripe_start + {2'b00, column[turn]}};
+    turn_vector <= last_issued[turn] ? 16'd0 : held[turn];
+    turn_bypass <= {16{last_issued[turn]}};
+    turn_tag <= {snap_column == 9'd0, snap_column == stripe_width - 9'd1, turn,
+                 stripe_start + {2'b00, snap_column}};
   end
 
   // cycle 0: the row's start vector comes straight from the datapath when the
-  // row's previous vector has just completed
+  // row's previous vector, issued one turn ago, has just completed. The select
+  // has a register for each bit, so that it costs one gate on the row loop.
   logic [15:0] vector;
-  logic [2:0]  rotation;
   logic [4:0]  line_select;
   logic [2:0]  column_offset;
   logic [4:0]  column_select;
-  logic [2:0]  third_enable_next;
-  logic [26:0] third_address_next;
+  logic [59:0] later_reads_next;
 
-  assign vector = out_valid ? {out_vy, out_vx} : turn_vector;
+  assign vector = ({out_vy, out_vx} & turn_bypass) | turn_vector;
 
   mvr_patch_address u_address (
     .whole_x         (vector[7:3]),
@@ -273,21 +314,19 @@ module mvr_lane_control #(
     .left_room       (turn_left_room),
     .right_room      (turn_right_room),
     .low_address     (turn_low_address),
+    .slot_residue    (turn_slot_residue),
     .word_residue    (turn_word_residue),
     .base_group      (turn_base_group),
     .base_offset     (turn_base_offset),
     .top_limit       (turn_top_limit),
     .bottom_limit    (turn_bottom_limit),
-    .bottom_group    (3'(bottom_slot / 5'd3)),
-    .bottom_offset   (2'(bottom_slot % 5'd3)),
+    .bottom_group    (bottom_group),
+    .bottom_offset   (bottom_offset),
     .top_room        (turn_top_room),
     .bottom_room     (turn_bottom_room),
     .first_address   (first_address),
     .second_enable   (second_enable),
-    .second_address  (second_address),
-    .third_enable    (third_enable_next),
-    .third_address   (third_address_next),
-    .rotation        (rotation),
+    .later_reads     (later_reads_next),
     .line_select     (line_select),
     .column_offset   (column_offset),
     .column_select   (column_select)
@@ -319,9 +358,7 @@ module mvr_lane_control #(
   end
 
   always_ff @(posedge stage_clk) begin
-    third_enable <= third_enable_next;
-    third_address <= third_address_next;
-    read_rotation <= rotation;
+    later_reads <= later_reads_next;
     read_offset <= column_offset;
     stage_line_select <= line_select;
     stage_column_select <= column_select;
@@ -446,6 +483,8 @@ module mvr_lane_control #(
       row_next_mod6 <= 3'd0;
       row_last <= 2'd0;
       start_ready <= 1'b0;
+      start_allowed <= 1'b0;
+      started <= 1'b0;
       rows_retired <= 11'd0;
       for (int r = 0; r < 3; r++) begin
         active[r] <= 1'b0;
@@ -456,6 +495,9 @@ module mvr_lane_control #(
         ref_ready[r] <= 1'b0;
         cur_ready[r] <= 1'b0;
         column[r] <= 9'd0;
+        word_quotient[r] <= 5'd0;
+        word_remainder[r] <= 2'd0;
+        last_issued[r] <= 1'b0;
       end
     end else begin
       if (frame_start) begin
@@ -468,6 +510,9 @@ module mvr_lane_control #(
         running <= 1'b0;
       end
 
+      start_allowed <= running && row_next < height
+                       && (row_next == 11'd0 || (start_ready && column[row_last] >= stagger));
+      started <= start_row;
       if (start_row) begin
         row_next <= row_next + 11'd1;
         row_next_slot <= (row_next_slot == 5'd23) ? 5'd0 : row_next_slot + 5'd1;
@@ -490,6 +535,9 @@ module mvr_lane_control #(
           active[r] <= 1'b1;
           all_issued[r] <= 1'b0;
           column[r] <= 9'd0;
+          word_quotient[r] <= 5'd0;
+          word_remainder[r] <= 2'd0;
+          last_issued[r] <= 1'b0;
           primes[r] <= 2'd3;
           group_valid[r] <= 1'b0;
           before_frame[r] <= stripe == 2'd0;
@@ -499,8 +547,17 @@ module mvr_lane_control #(
           if (out_valid && out_last && out_slot == 2'(r)) begin
             active[r] <= 1'b0;
           end
+          if (phase == 2'd0 && slot == 2'(r)) begin
+            last_issued[r] <= issued;
+          end
           if (issue_shift[r]) begin
             column[r] <= column[r] + 9'd1;
+            if (column[r][2:0] == 3'd7) begin
+              word_remainder[r] <= (word_remainder[r] == 2'd2) ? 2'd0 : word_remainder[r] + 2'd1;
+              if (word_remainder[r] == 2'd2) begin
+                word_quotient[r] <= word_quotient[r] + 5'd1;
+              end
+            end
             if (column[r] == stripe_width - 9'd1) begin
               all_issued[r] <= 1'b1;
             end
@@ -529,6 +586,7 @@ module mvr_lane_control #(
 
     for (int r = 0; r < 3; r++) begin
       if (start_row && start_index == 2'(r)) begin
+        room_right[r] <= stripe_span;
         row_line[r] <= row_next;
         row_slot[r] <= row_next_slot;
         held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
@@ -536,9 +594,12 @@ module mvr_lane_control #(
         read_enable[r] <= start_enable;
         read_half[r] <= start_half;
         for (int i = 0; i < 3; i++) begin
-          source[r][i] <= line_sram[i];
+          source[r][i] <= start_source[i];
         end
       end else begin
+        if (issue_shift[r]) begin
+          room_right[r] <= room_right[r] - 11'd1;
+        end
         if (out_valid && out_slot == 2'(r)) begin
           held[r] <= {out_vy, out_vx};
         end

@@ -11,6 +11,7 @@ module mvr_patch_address (
   input  logic [3:0]        left_room,
   input  logic [3:0]        right_room,
   input  logic [53:0]       low_address,
+  input  logic [17:0]       slot_residue,
   input  logic [5:0]        word_residue,
 
   // line constants of the row
@@ -25,10 +26,7 @@ module mvr_patch_address (
 
   output logic [26:0]       first_address,
   output logic [2:0]        second_enable,
-  output logic [26:0]       second_address,
-  output logic [2:0]        third_enable,
-  output logic [26:0]       third_address,
-  output logic [2:0]        rotation,
+  output logic [59:0]       later_reads,
   output logic [4:0]        line_select,
   output logic [2:0]        column_offset,
   output logic [4:0]        column_select
@@ -38,13 +36,6 @@ module mvr_patch_address (
     return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
   endfunction
 
-  function automatic logic signed [5:0] limit(input logic signed [5:0] value,
-                                                input logic [3:0] low,
-                                                input logic [3:0] high);
-    if (value < -$signed({2'b00, low})) return -$signed({2'b00, low});
-    if (value > $signed({2'b00, high})) return $signed({2'b00, high});
-    return value;
-  endfunction
 
   logic signed [5:0] step_x;
   logic signed [5:0] step_y;
@@ -53,144 +44,142 @@ module mvr_patch_address (
   assign step_y = {whole_y[4], whole_y};
 
   // first column of the patch, as a position within the word of the pixel
-  logic signed [5:0] free_position;
   logic signed [5:0] position;
   logic [2:0]        choice;
-  logic [1:0]        first_residue;
 
-  assign free_position = offset_less_one + step_x;
   assign position = (step_x < left_limit) ? left_position
-                  : (step_x > right_limit) ? right_position : free_position;
+                  : (step_x > right_limit) ? right_position : offset_less_one + step_x;
   assign choice = position[5:3] + 3'd2;
 
-  // A word three further on has the same residue and one more address, so
-  // the table of the first three candidates covers all six.
-  logic [5:0] low_candidate [6][3];
-  logic [1:0] residue_candidate [6];
+  // The table holds the first three words the patch can start in. A word
+  // three further on has the same residue and one more address, so the table
+  // covers the first word (choice) and the second (choice + 1).
   logic [5:0] low_first [3];
   logic [5:0] low_second [3];
-  logic [1:0] second_residue;
+  logic [1:0] slot_first [3];
+  logic [1:0] slot_second [3];
+  logic [1:0] first_residue;
 
   always_comb begin
-    for (int d = 0; d < 3; d++) begin
-      residue_candidate[d] = word_residue[2*d +: 2];
-      residue_candidate[d + 3] = word_residue[2*d +: 2];
-      for (int b = 0; b < 3; b++) begin
-        low_candidate[d][b] = low_address[18*d + 6*b +: 6];
-        low_candidate[d + 3][b] = low_address[18*d + 6*b +: 6] + 6'd1;
-      end
-    end
     first_residue = 2'd0;
-    second_residue = 2'd0;
     for (int b = 0; b < 3; b++) begin
       low_first[b] = 6'd0;
       low_second[b] = 6'd0;
+      slot_first[b] = 2'd0;
+      slot_second[b] = 2'd0;
     end
     for (int d = 0; d < 5; d++) begin
       if (choice == 3'(d)) begin
-        first_residue = residue_candidate[d];
-        second_residue = residue_candidate[d + 1];
+        first_residue = word_residue[2 * (d % 3) +: 2];
         for (int b = 0; b < 3; b++) begin
-          low_first[b] = low_candidate[d][b];
-          low_second[b] = low_candidate[d + 1][b];
+          low_first[b] = low_address[18 * (d % 3) + 6 * b +: 6] + ((d >= 3) ? 6'd1 : 6'd0);
+          low_second[b] = low_address[18 * ((d + 1) % 3) + 6 * b +: 6] + ((d >= 2) ? 6'd1 : 6'd0);
+          slot_first[b] = slot_residue[6 * (d % 3) + 2 * b +: 2];
+          slot_second[b] = slot_residue[6 * ((d + 1) % 3) + 2 * b +: 2];
         end
       end
     end
   end
 
-  // first line of the patch as a window slot
+  // first line of the patch as a window slot, and the group after it
   logic [4:0] line_step;
   logic [2:0] step_group;
   logic [1:0] step_offset;
   logic [2:0] offset_sum;
+  logic       carry;
+  logic [2:0] group_sum [3];
   logic [2:0] line_group;
+  logic [2:0] next_group;
   logic [1:0] line_offset;
 
   assign line_step = whole_y + 5'd8;
   assign step_group = 3'(line_step / 5'd3);
   assign step_offset = 2'(line_step % 5'd3);
   assign offset_sum = {1'b0, base_offset} + {1'b0, step_offset};
+  assign carry = offset_sum >= 3'd3;
 
   always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      group_sum[g] = base_group + 3'(g) + step_group;
+    end
     if (line_step < top_limit) begin
       line_group = 3'd0;
+      next_group = 3'd1;
       line_offset = 2'd0;
     end else if (line_step > bottom_limit) begin
       line_group = bottom_group;
+      next_group = bottom_group + 3'd1;
       line_offset = bottom_offset;
     end else begin
-      line_group = base_group + step_group + {2'b00, offset_sum >= 3'd3};
+      line_group = carry ? group_sum[1] : group_sum[0];
+      next_group = carry ? group_sum[2] : group_sum[1];
       line_offset = residue(offset_sum);
     end
   end
 
-  // Every read's low address bits follow from its memory and word alone.
-  // Its group is the first line's, or the next one where the read's line
-  // wraps past the group's end (the fourth line always does).
-  logic [2:0] next_group;
+  // Neighbouring patch columns (and lines) stay apart unless the frame's edge
+  // merges them: column i - 1 and i differ when column i is right of the
+  // frame's first column and column i - 1 left of its last.
+  logic signed [5:0] left_reach;
+  logic signed [5:0] right_reach;
+  logic signed [5:0] top_reach;
+  logic signed [5:0] bottom_reach;
+  logic [3:1]        column_apart;
+  logic [3:1]        line_apart;
+  logic [1:0]        places;
+  logic [1:0]        lines_less_one;
 
-  assign next_group = line_group + 3'd1;
+  assign left_reach = step_x + $signed({2'b00, left_room});
+  assign right_reach = step_x - $signed({2'b00, right_room});
+  assign top_reach = step_y + $signed({2'b00, top_room});
+  assign bottom_reach = step_y - $signed({2'b00, bottom_room});
 
   always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      logic [1:0] first_slot;
-      first_slot = residue(3'(b) + 3'd3 - {1'b0, first_residue});
-      first_address[9*b +: 9] = {(first_slot < line_offset) ? next_group : line_group,
-                                 low_first[b]};
+    for (int i = 1; i <= 3; i++) begin
+      column_apart[i] = left_reach >= 6'sd2 - 6'(i) && right_reach <= 6'sd1 - 6'(i);
+      line_apart[i] = top_reach >= 6'sd2 - 6'(i) && bottom_reach <= 6'sd1 - 6'(i);
     end
   end
 
-  // all four columns and lines, limited to the frame
-  logic signed [5:0] column_of [4];
-  logic signed [5:0] line_of [4];
-  logic [1:0]        place_of [4];
-  logic [1:0]        select_of [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      column_of[i] = limit(step_x - 6'sd1 + 6'(i), left_room, right_room);
-      line_of[i] = limit(step_y - 6'sd1 + 6'(i), top_room, bottom_room);
-      place_of[i] = 2'(column_of[i] - column_of[0]);
-      select_of[i] = 2'(line_of[i] - line_of[0]);
-    end
-  end
-
+  assign places = {1'b0, column_apart[1]} + {1'b0, column_apart[2]} + {1'b0, column_apart[3]};
+  assign lines_less_one = {1'b0, line_apart[1]} + {1'b0, line_apart[2]} + {1'b0, line_apart[3]};
   assign column_offset = position[2:0];
-  assign column_select = {place_of[3], place_of[2], place_of[1][0]};
-  assign line_select = {select_of[3], select_of[2], select_of[1][0]};
+  assign column_select = {places, {1'b0, column_apart[1]} + {1'b0, column_apart[2]},
+                          column_apart[1]};
+  assign line_select = {lines_less_one, {1'b0, line_apart[1]} + {1'b0, line_apart[2]},
+                        line_apart[1]};
 
-  // the other reads, by residue class of line plus word
-  logic [1:0] skew;
+  // reads by residue class of line plus word
   logic       two_words;
-  logic [2:0] lines;
   logic [2:0] second_class_enable;
-  logic [2:0] third_class_enable;
+  logic [1:0] third_class_enable;
 
-  assign skew = residue({1'b0, line_offset} + {1'b0, first_residue});
-  assign rotation = {skew == 2'd2, skew == 2'd1, skew == 2'd0};
-  assign two_words = {1'b0, position[2:0]} + {2'b00, place_of[3]} >= 4'd8;
-  assign lines = {1'b0, select_of[3]} + 3'd1;
-  assign second_class_enable = {lines >= 3'd2 && two_words, two_words, lines == 3'd4};
-  assign third_class_enable = {1'b0, lines == 3'd4 && two_words, lines >= 3'd3 && two_words};
+  assign two_words = {1'b0, position[2:0]} + {2'b00, places} >= 4'd8;
+  assign second_class_enable = {lines_less_one != 2'd0 && two_words, two_words,
+                                lines_less_one == 2'd3};
+  assign third_class_enable = {lines_less_one == 2'd3 && two_words,
+                               lines_less_one >= 2'd2 && two_words};
 
-  // second read: class 0 is the fourth line's first word, classes 1 and 2 the
-  // first two lines' second words; third read: classes 0 and 1 are the third
-  // and fourth lines' second words
+  // A memory's read follows from its word: the slot residue that puts that
+  // word there, and so the line, which is in the next group where the
+  // residue lies below the first line's. The first read takes lines 0 to 2 of
+  // the first word, at once. The second takes line 3 of the first word (class
+  // 0) and lines 0 and 1 of the second, the third lines 2 and 3 of the second;
+  // their addresses are formed at the pins from what cycle 0 leaves here.
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       logic [1:0] class_index;
-      logic [1:0] second_slot;
-      logic [2:0] near_group;
-      class_index = residue(3'(b) + 3'd3 - {1'b0, skew});
-      second_slot = residue(3'(b) + 3'd3 - {1'b0, second_residue});
-      near_group = (second_slot < line_offset) ? next_group : line_group;
-      second_address[9*b +: 9] = (class_index == 2'd0) ? {next_group, low_first[b]}
-                                                       : {near_group, low_second[b]};
-      third_address[9*b +: 9] = {(class_index == 2'd1) ? next_group : near_group,
-                                 low_second[b]};
+      class_index = residue({1'b0, slot_first[b]} + 3'd3 - {1'b0, line_offset});
+      first_address[9*b +: 9] = {(slot_first[b] < line_offset) ? next_group : line_group,
+                                 low_first[b]};
       second_enable[b] = second_class_enable[class_index];
-      third_enable[b] = third_class_enable[class_index];
     end
   end
+
+  assign later_reads = {third_class_enable, first_residue, line_group, next_group, line_offset,
+                        slot_second[2], slot_second[1], slot_second[0],
+                        slot_first[2], slot_first[1], slot_first[0],
+                        low_second[2], low_second[1], low_second[0],
+                        low_first[2], low_first[1], low_first[0]};
 
 endmodule

@@ -8,19 +8,17 @@ module mvr_window (
   input  logic         issued,
   input  logic [26:0]  first_address,
   input  logic [2:0]   second_enable,
-  input  logic [26:0]  second_address,
-  input  logic [2:0]   third_enable,
-  input  logic [26:0]  third_address,
+  input  logic [59:0]  later_reads,
 
-  input  logic [1:0]   stripe,
+  input  logic [6:0]   stripe_third,
   input  logic         write_pending,
   output logic         write_free,
   input  logic [63:0]  write_data,
-  input  logic [7:0]   write_beat,
+  input  logic [6:0]   write_third,
+  input  logic [1:0]   write_residue,
   input  logic [2:0]   write_group,
   input  logic [1:0]   write_offset,
 
-  input  logic [2:0]   rotation,
   input  logic [2:0]   offset,
   output logic [95:0]  first_read,
   output logic [95:0]  second_read,
@@ -53,21 +51,26 @@ module mvr_window (
     end
   end
 
-  // window word of the beat and its place in the skewed mapping
-  logic [5:0] word;
-  logic [6:0] skewed;
+  // place of the beat's window word in the skewed mapping: memory (slot +
+  // word) mod 3, address 64 group + 21 offset + (word + offset) div 3
+  logic [4:0] word_third;
+  logic [2:0] residue_sum;
   logic [1:0] write_sram;
   logic [8:0] write_address;
 
-  assign word = 6'({2'b00, write_beat} + 10'd2 - 10'd60 * {8'd0, stripe});
-  assign skewed = {1'b0, word} + {5'd0, write_offset};
-  assign write_sram = 2'(skewed % 7'd3);
-  assign write_address = {write_group, 6'(7'd21 * {5'd0, write_offset} + skewed / 7'd3)};
+  assign word_third = 5'(write_third - stripe_third);
+  assign residue_sum = {1'b0, write_residue} + {1'b0, write_offset};
+  assign write_sram = (residue_sum >= 3'd3) ? 2'(residue_sum - 3'd3) : residue_sum[1:0];
+  assign write_address = {write_group, 6'd21 * {4'd0, write_offset} + {1'b0, word_third}
+                                       + {5'd0, residue_sum >= 3'd3}};
 
   // memory pins, enables straight from registers
   logic [2:0]  enable;
   logic [2:0]  write;
+  logic [2:0]  rotation;
   logic        read_first;
+  logic        read_second;
+  logic        read_third;
   logic [8:0]  address [3];
   logic [63:0] data;
 
@@ -75,44 +78,84 @@ module mvr_window (
     if (!rst_n) begin
       enable <= 3'b000;
       write <= 3'b000;
+      rotation <= 3'b001;
       read_first <= 1'b0;
+      read_second <= 1'b0;
+      read_third <= 1'b0;
     end else begin
       read_first <= load_first;
+      read_second <= load_second;
+      read_third <= load_third;
       for (int b = 0; b < 3; b++) begin
-        if (load_first) begin
-          enable[b] <= 1'b1;
-          write[b] <= 1'b0;
-        end else if (load_second) begin
+        if (load_second) begin
           enable[b] <= second_enable[b];
-          write[b] <= 1'b0;
+        end else if (load_first) begin
+          enable[b] <= 1'b1;
         end else if (load_third) begin
           enable[b] <= third_enable[b];
-          write[b] <= 1'b0;
         end else begin
           enable[b] <= take && write_sram == 2'(b);
-          write[b] <= take && write_sram == 2'(b);
         end
+        write[b] <= !load_first && !load_second && !load_third && take && write_sram == 2'(b);
       end
+      rotation <= load_third ? rotation_next : rotation;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
-      if (load_second) begin
-        address[b] <= second_address[9*b +: 9];
-      end else if (load_third) begin
-        address[b] <= third_address[9*b +: 9];
-      end else begin
-        address[b] <= write_address;
-      end
+      address[b] <= write_address;
     end
     if (take) begin
       data <= write_data;
     end
   end
 
-  // memories and read registers: the first read of a vector is addressed
-  // straight from cycle 0, the others from registers
+  // second and third read addresses, formed in cycles 1 and 2 from the
+  // registered pieces of cycle 0
+  function automatic logic [1:0] residue(input logic [2:0] value);
+    return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
+  endfunction
+
+  logic [5:0] low_first [3];
+  logic [5:0] low_second [3];
+  logic [1:0] slot_first [3];
+  logic [1:0] slot_second [3];
+  logic [2:0] line_group;
+  logic [2:0] next_group;
+  logic [1:0] line_offset;
+  logic [1:0] first_residue;
+  logic [1:0] third_class_enable;
+  logic [1:0] skew;
+  logic [2:0] rotation_next;
+  logic [2:0] third_enable;
+  logic [8:0] second_address [3];
+  logic [8:0] third_address [3];
+
+  assign {third_class_enable, first_residue, line_group, next_group, line_offset,
+          slot_second[2], slot_second[1], slot_second[0],
+          slot_first[2], slot_first[1], slot_first[0],
+          low_second[2], low_second[1], low_second[0],
+          low_first[2], low_first[1], low_first[0]} = later_reads;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      logic [1:0] class_index;
+      logic [2:0] second_group;
+      class_index = residue({1'b0, slot_first[b]} + 3'd3 - {1'b0, line_offset});
+      second_group = (slot_second[b] < line_offset) ? next_group : line_group;
+      second_address[b] = (class_index == 2'd0) ? {next_group, low_first[b]}
+                                                : {second_group, low_second[b]};
+      third_address[b] = {(class_index == 2'd1) ? next_group : second_group, low_second[b]};
+      third_enable[b] = (class_index == 2'd2) ? 1'b0 : third_class_enable[class_index[0]];
+    end
+  end
+
+  // words by residue class, known from cycle 1 on
+  assign skew = residue({1'b0, line_offset} + {1'b0, first_residue});
+  assign rotation_next = {skew == 2'd2, skew == 2'd1, skew == 2'd0};
+
+  // memories and read registers
   logic [63:0] sram_out [3];
   logic [63:0] captured [3];
 
@@ -121,7 +164,9 @@ module mvr_window (
       .clk        (clk),
       .enable     (enable[b]),
       .write      (write[b]),
-      .address    (read_first ? first_address[9*b +: 9] : address[b]),
+      .address    (read_first ? first_address[9*b +: 9]
+                   : read_second ? second_address[b]
+                   : read_third ? third_address[b] : address[b]),
       .write_data (data),
       .read_data  (sram_out[b])
     );
