@@ -66,3 +66,4 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(MVR_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MVR_ROOT)/flow/global_route.tcl

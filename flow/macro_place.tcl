@@ -83,10 +83,11 @@ foreach tile $tiles {
   puts [format "macros: %s from x %.2f to %.2f, band %.2f um wide" $name $west_x $next_x \
     [expr { $east_x - $west_x - $strip_width }]]
 
-  # R90 turns the pin edge east and R270 west, towards the band in both cases
+  # R90 turns the pin edge east and R270 west, towards the band in both cases. A column starts
+  # half a row off the row grid, since a rail on its edge would overlap the sram's Metal1.
   foreach {column column_x orient} $columns {
     set y [expr { $middle - [llength $column] * $strip_length / 2 }]
-    set y [expr { $core_bottom + round(($y - $core_bottom) / $row_height) * $row_height }]
+    set y [expr { $core_bottom + (round(($y - $core_bottom) / $row_height - 0.5) + 0.5) * $row_height }]
     foreach sram $column {
       $sram setOrient $orient
       $sram setLocation [expr { round($column_x * $dbu) }] [expr { round($y * $dbu) }]

@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
 
 # straps over each supply zone of a column
 # Distances count from the pin edge, east for R90 and west for R270. VDD! reaches only 38.8 um in
-# from that edge, and VDDARRAY! and VSS! cover the rest.
-set zone_straps {VDD 12 VSS 26 VDD 60 VSS 80 VDD 110 VSS 130 VDD 160 VSS 180}
+# from that edge, and VDDARRAY! and VSS! cover the rest. Each strap's via stacks take Metal5, the
+# only layer that signals have over an sram, so a zone gets one pair and no more.
+set zone_straps {VDD 12 VSS 26 VDD 110 VSS 130}
 dict for {left column} $columns {
   lassign $column right orient
   foreach {net distance} $zone_straps {
