@@ -94,23 +94,67 @@ foreach clock [dict keys $flops] {
   }
 }
 
-# core chains in strips of equal count from west to east, each strip taking the chain whose
-# scan input lies furthest west among those left; the fabric flops form the last chain
+# Core chains run in strips that keep within the tiles, so that no hop crosses an sram column:
+# each tile, bounded by the lane regions, takes a share of the chains by its count of flops and
+# splits its flops among them by x. Strips from west to east take the chains by the position of
+# their scan inputs; the fabric flops form the last chain.
 set core_chains [expr { $::env(MVR_SCAN_CHAINS) - 1 }]
 set core_flops [lsort -integer -index 1 [lmap flop [dict get $flops clk_core] { list $flop {*}[centre $flop] }]]
+set edges {}
+foreach region [$block getRegions] {
+  if { [regexp {^lane_} [$region getName]] } {
+    set box [lindex [$region getBoundaries] 0]
+    lappend edges [$box xMin] [$box xMax]
+  }
+}
+set edges [lrange [lsort -integer -unique $edges] 1 end-1]
+set tiles {}
+set tile {}
+foreach entry $core_flops {
+  while { [llength $edges] && [lindex $entry 1] >= [lindex $edges 0] } {
+    if { [llength $tile] } {
+      lappend tiles $tile
+    }
+    set tile {}
+    set edges [lrange $edges 1 end]
+  }
+  lappend tile [lindex $entry 0]
+}
+lappend tiles $tile
+
+# shares by count, the chains left over going one by one to the tile with the longest chains
+set shares {}
+set given 0
+foreach tile $tiles {
+  set share [expr { max(1, int([llength $tile] * $core_chains / [llength $core_flops])) }]
+  lappend shares $share
+  incr given $share
+}
+while { $given < $core_chains } {
+  set most 0
+  for { set index 1 } { $index < [llength $tiles] } { incr index } {
+    if { [llength [lindex $tiles $index]] / double([lindex $shares $index])
+         > [llength [lindex $tiles $most]] / double([lindex $shares $most]) } {
+      set most $index
+    }
+  }
+  lset shares $most [expr { [lindex $shares $most] + 1 }]
+  incr given
+}
+set strips {}
+foreach members $tiles share $shares {
+  for { set part 0 } { $part < $share } { incr part } {
+    lappend strips [lrange $members [expr { $part * [llength $members] / $share }] \
+      [expr { ($part + 1) * [llength $members] / $share - 1 }]]
+  }
+}
 set by_pin {}
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
-  lappend by_pin [list $chain [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
+  lappend by_pin [list $chain [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xMin]]
 }
-set by_pin [lsort -integer -command {apply {{a b} { expr { [[lindex $a 1] xMin] - [[lindex $b 1] xMin] } }}} $by_pin]
 set chains [dict create]
-set count [llength $core_flops]
-set strip 0
-foreach entry $by_pin {
-  set first [expr { $strip * $count / $core_chains }]
-  set last [expr { ($strip + 1) * $count / $core_chains - 1 }]
-  dict set chains [lindex $entry 0] [list clk_core [u_order [lmap item [lrange $core_flops $first $last] { lindex $item 0 }]]]
-  incr strip
+foreach entry [lsort -integer -index 1 $by_pin] strip $strips {
+  dict set chains [lindex $entry 0] [list clk_core [u_order $strip]]
 }
 dict set chains $core_chains [list clk_fabric [u_order [dict get $flops clk_fabric]]]
 
