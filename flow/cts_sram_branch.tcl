@@ -43,12 +43,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 set mean [expr { $total / $count }]
 puts [format "clock: %d register clock pins arrive at %.3f ns on average, srams aimed %.2f ns earlier" $count $mean $lead]
 
-# a chain of one to four buffers from a tree net to an sram's clock pin, the chain's cells and
+# a chain of one to eight buffers from a tree net to an sram's clock pin, the chain's cells and
 # nets named after the sram so that a later round can take them away again
 proc feed_branch { sram net count } {
   set block [ord::get_db_block]
   set name [$sram getName]
-  foreach stage {1 2 3} {
+  for { set stage 1 } { $stage < 8 } { incr stage } {
     set inst [$block findInst "${name}_clock_$stage"]
     if { $inst != "NULL" } {
       set output [[$inst findITerm X] getNet]
@@ -73,12 +73,12 @@ proc feed_branch { sram net count } {
   $input connect $net
 }
 
-# Each sram takes a buffer beside its clock pin and up to three more ahead of it, fed from a tree
-# net whose driver lies within reach. Net and chain are those whose arrival is nearest the target,
-# foretold from the driver's, a wire delay that grows with the distance, a delay for each buffer,
-# and an offset that each round learns from what the last choice gave.
+# Each sram takes a buffer beside its clock pin and up to seven more ahead of it, fed from a tree
+# net whose driver lies within reach. Each round tries the net and chain whose arrival is foretold
+# nearest the target, from the driver's arrival, a wire delay that grows with the distance, a delay
+# for each buffer and the mean error of the choices tried so far.
 set wire_delay 0.0003
-set buffer_delay 0.15
+set buffer_delay 0.12
 set candidates {}
 foreach net [tree_nets clk_core] {
   if { [llength [$net getITerms]] > 8 } {
@@ -110,7 +110,7 @@ foreach entry $::mvr_sram_clocks {
       set distance [expr { (abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)) / double($dbu) }]
       set foretold [expr { $arrival + $wire_delay * $distance }]
       if { $distance <= $reach } {
-        foreach count {1 2 3 4} {
+        for { set count 1 } { $count <= 8 } { incr count } {
           lappend near [list $net $count [expr { $foretold + $count * $buffer_delay }]]
         }
         set earliest [expr { min($earliest, $foretold) }]
@@ -118,7 +118,7 @@ foreach entry $::mvr_sram_clocks {
     }
   }
   puts [format "clock: %s chooses among %d nets within %d um, the earliest foretold at %.3f ns" \
-    [$sram getName] [expr { [llength $near] / 4 }] $reach $earliest]
+    [$sram getName] [expr { [llength $near] / 8 }] $reach $earliest]
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$sram getName]_clock"]
   $buffer setLocation [expr { [$sram getOrient] == "R90" ? $x + 6000 : $x - 12000 }] $y
@@ -127,45 +127,70 @@ foreach entry $::mvr_sram_clocks {
   [$buffer findITerm X] connect $branch
   $pin disconnect
   $pin connect $branch
-  lappend branches [list $sram $near 0.0 {} 1e9]
+  lappend branches [list $sram $near]
 }
 
-for { set round 0 } { $round < 5 } { incr round } {
-  set chosen {}
+# One sram at a time, so that each measures the tree as the others leave it; a net that feeds
+# one sram's chain is not offered to another. A second pass takes again those that the later
+# choices pushed more than 0.1 ns off their target.
+set taken [dict create]
+foreach pass {1 2} {
   foreach branch $branches {
-    lassign $branch sram near extra best best_miss
-    set pick {}
-    set pick_miss 1e9
-    foreach candidate $near {
-      set miss [expr { abs([lindex $candidate 2] + $extra - $target) }]
-      if { $miss < $pick_miss } {
-        set pick $candidate
-        set pick_miss $miss
+    lassign $branch sram near
+    set name [$sram getName]
+    if { $pass == 2 } {
+      estimate_parasitics -placement
+      if { abs([get_property [sta::find_pin "$name/A_CLK"] arrival_max_rise] - $target) < 0.1 } {
+        continue
       }
     }
-    feed_branch $sram [lindex $pick 0] [lindex $pick 1]
-    lappend chosen [list $sram $near $pick $best $best_miss]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set branches {}
-  foreach entry $chosen {
-    lassign $entry sram near pick best best_miss
-    set arrival [get_property [sta::find_pin "[$sram getName]/A_CLK"] arrival_max_rise]
-    if { abs($arrival - $target) < $best_miss } {
-      set best $pick
-      set best_miss [expr { abs($arrival - $target) }]
+    dict unset taken $name
+    set used [dict values $taken]
+    set tried {}
+    for { set round 0 } { $round < 6 } { incr round } {
+      set error 0.0
+      set best_miss 1e9
+      foreach {choice arrival} $tried {
+        set error [expr { $error + ($arrival - [lindex $choice 2]) * 2 / [llength $tried] }]
+        set best_miss [expr { min($best_miss, abs($arrival - $target)) }]
+      }
+      if { $best_miss < 0.05 } {
+        break
+      }
+      set pick {}
+      set pick_miss 1e9
+      foreach candidate $near {
+        set miss [expr { abs([lindex $candidate 2] + $error - $target) }]
+        if { $miss < $pick_miss && [lsearch -exact $used [lindex $candidate 0]] < 0
+             && ![dict exists $tried $candidate] } {
+          set pick $candidate
+          set pick_miss $miss
+        }
+      }
+      if { $pick == {} } {
+        break
+      }
+      feed_branch $sram [lindex $pick 0] [lindex $pick 1]
+      detailed_placement
+      estimate_parasitics -placement
+      set arrival [get_property [sta::find_pin "$name/A_CLK"] arrival_max_rise]
+      dict set tried $pick $arrival
+      puts [format "clock: pass %d round %d, %s at %.3f ns, aim %.3f, through %d buffers from a net foretold at %.3f" \
+        $pass $round $name $arrival $target [lindex $pick 1] [lindex $pick 2]]
     }
-    lappend branches [list $sram $near [expr { $arrival - [lindex $pick 2] }] $best $best_miss]
-    puts [format "clock: round %d, %s at %.3f ns, aim %.3f, through %d buffers from a net foretold at %.3f" \
-      $round [$sram getName] $arrival $target [lindex $pick 1] [lindex $pick 2]]
-  }
-}
 
-# the best choice of each sram's rounds
-foreach branch $branches {
-  lassign $branch sram near extra best best_miss
-  feed_branch $sram [lindex $best 0] [lindex $best 1]
+    # the best choice tried stays
+    set best {}
+    set best_miss 1e9
+    foreach {choice arrival} $tried {
+      if { abs($arrival - $target) < $best_miss } {
+        set best $choice
+        set best_miss [expr { abs($arrival - $target) }]
+      }
+    }
+    feed_branch $sram [lindex $best 0] [lindex $best 1]
+    dict set taken $name [lindex $best 0]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
