@@ -8,7 +8,6 @@ export PLATFORM_DIR = $(MVR_ROOT)/build/platform/ihp-sg13g2
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(MVR_ROOT)/build/synth/mvr.v
 export SDC_FILE ?= $(MVR_ROOT)/constraints/mvr_func.sdc
-export MVR_SHIFT_SDC = $(MVR_ROOT)/constraints/mvr_shift.sdc
 
 # views
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
