@@ -100,13 +100,15 @@ module mvr_lane_control #(
   logic        start_ready;
   logic        start_allowed;
   logic        start_row;
-  logic        started;
+  logic [1:0]  started;
+  logic        next_is_last;
   logic [1:0]  start_index;
 
-  // the decision to start a row is registered, and a start blocks the next
-  // cycle so that the decision is always taken on the state after a start
+  // The decision to start a row and the new row's constants are registered,
+  // and a start blocks the next two cycles so that both are always taken on
+  // the state after a start.
   assign start_index = !active[0] ? 2'd0 : !active[1] ? 2'd1 : 2'd2;
-  assign start_row = start_allowed && !started && !(active[0] && active[1] && active[2]);
+  assign start_row = start_allowed && started == 2'b00 && !(active[0] && active[1] && active[2]);
 
   // lines and memories of the new row's current neighbourhood
   logic [2:0] line_mod6 [3];
@@ -118,6 +120,7 @@ module mvr_lane_control #(
   logic [2:0] next_half;
 
   always_ff @(posedge clk) begin
+    next_is_last <= row_next == height - 11'd1;
     start_enable <= next_enable;
     start_half <= next_half;
     start_source <= line_sram;
@@ -127,7 +130,7 @@ module mvr_lane_control #(
     line_mod6[0] = (row_next == 11'd0) ? row_next_mod6
                  : (row_next_mod6 == 3'd0) ? 3'd5 : row_next_mod6 - 3'd1;
     line_mod6[1] = row_next_mod6;
-    line_mod6[2] = (row_next == height - 11'd1) ? row_next_mod6
+    line_mod6[2] = next_is_last ? row_next_mod6
                  : (row_next_mod6 == 3'd5) ? 3'd0 : row_next_mod6 + 3'd1;
     next_enable = 3'b000;
     next_half = 3'b000;
@@ -190,6 +193,9 @@ module mvr_lane_control #(
   logic signed [5:0] right_limit;
   logic signed [5:0] left_position;
   logic signed [5:0] right_position;
+  logic [23:0]       word_limits;
+  logic [4:0]        left_choice;
+  logic [4:0]        right_choice;
   logic [3:0]        left_room;
   logic [3:0]        right_room;
   logic [53:0]       low_address;
@@ -210,6 +216,13 @@ module mvr_lane_control #(
     right_limit = 6'sd1 + $signed({2'b00, right_room});
     left_position = $signed({3'b000, snap_column[2:0]}) - $signed({2'b00, left_room});
     right_position = $signed({3'b000, snap_column[2:0]}) + $signed({2'b00, right_room});
+
+    // the patch starts k words past the pixel's from a vector of 8k + 1 - offset
+    for (int k = 0; k < 4; k++) begin
+      word_limits[6*k +: 6] = 6'(8 * k - 7) - {3'b000, snap_column[2:0]};
+    end
+    left_choice = 5'b00001 << (3'({left_position[5], left_position[5:3]} + 4'd2));
+    right_choice = 5'b00001 << (3'({right_position[5], right_position[5:3]} + 4'd2));
 
     // low address bits of the first read in each memory, for the first three
     // words the patch can start in, from the word of the pixel's column (the
@@ -245,8 +258,11 @@ module mvr_lane_control #(
   logic signed [5:0] turn_offset_less_one;
   logic signed [5:0] turn_left_limit;
   logic signed [5:0] turn_right_limit;
-  logic signed [5:0] turn_left_position;
-  logic signed [5:0] turn_right_position;
+  logic [2:0]        turn_left_position;
+  logic [2:0]        turn_right_position;
+  logic [23:0]       turn_word_limits;
+  logic [4:0]        turn_left_choice;
+  logic [4:0]        turn_right_choice;
   logic [3:0]        turn_left_room;
   logic [3:0]        turn_right_room;
   logic [53:0]       turn_low_address;
@@ -273,8 +289,11 @@ module mvr_lane_control #(
     turn_offset_less_one <= offset_less_one;
     turn_left_limit <= left_limit;
     turn_right_limit <= right_limit;
-    turn_left_position <= left_position;
-    turn_right_position <= right_position;
+    turn_left_position <= left_position[2:0];
+    turn_right_position <= right_position[2:0];
+    turn_word_limits <= word_limits;
+    turn_left_choice <= left_choice;
+    turn_right_choice <= right_choice;
     turn_left_room <= left_room;
     turn_right_room <= right_room;
     turn_low_address <= low_address;
@@ -302,6 +321,7 @@ module mvr_lane_control #(
   logic [59:0] later_reads_next;
 
   assign vector = ({out_vy, out_vx} & turn_bypass) | turn_vector;
+  assign read_offset = column_offset;
 
   mvr_patch_address u_address (
     .whole_x         (vector[7:3]),
@@ -311,6 +331,9 @@ module mvr_lane_control #(
     .right_limit     (turn_right_limit),
     .left_position   (turn_left_position),
     .right_position  (turn_right_position),
+    .word_limits     (turn_word_limits),
+    .left_choice     (turn_left_choice),
+    .right_choice    (turn_right_choice),
     .left_room       (turn_left_room),
     .right_room      (turn_right_room),
     .low_address     (turn_low_address),
@@ -337,6 +360,7 @@ module mvr_lane_control #(
   logic        stage_valid;
   logic [4:0]  stage_line_select;
   logic [4:0]  stage_column_select;
+  logic [3:1]  stage_second_place;
   logic [15:0] stage_vector;
   logic [14:0] stage_tag;
   logic [71:0] stage_current;
@@ -359,9 +383,11 @@ module mvr_lane_control #(
 
   always_ff @(posedge stage_clk) begin
     later_reads <= later_reads_next;
-    read_offset <= column_offset;
     stage_line_select <= line_select;
     stage_column_select <= column_select;
+    for (int i = 1; i < 4; i++) begin
+      stage_second_place[i] <= {1'b0, column_offset} + 4'(i) >= 4'd8;
+    end
     stage_vector <= vector;
     stage_tag <= turn_tag;
     stage_current <= {window[slot][2], window[slot][1], window[slot][0]};
@@ -376,7 +402,7 @@ module mvr_lane_control #(
     .first_read    (first_read),
     .second_read   (second_read),
     .third_read    (third_read),
-    .offset        (read_offset),
+    .second_place  (stage_second_place),
     .line_select   (stage_line_select),
     .column_select (stage_column_select),
     .patch         (patch)
@@ -484,7 +510,7 @@ module mvr_lane_control #(
       row_last <= 2'd0;
       start_ready <= 1'b0;
       start_allowed <= 1'b0;
-      started <= 1'b0;
+      started <= 2'b00;
       rows_retired <= 11'd0;
       for (int r = 0; r < 3; r++) begin
         active[r] <= 1'b0;
@@ -512,7 +538,7 @@ module mvr_lane_control #(
 
       start_allowed <= running && row_next < height
                        && (row_next == 11'd0 || (start_ready && column[row_last] >= stagger));
-      started <= start_row;
+      started <= frame_start ? 2'b11 : {started[0], start_row};
       if (start_row) begin
         row_next <= row_next + 11'd1;
         row_next_slot <= (row_next_slot == 5'd23) ? 5'd0 : row_next_slot + 5'd1;

@@ -6,8 +6,11 @@ module mvr_patch_address (
   input  logic signed [5:0] offset_less_one,
   input  logic signed [5:0] left_limit,
   input  logic signed [5:0] right_limit,
-  input  logic signed [5:0] left_position,
-  input  logic signed [5:0] right_position,
+  input  logic [2:0]        left_position,
+  input  logic [2:0]        right_position,
+  input  logic [23:0]       word_limits,
+  input  logic [4:0]        left_choice,
+  input  logic [4:0]        right_choice,
   input  logic [3:0]        left_room,
   input  logic [3:0]        right_room,
   input  logic [53:0]       low_address,
@@ -32,24 +35,36 @@ module mvr_patch_address (
   output logic [4:0]        column_select
 );
 
-  function automatic logic [1:0] residue(input logic [2:0] value);
-    return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
-  endfunction
-
-
   logic signed [5:0] step_x;
   logic signed [5:0] step_y;
 
   assign step_x = {whole_x[4], whole_x};
   assign step_y = {whole_y[4], whole_y};
 
-  // first column of the patch, as a position within the word of the pixel
-  logic signed [5:0] position;
-  logic [2:0]        choice;
+  // First column of the patch, as a position within the word of the pixel.
+  // The word it falls in is also found by comparing the vector with the
+  // limits of each word, which takes fewer gates than the sum.
+  logic [2:0]        position;
+  logic              left_clamped;
+  logic              right_clamped;
+  logic [3:0]        beyond;
+  logic [4:0]        free_choice;
+  logic [4:0]        choice;
 
-  assign position = (step_x < left_limit) ? left_position
-                  : (step_x > right_limit) ? right_position : offset_less_one + step_x;
-  assign choice = position[5:3] + 3'd2;
+  assign left_clamped = step_x < left_limit;
+  assign right_clamped = step_x > right_limit;
+  assign position = left_clamped ? left_position
+                  : right_clamped ? right_position : 3'(offset_less_one + step_x);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      beyond[k] = step_x >= $signed(word_limits[6*k +: 6]);
+    end
+  end
+
+  assign free_choice = {beyond[3], beyond[2] & ~beyond[3], beyond[1] & ~beyond[2],
+                        beyond[0] & ~beyond[1], ~beyond[0]};
+  assign choice = left_clamped ? left_choice : right_clamped ? right_choice : free_choice;
 
   // The table holds the first three words the patch can start in. A word
   // three further on has the same residue and one more address, so the table
@@ -69,7 +84,7 @@ module mvr_patch_address (
       slot_second[b] = 2'd0;
     end
     for (int d = 0; d < 5; d++) begin
-      if (choice == 3'(d)) begin
+      if (choice[d]) begin
         first_residue = word_residue[2 * (d % 3) +: 2];
         for (int b = 0; b < 3; b++) begin
           low_first[b] = low_address[18 * (d % 3) + 6 * b +: 6] + ((d >= 3) ? 6'd1 : 6'd0);
@@ -81,22 +96,24 @@ module mvr_patch_address (
     end
   end
 
-  // first line of the patch as a window slot, and the group after it
+  // First line of the patch as a window slot, and the group after it. The
+  // slot's residue is kept one-hot, since the reads' memories hang on it.
   logic [4:0] line_step;
   logic [2:0] step_group;
-  logic [1:0] step_offset;
-  logic [2:0] offset_sum;
+  logic [2:0] step_residue;
+  logic [2:0] base_residue;
   logic       carry;
   logic [2:0] group_sum [3];
   logic [2:0] line_group;
   logic [2:0] next_group;
+  logic [2:0] line_residue;
   logic [1:0] line_offset;
 
   assign line_step = whole_y + 5'd8;
   assign step_group = 3'(line_step / 5'd3);
-  assign step_offset = 2'(line_step % 5'd3);
-  assign offset_sum = {1'b0, base_offset} + {1'b0, step_offset};
-  assign carry = offset_sum >= 3'd3;
+  assign step_residue = {line_step % 5'd3 == 5'd2, line_step % 5'd3 == 5'd1, line_step % 5'd3 == 5'd0};
+  assign base_residue = {base_offset == 2'd2, base_offset == 2'd1, base_offset == 2'd0};
+  assign carry = (base_residue[1] && step_residue[2]) || (base_residue[2] && !step_residue[0]);
 
   always_comb begin
     for (int g = 0; g < 3; g++) begin
@@ -105,17 +122,23 @@ module mvr_patch_address (
     if (line_step < top_limit) begin
       line_group = 3'd0;
       next_group = 3'd1;
-      line_offset = 2'd0;
+      line_residue = 3'b001;
     end else if (line_step > bottom_limit) begin
       line_group = bottom_group;
       next_group = bottom_group + 3'd1;
-      line_offset = bottom_offset;
+      line_residue = {bottom_offset == 2'd2, bottom_offset == 2'd1, bottom_offset == 2'd0};
     end else begin
       line_group = carry ? group_sum[1] : group_sum[0];
       next_group = carry ? group_sum[2] : group_sum[1];
-      line_offset = residue(offset_sum);
+      for (int k = 0; k < 3; k++) begin
+        line_residue[k] = (base_residue[0] && step_residue[k])
+                          || (base_residue[1] && step_residue[(k + 2) % 3])
+                          || (base_residue[2] && step_residue[(k + 1) % 3]);
+      end
     end
   end
+
+  assign line_offset = {line_residue[2], line_residue[1]};
 
   // Neighbouring patch columns (and lines) stay apart unless the frame's edge
   // merges them: column i - 1 and i differ when column i is right of the
@@ -143,7 +166,7 @@ module mvr_patch_address (
 
   assign places = {1'b0, column_apart[1]} + {1'b0, column_apart[2]} + {1'b0, column_apart[3]};
   assign lines_less_one = {1'b0, line_apart[1]} + {1'b0, line_apart[2]} + {1'b0, line_apart[3]};
-  assign column_offset = position[2:0];
+  assign column_offset = position;
   assign column_select = {places, {1'b0, column_apart[1]} + {1'b0, column_apart[2]},
                           column_apart[1]};
   assign line_select = {lines_less_one, {1'b0, line_apart[1]} + {1'b0, line_apart[2]},
@@ -154,7 +177,7 @@ module mvr_patch_address (
   logic [2:0] second_class_enable;
   logic [1:0] third_class_enable;
 
-  assign two_words = {1'b0, position[2:0]} + {2'b00, places} >= 4'd8;
+  assign two_words = {1'b0, position} + {2'b00, places} >= 4'd8;
   assign second_class_enable = {lines_less_one != 2'd0 && two_words, two_words,
                                 lines_less_one == 2'd3};
   assign third_class_enable = {lines_less_one == 2'd3 && two_words,
@@ -168,11 +191,16 @@ module mvr_patch_address (
   // their addresses are formed at the pins from what cycle 0 leaves here.
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      logic [1:0] class_index;
-      class_index = residue({1'b0, slot_first[b]} + 3'd3 - {1'b0, line_offset});
-      first_address[9*b +: 9] = {(slot_first[b] < line_offset) ? next_group : line_group,
-                                 low_first[b]};
-      second_enable[b] = second_class_enable[class_index];
+      logic below_line;
+      logic [2:0] class_of;
+      // the read's slot residue lies below the first line's
+      below_line = (slot_first[b] == 2'd0 && !line_residue[0])
+                   || (slot_first[b] == 2'd1 && line_residue[2]);
+      for (int q = 0; q < 3; q++) begin
+        class_of[q] = line_residue[(int'(slot_first[b]) + 3 - q) % 3];
+      end
+      first_address[9*b +: 9] = {below_line ? next_group : line_group, low_first[b]};
+      second_enable[b] = |(class_of & second_class_enable);
     end
   end
 

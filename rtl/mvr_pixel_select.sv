@@ -2,7 +2,7 @@ module mvr_pixel_select (
   input  logic [95:0]  first_read,
   input  logic [95:0]  second_read,
   input  logic [63:0]  third_read,
-  input  logic [2:0]   offset,
+  input  logic [3:1]   second_place,
   input  logic [4:0]   line_select,
   input  logic [4:0]   column_select,
   output logic [127:0] patch
@@ -27,8 +27,8 @@ module mvr_pixel_select (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int i = 0; i < 4; i++) begin
-        line[k][8*i +: 8] = ({1'b0, offset} + 4'(i) >= 4'd8) ? second_word[k][8*i +: 8]
-                                                              : first_word[k][8*i +: 8];
+        line[k][8*i +: 8] = (i > 0 && second_place[i]) ? second_word[k][8*i +: 8]
+                                                       : first_word[k][8*i +: 8];
       end
     end
   end

@@ -67,7 +67,8 @@ module mvr_window (
   // memory pins, enables straight from registers
   logic [2:0]  enable;
   logic [2:0]  write;
-  logic [2:0]  rotation;
+  logic [2:0]  rotation [3];
+  logic [2:0]  turn_offset [3];
   logic        read_first;
   logic        read_second;
   logic        read_third;
@@ -78,7 +79,10 @@ module mvr_window (
     if (!rst_n) begin
       enable <= 3'b000;
       write <= 3'b000;
-      rotation <= 3'b001;
+      for (int b = 0; b < 3; b++) begin
+        rotation[b] <= 3'b001;
+        turn_offset[b] <= 3'd0;
+      end
       read_first <= 1'b0;
       read_second <= 1'b0;
       read_third <= 1'b0;
@@ -98,7 +102,12 @@ module mvr_window (
         end
         write[b] <= !load_first && !load_second && !load_third && take && write_sram == 2'(b);
       end
-      rotation <= load_third ? rotation_next : rotation;
+      // each memory's and class's selects have their own register, as each
+      // drives a whole word's multiplexers
+      for (int b = 0; b < 3; b++) begin
+        if (load_third) rotation[b] <= rotation_next;
+        if (load_second) turn_offset[b] <= offset;
+      end
     end
   end
 
@@ -185,13 +194,13 @@ module mvr_window (
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       for (int i = 0; i < 4; i++) begin
-        turned[b][8*i +: 8] = captured[b][8 * ((int'(offset) + i) % 8) +: 8];
+        turned[b][8*i +: 8] = captured[b][8 * ((int'(turn_offset[b]) + i) % 8) +: 8];
       end
     end
     for (int q = 0; q < 3; q++) begin
       by_class[q] = '0;
       for (int s = 0; s < 3; s++) begin
-        if (rotation[s]) by_class[q] = turned[(q + s) % 3];
+        if (rotation[q][s]) by_class[q] = turned[(q + s) % 3];
       end
     end
   end
