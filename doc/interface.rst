@@ -271,11 +271,17 @@ configuration beat in the middle of a current frame is treated as a pixel
 beat. The source must send exactly ``W * H / 8`` pixel beats after each
 configuration beat.
 
+Because ready never depends on the beat offered, a configuration beat or
+first beat is accepted on its port before the rule above is applied. Once
+one is accepted, its stream accepts nothing more until the rule has decided.
+The frame's beats then follow, or the dropped frame's beats are accepted and
+discarded as they come.
+
 The next frame's configuration beat and first reference beat are accepted
-only after every lane has retired the last vector of the current frame. Until
-then ``north_cur_ready`` and ``north_ref_ready`` stay low for them. A frame
-therefore never shares the windows, the line store or a setting with the
-frame before it.
+only after every lane has retired the last vector of the current frame. Once
+the last beat of a frame has been accepted on a stream, that stream's ready
+stays low until then. A frame therefore never shares the windows, the line
+store or a setting with the frame before it.
 
 At ``LANES`` below 4, a frame pair is sent ``ceil(ceil(W / 480) / LANES)``
 times, once for each pass, each time with its own configuration beat and a
