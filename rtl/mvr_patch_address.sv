@@ -87,8 +87,10 @@ module mvr_patch_address (
       if (choice[d]) begin
         first_residue = word_residue[2 * (d % 3) +: 2];
         for (int b = 0; b < 3; b++) begin
-          low_first[b] = low_address[18 * (d % 3) + 6 * b +: 6] + ((d >= 3) ? 6'd1 : 6'd0);
-          low_second[b] = low_address[18 * ((d + 1) % 3) + 6 * b +: 6] + ((d >= 2) ? 6'd1 : 6'd0);
+          low_first[b] = low_address[18 * (d % 3) + 6 * b +: 6]
+                         + ((d >= 3) ? 6'd1 : 6'd0);
+          low_second[b] = low_address[18 * ((d + 1) % 3) + 6 * b +: 6]
+                          + ((d >= 2) ? 6'd1 : 6'd0);
           slot_first[b] = slot_residue[6 * (d % 3) + 2 * b +: 2];
           slot_second[b] = slot_residue[6 * ((d + 1) % 3) + 2 * b +: 2];
         end
@@ -111,7 +113,8 @@ module mvr_patch_address (
 
   assign line_step = whole_y + 5'd8;
   assign step_group = 3'(line_step / 5'd3);
-  assign step_residue = {line_step % 5'd3 == 5'd2, line_step % 5'd3 == 5'd1, line_step % 5'd3 == 5'd0};
+  assign step_residue = {line_step % 5'd3 == 5'd2, line_step % 5'd3 == 5'd1,
+                         line_step % 5'd3 == 5'd0};
   assign base_residue = {base_offset == 2'd2, base_offset == 2'd1, base_offset == 2'd0};
   assign carry = (base_residue[1] && step_residue[2]) || (base_residue[2] && !step_residue[0]);
 
@@ -183,17 +186,17 @@ module mvr_patch_address (
   assign third_class_enable = {lines_less_one == 2'd3 && two_words,
                                lines_less_one >= 2'd2 && two_words};
 
-  // A memory's read follows from its word: the slot residue that puts that
-  // word there, and so the line, which is in the next group where the
-  // residue lies below the first line's. The first read takes lines 0 to 2 of
-  // the first word, at once. The second takes line 3 of the first word (class
-  // 0) and lines 0 and 1 of the second, the third lines 2 and 3 of the second;
-  // their addresses are formed at the pins from what cycle 0 leaves here.
+  // A memory's read follows from its word, through the slot residue that
+  // puts the word there, and so the line, which lies in the next group where
+  // that residue is below the first line's. The first read takes lines 0 to 2
+  // of the first word. The second takes line 3 of the first word (class 0)
+  // and lines 0 and 1 of the second word, the third lines 2 and 3 of the
+  // second word, and their addresses are formed at the pins from the pieces
+  // left here.
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       logic below_line;
       logic [2:0] class_of;
-      // the read's slot residue lies below the first line's
       below_line = (slot_first[b] == 2'd0 && !line_residue[0])
                    || (slot_first[b] == 2'd1 && line_residue[2]);
       for (int q = 0; q < 3; q++) begin

@@ -9,6 +9,7 @@ module mvr_window (
   input  logic [26:0]  first_address,
   input  logic [2:0]   second_enable,
   input  logic [59:0]  later_reads,
+  input  logic [2:0]   offset,
 
   input  logic [6:0]   stripe_third,
   input  logic         write_pending,
@@ -19,15 +20,18 @@ module mvr_window (
   input  logic [2:0]   write_group,
   input  logic [1:0]   write_offset,
 
-  input  logic [2:0]   offset,
   output logic [95:0]  first_read,
   output logic [95:0]  second_read,
   output logic [63:0]  third_read
 );
 
-  // The three reads of an issued slot leave the pins to themselves in its
-  // first three cycles, so a write is free in the fourth and in every cycle of
-  // a slot that passes empty.
+  function automatic logic [1:0] residue(input logic [2:0] value);
+    return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
+  endfunction
+
+  // The three reads of an issued slot hold the pins in its first three
+  // cycles, so a write is free in the fourth and in every cycle of a slot
+  // that passes empty.
   logic take;
   logic load_first;
   logic load_second;
@@ -51,8 +55,7 @@ module mvr_window (
     end
   end
 
-  // place of the beat's window word in the skewed mapping: memory (slot +
-  // word) mod 3, address 64 group + 21 offset + (word + offset) div 3
+  // write address of the beat's window word
   logic [4:0] word_third;
   logic [2:0] residue_sum;
   logic [1:0] write_sram;
@@ -60,72 +63,12 @@ module mvr_window (
 
   assign word_third = 5'(write_third - stripe_third);
   assign residue_sum = {1'b0, write_residue} + {1'b0, write_offset};
-  assign write_sram = (residue_sum >= 3'd3) ? 2'(residue_sum - 3'd3) : residue_sum[1:0];
+  assign write_sram = residue(residue_sum);
   assign write_address = {write_group, 6'd21 * {4'd0, write_offset} + {1'b0, word_third}
                                        + {5'd0, residue_sum >= 3'd3}};
 
-  // memory pins, enables straight from registers
-  logic [2:0]  enable;
-  logic [2:0]  write;
-  logic [2:0]  rotation [3];
-  logic [2:0]  turn_offset [3];
-  logic        read_first;
-  logic        read_second;
-  logic        read_third;
-  logic [8:0]  address [3];
-  logic [63:0] data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable <= 3'b000;
-      write <= 3'b000;
-      for (int b = 0; b < 3; b++) begin
-        rotation[b] <= 3'b001;
-        turn_offset[b] <= 3'd0;
-      end
-      read_first <= 1'b0;
-      read_second <= 1'b0;
-      read_third <= 1'b0;
-    end else begin
-      read_first <= load_first;
-      read_second <= load_second;
-      read_third <= load_third;
-      for (int b = 0; b < 3; b++) begin
-        if (load_second) begin
-          enable[b] <= second_enable[b];
-        end else if (load_first) begin
-          enable[b] <= 1'b1;
-        end else if (load_third) begin
-          enable[b] <= third_enable[b];
-        end else begin
-          enable[b] <= take && write_sram == 2'(b);
-        end
-        write[b] <= !load_first && !load_second && !load_third && take && write_sram == 2'(b);
-      end
-      // each memory's and class's selects have their own register, as each
-      // drives a whole word's multiplexers
-      for (int b = 0; b < 3; b++) begin
-        if (load_third) rotation[b] <= rotation_next;
-        if (load_second) turn_offset[b] <= offset;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      address[b] <= write_address;
-    end
-    if (take) begin
-      data <= write_data;
-    end
-  end
-
-  // second and third read addresses, formed in cycles 1 and 2 from the
-  // registered pieces of cycle 0
-  function automatic logic [1:0] residue(input logic [2:0] value);
-    return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
-  endfunction
-
+  // second and third reads, formed in cycles 1 and 2 from the pieces that
+  // cycle 0 registered
   logic [5:0] low_first [3];
   logic [5:0] low_second [3];
   logic [1:0] slot_first [3];
@@ -135,11 +78,11 @@ module mvr_window (
   logic [1:0] line_offset;
   logic [1:0] first_residue;
   logic [1:0] third_class_enable;
-  logic [1:0] skew;
-  logic [2:0] rotation_next;
-  logic [2:0] third_enable;
   logic [8:0] second_address [3];
   logic [8:0] third_address [3];
+  logic [2:0] third_enable;
+  logic [1:0] skew;
+  logic [2:0] rotation_next;
 
   assign {third_class_enable, first_residue, line_group, next_group, line_offset,
           slot_second[2], slot_second[1], slot_second[0],
@@ -156,13 +99,64 @@ module mvr_window (
       second_address[b] = (class_index == 2'd0) ? {next_group, low_first[b]}
                                                 : {second_group, low_second[b]};
       third_address[b] = {(class_index == 2'd1) ? next_group : second_group, low_second[b]};
-      third_enable[b] = (class_index == 2'd2) ? 1'b0 : third_class_enable[class_index[0]];
+      third_enable[b] = (class_index != 2'd2) && third_class_enable[class_index[0]];
     end
   end
 
-  // words by residue class, known from cycle 1 on
   assign skew = residue({1'b0, line_offset} + {1'b0, first_residue});
   assign rotation_next = {skew == 2'd2, skew == 2'd1, skew == 2'd0};
+
+  // memory pins, the enables straight from registers
+  logic [2:0]  enable;
+  logic [2:0]  write;
+  logic        read_first;
+  logic        read_second;
+  logic        read_third;
+  logic [8:0]  address;
+  logic [63:0] data;
+  logic [2:0]  rotation [3];
+  logic [2:0]  turn_offset [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 3'b000;
+      write <= 3'b000;
+      read_first <= 1'b0;
+      read_second <= 1'b0;
+      read_third <= 1'b0;
+      for (int b = 0; b < 3; b++) begin
+        rotation[b] <= 3'b001;
+        turn_offset[b] <= 3'd0;
+      end
+    end else begin
+      read_first <= load_first;
+      read_second <= load_second;
+      read_third <= load_third;
+      for (int b = 0; b < 3; b++) begin
+        if (load_second) begin
+          enable[b] <= second_enable[b];
+        end else if (load_first) begin
+          enable[b] <= 1'b1;
+        end else if (load_third) begin
+          enable[b] <= third_enable[b];
+        end else begin
+          enable[b] <= take && write_sram == 2'(b);
+        end
+        write[b] <= !load_first && !load_second && !load_third && take && write_sram == 2'(b);
+
+        // each memory's and class's selects have a register of their own,
+        // since each drives a whole word's multiplexers
+        if (load_third) rotation[b] <= rotation_next;
+        if (load_second) turn_offset[b] <= offset;
+      end
+    end
+  end
+
+  // the write's address and data only count in the cycle after a take
+  always_ff @(posedge clk) begin
+    address <= write_address;
+    data <= write_data;
+  end
 
   // memories and read registers
   logic [63:0] sram_out [3];
@@ -175,7 +169,7 @@ module mvr_window (
       .write      (write[b]),
       .address    (read_first ? first_address[9*b +: 9]
                    : read_second ? second_address[b]
-                   : read_third ? third_address[b] : address[b]),
+                   : read_third ? third_address[b] : address),
       .write_data (data),
       .read_data  (sram_out[b])
     );
