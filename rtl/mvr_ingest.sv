@@ -126,17 +126,28 @@ module mvr_ingest #(
   assign drop_cur = pair_ready && (pair_distance == 2'd1 || pair_distance == 2'd2);
   assign drop_ref = pair_ready && pair_distance == 2'd3;
 
+  // last beat of a line and last line of the frame, kept with the shadow copy
+  logic [7:0]  last_beat;
+  logic [10:0] last_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_beat <= 8'd0;
+      last_line <= 11'd0;
+    end else if (start) begin
+      last_beat <= decoded_width[10:3] - 8'd1;
+      last_line <= decoded_height - 11'd1;
+    end
+  end
+
   // shadow configuration; the window slot of the last line follows from its
   // residues by 8 and by 3 over the next two cycles, and the lanes take all
   // of it with frame_start
-  logic        frame_prepare;
   logic        frame_residue;
   logic        frame_slot;
-  logic [10:0] final_line;
   logic [2:0]  last_octet;
   logic [1:0]  last_residue;
   logic [4:0]  last_slot;
-
 
   always_comb begin
     last_slot = 5'd0;
@@ -155,24 +166,18 @@ module mvr_ingest #(
       frame_clamp_y <= 7'd0;
       frame_bottom_group <= 3'd0;
       frame_bottom_offset <= 2'd0;
-      frame_prepare <= 1'b0;
       frame_residue <= 1'b0;
       frame_slot <= 1'b0;
       frame_start <= 1'b0;
-      final_line <= 11'd0;
       last_octet <= 3'd0;
       last_residue <= 2'd0;
     end else begin
-      frame_prepare <= start;
-      frame_residue <= frame_prepare;
+      frame_residue <= start;
       frame_slot <= frame_residue;
       frame_start <= frame_slot;
-      if (frame_prepare) begin
-        final_line <= frame_height - 11'd1;
-      end
       if (frame_residue) begin
-        last_octet <= final_line[2:0];
-        last_residue <= 2'(final_line % 11'd3);
+        last_octet <= last_line[2:0];
+        last_residue <= 2'(last_line % 11'd3);
       end
       if (frame_slot) begin
         frame_bottom_group <= 3'(last_slot / 5'd3);
@@ -263,14 +268,10 @@ module mvr_ingest #(
   logic [10:0] cur_port_line;
   logic        ref_push;
   logic        cur_push;
-  logic [7:0]  last_beat;
-  logic [10:0] last_line;
   logic        ref_port_last;
   logic        cur_port_last;
   logic        ref_one_beat;
 
-  assign last_beat = frame_width[10:3] - 8'd1;
-  assign last_line = frame_height - 11'd1;
   assign ref_push = north_ref_valid && north_ref_ready;
   assign cur_push = north_cur_valid && north_cur_ready;
   assign ref_port_last = ref_port_beat == last_beat && ref_port_line == last_line;

@@ -72,7 +72,6 @@ module mvr_lane_control #(
   logic [10:0] row_line [3];
   logic [4:0]  row_slot [3];
   logic [8:0]  column [3];
-  logic [10:0] room_right [3];
   logic [4:0]  word_quotient [3];
   logic [1:0]  word_remainder [3];
   logic        last_issued [3];
@@ -167,7 +166,7 @@ module mvr_lane_control #(
   logic [8:0]  snap_column;
   logic [4:0]  snap_quotient;
   logic [1:0]  snap_remainder;
-  logic [10:0] snap_room_right;
+  logic [3:0]  snap_right_room;
   logic [4:0]  snap_slot;
   logic [10:0] snap_line;
 
@@ -182,7 +181,7 @@ module mvr_lane_control #(
     snap_column <= column[turn];
     snap_quotient <= word_quotient[turn];
     snap_remainder <= word_remainder[turn];
-    snap_room_right <= room_right[turn];
+    snap_right_room <= saturate(stripe_span - {2'b00, column[turn]});
     snap_slot <= row_slot[turn];
     snap_line <= row_line[turn];
   end
@@ -200,7 +199,6 @@ module mvr_lane_control #(
   logic [3:0]        right_room;
   logic [53:0]       low_address;
   logic [5:0]        word_residue;
-  logic [17:0]       slot_residue;
   logic [2:0]        base_group;
   logic [1:0]        base_offset;
   logic [4:0]        top_limit;
@@ -210,7 +208,7 @@ module mvr_lane_control #(
 
   always_comb begin
     left_room = (stripe == 2'd0) ? saturate({2'b00, snap_column}) : 4'd15;
-    right_room = saturate(snap_room_right);
+    right_room = snap_right_room;
     offset_less_one = $signed({3'b000, snap_column[2:0]}) - 6'sd1;
     left_limit = 6'sd1 - $signed({2'b00, left_room});
     right_limit = 6'sd1 + $signed({2'b00, right_room});
@@ -240,7 +238,6 @@ module mvr_lane_control #(
         logic [1:0] slot_offset;
         slot_sum = 3'(b) + 3'd3 - {1'b0, remainder};
         slot_offset = (slot_sum >= 3'd3) ? 2'(slot_sum - 3'd3) : slot_sum[1:0];
-        slot_residue[6*d + 2*b +: 2] = slot_offset;
         low_address[18*d + 6*b +: 6] = 6'd21 * {4'd0, slot_offset} + {1'b0, quotient}
                                        + {5'd0, {1'b0, remainder} > 3'(b)};
       end
@@ -267,7 +264,6 @@ module mvr_lane_control #(
   logic [3:0]        turn_right_room;
   logic [53:0]       turn_low_address;
   logic [5:0]        turn_word_residue;
-  logic [17:0]       turn_slot_residue;
   logic [2:0]        turn_base_group;
   logic [1:0]        turn_base_offset;
   logic [4:0]        turn_top_limit;
@@ -298,7 +294,6 @@ module mvr_lane_control #(
     turn_right_room <= right_room;
     turn_low_address <= low_address;
     turn_word_residue <= word_residue;
-    turn_slot_residue <= slot_residue;
     turn_base_group <= base_group;
     turn_base_offset <= base_offset;
     turn_top_limit <= top_limit;
@@ -337,7 +332,6 @@ module mvr_lane_control #(
     .left_room       (turn_left_room),
     .right_room      (turn_right_room),
     .low_address     (turn_low_address),
-    .slot_residue    (turn_slot_residue),
     .word_residue    (turn_word_residue),
     .base_group      (turn_base_group),
     .base_offset     (turn_base_offset),
@@ -612,7 +606,6 @@ module mvr_lane_control #(
 
     for (int r = 0; r < 3; r++) begin
       if (start_row && start_index == 2'(r)) begin
-        room_right[r] <= stripe_span;
         row_line[r] <= row_next;
         row_slot[r] <= row_next_slot;
         held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
@@ -623,9 +616,6 @@ module mvr_lane_control #(
           source[r][i] <= start_source[i];
         end
       end else begin
-        if (issue_shift[r]) begin
-          room_right[r] <= room_right[r] - 11'd1;
-        end
         if (out_valid && out_slot == 2'(r)) begin
           held[r] <= {out_vy, out_vx};
         end

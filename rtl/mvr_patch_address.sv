@@ -14,7 +14,6 @@ module mvr_patch_address (
   input  logic [3:0]        left_room,
   input  logic [3:0]        right_room,
   input  logic [53:0]       low_address,
-  input  logic [17:0]       slot_residue,
   input  logic [5:0]        word_residue,
 
   // line constants of the row
@@ -66,6 +65,17 @@ module mvr_patch_address (
                         beyond[0] & ~beyond[1], ~beyond[0]};
   assign choice = left_clamped ? left_choice : right_clamped ? right_choice : free_choice;
 
+  // slot residue that puts each candidate word in each memory
+  logic [1:0] slot_residue [3][3];
+
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      for (int b = 0; b < 3; b++) begin
+        slot_residue[d][b] = 2'((3 + b - int'(word_residue[2*d +: 2])) % 3);
+      end
+    end
+  end
+
   // The table holds the first three words the patch can start in. A word
   // three further on has the same residue and one more address, so the table
   // covers the first word (choice) and the second (choice + 1).
@@ -91,8 +101,8 @@ module mvr_patch_address (
                          + ((d >= 3) ? 6'd1 : 6'd0);
           low_second[b] = low_address[18 * ((d + 1) % 3) + 6 * b +: 6]
                           + ((d >= 2) ? 6'd1 : 6'd0);
-          slot_first[b] = slot_residue[6 * (d % 3) + 2 * b +: 2];
-          slot_second[b] = slot_residue[6 * ((d + 1) % 3) + 2 * b +: 2];
+          slot_first[b] = slot_residue[d % 3][b];
+          slot_second[b] = slot_residue[(d + 1) % 3][b];
         end
       end
     end
