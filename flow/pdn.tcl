@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # block grid
-# The rails meet TopMetal1 straps that run the die's height and carry the block's pins. Metal5 holds
-# no straps, because they would run along the rails and block the rails' via stacks.
+# The rails meet TopMetal1 straps that run the die's height and carry the block's pins, through via
+# stacks at every crossing.
 define_pdn_grid -name block -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid block -layer Metal1 -width 0.44 -followpins
 add_pdn_connect -grid block -layers {Metal1 TopMetal1}
@@ -19,6 +19,22 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr { double([$core xMin]) / $dbu }]
 set core_right [expr { double([$core xMax]) / $dbu }]
+set core_height [expr { double([$core yMax] - [$core yMin]) / $dbu }]
+set row_height 3.78
+
+# Metal5 straps over the cell rows
+# Metal5 runs east to west like the rails. A strap over a rail stops the via stacks of that rail and
+# of its neighbours of the same net, so each strap lies over the middle of a row, clear of both rails,
+# and joins the TopMetal1 straps only. The straps start above the pass-through corridor, whose Metal5
+# tracks carry the bus, and stop at the sram columns.
+set metal5_width 1.6
+set metal5_pitch [expr { 20 * $row_height }]
+set first_row [expr { int(ceil(($::env(MVR_CORRIDOR_HEIGHT) + 10.0) / $row_height)) }]
+set metal5_offset [expr { ($first_row + 0.5) * $row_height }]
+set metal5_pairs [expr { int(($core_height - $metal5_offset - $row_height) / $metal5_pitch) }]
+add_pdn_stripe -grid block -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset \
+  -spacing [expr { $metal5_pitch / 2 - $metal5_width }] -number_of_straps [expr { 2 * $metal5_pairs }]
+add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 
 proc strap { net centre width } {
   set core [[ord::get_db_block] getCoreArea]
@@ -38,18 +54,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# straps over each supply zone of a column
+# straps over each column
 # Distances count from the pin edge, east for R90 and west for R270. VDD! reaches only 38.8 um in
-# from that edge, and VDDARRAY! and VSS! cover the rest. Each strap's via stacks take Metal5, the
-# only layer that signals have over an sram, so a zone gets one pair and no more.
-set zone_straps {VDD 12 VSS 26 VDD 110 VSS 130}
+# from that edge, so the first pair is wide and lies over it. VDDARRAY! and VSS! cover the rest,
+# under pairs about 40 um apart like those of the bands, which also feed the north and south bands
+# beyond the column's ends. The via stacks of a pair take the Metal5 tracks over the sram's Metal4
+# supply pins, and further pairs reuse those tracks.
+set column_straps {VDD 12 5.0 VSS 26 5.0 VDD 55.5 3.0 VSS 64.5 3.0 VDD 95.5 3.0 VSS 104.5 3.0
+  VDD 135.5 3.0 VSS 144.5 3.0 VDD 175.5 3.0 VSS 184.5 3.0}
 dict for {left column} $columns {
   lassign $column right orient
-  foreach {net distance} $zone_straps {
+  foreach {net distance width} $column_straps {
     if { $orient == "R90" } {
-      strap $net [expr { $right - $distance }] 5.0
+      strap $net [expr { $right - $distance }] $width
     } else {
-      strap $net [expr { $left + $distance }] 5.0
+      strap $net [expr { $left + $distance }] $width
     }
   }
 }
