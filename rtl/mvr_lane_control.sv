@@ -215,7 +215,7 @@ module mvr_lane_control #(
     left_position = $signed({3'b000, snap_column[2:0]}) - $signed({2'b00, left_room});
     right_position = $signed({3'b000, snap_column[2:0]}) + $signed({2'b00, right_room});
 
-    // the patch starts k words past the pixel's from a vector of 8k + 1 - offset
+    // whole steps at which the patch's first column enters each next word
     for (int k = 0; k < 4; k++) begin
       word_limits[6*k +: 6] = 6'(8 * k - 7) - {3'b000, snap_column[2:0]};
     end

@@ -41,6 +41,8 @@ module mvr_line_store #(
     end
   end
 
+  assert property (@(posedge clk) !(queue_push && queue_count == 2'd2));
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       queue[0] <= (queue_count == 2'd2) ? queue[1] : queue_in;

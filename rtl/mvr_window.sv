@@ -55,6 +55,9 @@ module mvr_window (
     end
   end
 
+  // a write is only taken where no read holds the pins
+  assert property (@(posedge clk) !(take && (load_first || load_second || load_third)));
+
   // write address of the beat's window word
   logic [4:0] word_third;
   logic [2:0] residue_sum;
