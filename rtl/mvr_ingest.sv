@@ -256,27 +256,31 @@ module mvr_ingest #(
     end
   end
 
-  // port admission: a marker beat stops admission until the pairing has
-  // decided, and the last beat of a frame stops it until the frame retires
+  // Port admission: a marker beat stops admission until the pairing has
+  // decided, and the last beat of a frame stops it until the frame retires.
+  // Whether the next beat ends a line or the frame is kept in registers, so
+  // that a port's valid only enables loads.
   logic [1:0]  ref_port;
   logic [1:0]  ref_port_next;
   logic [7:0]  ref_port_beat;
   logic [10:0] ref_port_line;
+  logic        ref_port_wrap;
+  logic        ref_port_last;
   logic [1:0]  cur_port;
   logic [1:0]  cur_port_next;
   logic [7:0]  cur_port_beat;
   logic [10:0] cur_port_line;
+  logic        cur_port_wrap;
+  logic        cur_port_last;
   logic        ref_push;
   logic        cur_push;
-  logic        ref_port_last;
-  logic        cur_port_last;
   logic        ref_one_beat;
+  logic [7:0]  decoded_last_beat;
 
   assign ref_push = north_ref_valid && north_ref_ready;
   assign cur_push = north_cur_valid && north_cur_ready;
-  assign ref_port_last = ref_port_beat == last_beat && ref_port_line == last_line;
-  assign cur_port_last = cur_port_beat == last_beat && cur_port_line == last_line;
   assign ref_one_beat = decoded_width == 11'd8 && decoded_height == 11'd1;
+  assign decoded_last_beat = decoded_width[10:3] - 8'd1;
 
   always_comb begin
     ref_port_next = ref_port;
@@ -307,33 +311,64 @@ module mvr_ingest #(
   assign ref_admit = ref_port_next == SEEK || ref_port_next == FRAME;
   assign cur_admit = cur_port_next == SEEK || cur_port_next == FRAME;
 
+  // position after the next beat, from registers alone
+  logic [7:0]  ref_beat_after;
+  logic [10:0] ref_line_after;
+  logic [7:0]  cur_beat_after;
+  logic [10:0] cur_line_after;
+
+  assign ref_beat_after = ref_port_wrap ? 8'd0 : ref_port_beat + 8'd1;
+  assign ref_line_after = ref_port_line + {10'd0, ref_port_wrap};
+  assign cur_beat_after = cur_port_wrap ? 8'd0 : cur_port_beat + 8'd1;
+  assign cur_line_after = cur_port_line + {10'd0, cur_port_wrap};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_port <= SEEK;
       cur_port <= SEEK;
       ref_port_beat <= 8'd0;
       ref_port_line <= 11'd0;
+      ref_port_wrap <= 1'b0;
+      ref_port_last <= 1'b0;
       cur_port_beat <= 8'd0;
       cur_port_line <= 11'd0;
+      cur_port_wrap <= 1'b0;
+      cur_port_last <= 1'b0;
     end else begin
       ref_port <= ref_port_next;
       cur_port <= cur_port_next;
 
-      // the first reference beat is beat 0 of its frame
+      // the first reference beat is beat 0 of its frame, so admission goes on
+      // from beat 1
       if (start) begin
-        ref_port_beat <= (decoded_width == 11'd8) ? 8'd0 : 8'd1;
-        ref_port_line <= (decoded_width == 11'd8) ? 11'd1 : 11'd0;
+        if (decoded_width == 11'd8) begin
+          ref_port_beat <= 8'd0;
+          ref_port_line <= 11'd1;
+          ref_port_wrap <= 1'b1;
+          ref_port_last <= decoded_height == 11'd2;
+        end else begin
+          ref_port_beat <= 8'd1;
+          ref_port_line <= 11'd0;
+          ref_port_wrap <= decoded_last_beat == 8'd1;
+          ref_port_last <= decoded_last_beat == 8'd1 && decoded_height == 11'd1;
+        end
       end else if (ref_push && ref_port == FRAME) begin
-        ref_port_beat <= (ref_port_beat == last_beat) ? 8'd0 : ref_port_beat + 8'd1;
-        ref_port_line <= ref_port_line + ((ref_port_beat == last_beat) ? 11'd1 : 11'd0);
+        ref_port_beat <= ref_beat_after;
+        ref_port_line <= ref_line_after;
+        ref_port_wrap <= ref_beat_after == last_beat;
+        ref_port_last <= ref_beat_after == last_beat && ref_line_after == last_line;
       end
 
       if (start) begin
         cur_port_beat <= 8'd0;
         cur_port_line <= 11'd0;
+        cur_port_wrap <= decoded_width == 11'd8;
+        cur_port_last <= decoded_width == 11'd8 && decoded_height == 11'd1;
       end else if (cur_push && cur_port == FRAME) begin
-        cur_port_beat <= (cur_port_beat == last_beat) ? 8'd0 : cur_port_beat + 8'd1;
-        cur_port_line <= cur_port_line + ((cur_port_beat == last_beat) ? 11'd1 : 11'd0);
+        cur_port_beat <= cur_beat_after;
+        cur_port_line <= cur_line_after;
+        cur_port_wrap <= cur_beat_after == last_beat;
+        cur_port_last <= cur_beat_after == last_beat && cur_line_after == last_line;
       end
     end
   end

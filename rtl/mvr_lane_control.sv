@@ -144,9 +144,14 @@ module mvr_lane_control #(
   // after phase 3
   logic [1:0] turn;
 
+  // A vector's current pixels shift in at its cycle 4, by when a group that
+  // is being fetched for its row has landed.
+  logic group_asked [3];
+
   assign turn = next_slot(slot);
   assign issue_decide = phase == 2'd2 && active[turn] && primes[turn] == 2'd0
-                        && !all_issued[turn] && group_valid[turn] && ref_ready[turn] && room;
+                        && !all_issued[turn] && (group_valid[turn] || group_asked[turn])
+                        && ref_ready[turn] && room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,7 +362,6 @@ module mvr_lane_control #(
   logic [3:1]  stage_second_place;
   logic [15:0] stage_vector;
   logic [14:0] stage_tag;
-  logic [71:0] stage_current;
   logic [127:0] patch;
 
   mvr_clock_gate u_stage_gate (
@@ -384,10 +388,10 @@ module mvr_lane_control #(
     end
     stage_vector <= vector;
     stage_tag <= turn_tag;
-    stage_current <= {window[slot][2], window[slot][1], window[slot][0]};
     in_tag <= stage_tag;
     in_patch <= patch;
-    in_current <= stage_current;
+    in_current <= {window[stage_tag[12:11]][2], window[stage_tag[12:11]][1],
+                   window[stage_tag[12:11]][0]};
     in_vx <= stage_vector[7:0];
     in_vy <= stage_vector[15:8];
   end
@@ -410,10 +414,10 @@ module mvr_lane_control #(
     end
   end
 
-  // current words: lane INDEX reads the line store in the cycles of phase
-  // INDEX, on behalf of the row whose vector started four to seven cycles
-  // earlier, and takes the data four cycles after its request
-  localparam logic [1:0] REQUEST_PHASE = 2'((INDEX + 2) % 4);
+  // current words: lane INDEX asks the line store five to eight cycles after
+  // a vector of the row starts, once its cycle 4 has shifted the row's pixels,
+  // and takes the data four cycles after its request
+  localparam logic [1:0] REQUEST_PHASE = 2'((INDEX + 1) % 4);
 
   logic        request_phase;
   logic [1:0]  request_row;
@@ -426,14 +430,21 @@ module mvr_lane_control #(
 
   assign request_phase = phase == REQUEST_PHASE;
 
-  if (INDEX >= 2) begin : g_request_late
-    assign request_row = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
+  if (INDEX == 3) begin : g_request_late
+    assign request_row = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   end else begin : g_request_early
-    assign request_row = slot;
+    assign request_row = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
   end
 
   assign request_wanted = active[request_row] && !all_issued[request_row]
-                          && !group_valid[request_row] && cur_ready[request_row];
+                          && !group_valid[request_row] && !group_asked[request_row]
+                          && cur_ready[request_row];
+
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      group_asked[r] = fetch_valid && fetch_row == 2'(r);
+    end
+  end
   assign fetch_load = request_phase && fetch_valid;
 
   always_comb begin
@@ -484,14 +495,16 @@ module mvr_lane_control #(
 
   assign lowest_row = (lower_pair < third_row) ? lower_pair : third_row;
 
-  // row state
+  // row state; a row's column counts on at its vector's cycle 0, its pixels
+  // shift at cycle 4
   logic shift [3];
   logic issue_shift [3];
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       issue_shift[r] = phase == 2'd0 && issued && slot == 2'(r);
-      shift[r] = (primes[r] != 2'd0 && group_valid[r] && active[r]) || issue_shift[r];
+      shift[r] = (primes[r] != 2'd0 && group_valid[r] && active[r])
+                 || (phase == 2'd0 && stage_valid && stage_tag[12:11] == 2'(r));
     end
   end
 

@@ -54,8 +54,8 @@ module mvr_line_store #(
     end
   end
 
-  // read slots: lane l reads in the cycles of phase l, its request having
-  // reached here one cycle earlier
+  // read slots: lane l's reads are sampled at the end of cycles of phase
+  // l + 3, its request having reached here a cycle earlier
   logic [1:0] phase;
   logic [1:0] lane;
   logic       read;
@@ -68,7 +68,7 @@ module mvr_line_store #(
     end
   end
 
-  assign lane = phase + 2'd1;
+  assign lane = phase + 2'd2;
   assign read = {1'b0, lane} < 3'(LANES) && request_valid[lane];
   assign queue_pop = !read && queue_count != 2'd0;
 
