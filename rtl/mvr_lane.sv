@@ -92,7 +92,6 @@ module mvr_lane #(
       stripe_span <= 11'd0;
       stripe_start <= 11'd0;
       stripe_width <= 9'd0;
-      stagger <= 9'd0;
       bottom_group <= 3'd0;
       bottom_offset <= 2'd0;
     end else begin
@@ -107,12 +106,14 @@ module mvr_lane #(
       stripe_span <= beyond_next - 11'd1;
       stripe_start <= start_next[10:0];
       stripe_width <= width_next;
-      // a third of a row, a little under, for the stagger of row starts
-      stagger <= {2'b00, width_next[8:2]} + {4'd0, width_next[8:4]} + {6'd0, width_next[8:6]};
       bottom_group <= frame_bottom_group;
       bottom_offset <= frame_bottom_offset;
     end
   end
+
+  // a third of a row, a little under, for the stagger of row starts
+  assign stagger = {2'b00, stripe_width[8:2]} + {4'd0, stripe_width[8:4]}
+                   + {6'd0, stripe_width[8:6]};
 
   // slot counters, never stopped
   logic [1:0] phase;
