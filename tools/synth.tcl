@@ -45,7 +45,13 @@ read_sdc -read_dir /opt/signoff [setting SYNTH_SDC constraints/mvr_func.sdc]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# the mapper trades any slack it is given for area, and placement, scan flops
+# and the tree take about a nanosecond of what it reports, so it maps against
+# a tighter clk_core and the reports below use the constraints as written
+set synthesis_margin [setting SYNTH_MARGIN_NS 1.0]
+set_clock_uncertainty -setup [expr {0.231 + $synthesis_margin}] [get_clocks clk_core]
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out_dir/stages
+set_clock_uncertainty -setup 0.231 [get_clocks clk_core]
 
 # netlist and reports
 write_netlist -flat -paths $out_dir/mvr.v
