@@ -1,15 +1,15 @@
+import importlib.util
 import os
 import pathlib
 import subprocess
-import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "floorplan"
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
-sys.path.insert(0, str(CASES))
-
-import generate  # noqa: E402
+spec = importlib.util.spec_from_file_location("floorplan_cases", CASES / "generate.py")
+generate = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(generate)
 
 
 def run_check(definition):

@@ -1,7 +1,7 @@
+import importlib.util
 import os
 import pathlib
 import subprocess
-import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "flow_checks"
@@ -10,9 +10,9 @@ PLATFORM = FLOW_HOME / "platforms" / "ihp-sg13g2"
 SLOW = "slow_1p08V_125C"
 SLOW_LIB = PLATFORM / "lib" / f"sg13g2_stdcell_{SLOW}.lib"
 
-sys.path.insert(0, str(CASES))
-
-import generate  # noqa: E402
+spec = importlib.util.spec_from_file_location("flow_check_cases", CASES / "generate.py")
+generate = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(generate)
 
 
 def run(script, **settings):
