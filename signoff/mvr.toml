@@ -2,10 +2,14 @@ include = "signoff/mvr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+final = "build/flow/final"
+netlist = "build/synth/mvr.v"
+
 [files]
-synth = "build/synth/mvr.v"
-def = "build/flow/final/mvr.def"
-gds = "build/flow/final/mvr.gds"
+synth = "$netlist"
+def = "$final/mvr.def"
+gds = "$final/mvr.gds"
 
 [[mode]]
 name = "func"
