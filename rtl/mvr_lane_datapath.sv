@@ -36,6 +36,7 @@ module mvr_lane_datapath
   logic [9*12-1:0]      gradient_y;
   logic [9*12-1:0]      signs;
   logic [9*12-1:0]      factor;
+  logic [9*18-1:0]      digits;
 
   logic [29:0]          sum;
   logic [7:0]           final_value;
@@ -135,14 +136,19 @@ module mvr_lane_datapath
     end
   end
 
-  // factors of the tree: y gradients, x gradients, then signs
-  always_ff @(posedge clk) begin
-    if (valid[5]) begin
-      factor <= gradient_y;
-    end else if (valid[6]) begin
-      factor <= gradient_x;
-    end else begin
-      factor <= signs;
+  // factors of the tree: y gradients, x gradients, then signs, each
+  // registered as its radix-4 Booth digits
+  assign factor = valid[5] ? gradient_y : valid[6] ? gradient_x : signs;
+
+  for (genvar term = 0; term < 9; term++) begin : g_term
+    logic [12:0] recode;
+
+    assign recode = {factor[12 * term +: 12], 1'b0};
+
+    for (genvar digit = 0; digit < 6; digit++) begin : g_digit
+      always_ff @(posedge clk) begin
+        digits[3 * (6 * term + digit) +: 3] <= booth_digit(recode[2 * digit +: 3]);
+      end
     end
   end
 
@@ -150,7 +156,7 @@ module mvr_lane_datapath
   mvr_tree_dot u_dot (
     .clk       (clk),
     .difference(difference),
-    .gradient  (factor),
+    .digits    (digits),
     .sum       (sum)
   );
 

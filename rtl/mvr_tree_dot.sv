@@ -5,7 +5,7 @@ module mvr_tree_dot
 ) (
   input  logic               clk,
   input  logic [9*15-1:0]    difference,
-  input  logic [9*12-1:0]    gradient,
+  input  logic [9*18-1:0]    digits,
   output logic signed [29:0] sum
 );
 
@@ -29,15 +29,6 @@ module mvr_tree_dot
     return column % 2 == 0 && column / 2 < DIGITS;
   endfunction
 
-  function automatic profile_t product_profile();
-    profile_t profile;
-    profile = '0;
-    for (int column = 0; column < WIDTH; column++) begin
-      profile[column] = 8'(TERMS * row_count(column) + (has_negate(column) ? TERMS : 0));
-    end
-    return profile;
-  endfunction
-
   // Each row's sign bit is inverted and its weight taken out as a constant,
   // so the rows need no sign extension.
   function automatic logic [WIDTH-1:0] sign_offset();
@@ -49,25 +40,24 @@ module mvr_tree_dot
     return WIDTH'(offset);
   endfunction
 
-  function automatic profile_t offset_profile(profile_t profile, logic [WIDTH-1:0] offset);
-    profile_t result;
-    result = profile;
+  // the constant goes into the first levels, where it adds no level
+  function automatic profile_t product_profile(logic [WIDTH-1:0] offset);
+    profile_t profile;
+    profile = '0;
     for (int column = 0; column < WIDTH; column++) begin
-      result[column] = profile[column] + 8'(offset[column]);
+      profile[column] = 8'(TERMS * row_count(column) + (has_negate(column) ? TERMS : 0) + int'(offset[column]));
     end
-    return result;
+    return profile;
   endfunction
 
-  localparam profile_t PRODUCTS = product_profile();
-  localparam profile_t PARTIAL = reduced_profile(PRODUCTS, WIDTH, FIRST_LEVELS);
   localparam logic [WIDTH-1:0] SIGN_OFFSET = sign_offset();
-  localparam profile_t SECOND = offset_profile(PARTIAL, SIGN_OFFSET);
-  localparam profile_t FINAL = reduced_profile(SECOND, WIDTH, 0);
+  localparam profile_t PRODUCTS = product_profile(SIGN_OFFSET);
+  localparam profile_t PARTIAL = reduced_profile(PRODUCTS, WIDTH, FIRST_LEVELS);
+  localparam profile_t FINAL = reduced_profile(PARTIAL, WIDTH, 0);
 
   logic [total_bits(PRODUCTS)-1:0] product_bits;
   logic [total_bits(PARTIAL)-1:0]  partial_next;
   logic [total_bits(PARTIAL)-1:0]  partial;
-  logic [total_bits(SECOND)-1:0]   second_bits;
   logic [total_bits(FINAL)-1:0]    final_bits;
   logic [WIDTH-1:0]                first_row;
   logic [WIDTH-1:0]                second_row;
@@ -75,10 +65,8 @@ module mvr_tree_dot
   // partial products, cycle 7
   for (genvar term = 0; term < TERMS; term++) begin : g_term
     logic [ROW_WIDTH-1:0] multiplicand;
-    logic [12:0]          recode;
 
     assign multiplicand = {difference[15 * term + 14], difference[15 * term +: 15]};
-    assign recode = {gradient[12 * term +: 12], 1'b0};
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
       logic                 once;
@@ -87,7 +75,7 @@ module mvr_tree_dot
       logic [ROW_WIDTH-1:0] multiple;
       logic [ROW_WIDTH-1:0] row;
 
-      assign {negate, twice, once} = booth_digit(recode[2 * digit +: 3]);
+      assign {negate, twice, once} = digits[3 * (DIGITS * term + digit) +: 3];
       assign multiple = ({ROW_WIDTH{once}} & multiplicand)
                       | ({ROW_WIDTH{twice}} & {multiplicand[ROW_WIDTH-2:0], 1'b0});
       assign row = multiple ^ {ROW_WIDTH{negate}};
@@ -108,6 +96,13 @@ module mvr_tree_dot
     end
   end
 
+  for (genvar column = 0; column < WIDTH; column++) begin : g_offset
+    if (SIGN_OFFSET[column]) begin : g_one
+      assign product_bits[column_base(PRODUCTS, column) + TERMS * row_count(column)
+                          + (has_negate(column) ? TERMS : 0)] = 1'b1;
+    end
+  end
+
   mvr_tree_reduce #(
     .WIDTH       (WIDTH),
     .PROFILE     (PRODUCTS),
@@ -122,25 +117,12 @@ module mvr_tree_dot
   end
 
   // rest of the tree and the carry-propagate adder, cycle 8
-  for (genvar column = 0; column < WIDTH; column++) begin : g_second
-    localparam int FROM = column_base(PARTIAL, column);
-    localparam int TO = column_base(SECOND, column);
-    localparam int HEIGHT = int'(PARTIAL[column]);
-
-    if (HEIGHT > 0) begin : g_partial
-      assign second_bits[TO +: HEIGHT] = partial[FROM +: HEIGHT];
-    end
-    if (SIGN_OFFSET[column]) begin : g_offset
-      assign second_bits[TO + HEIGHT] = 1'b1;
-    end
-  end
-
   mvr_tree_reduce #(
     .WIDTH       (WIDTH),
-    .PROFILE     (SECOND),
+    .PROFILE     (PARTIAL),
     .FIRST_LEVELS(0)
   ) u_second (
-    .bits_in (second_bits),
+    .bits_in (partial),
     .bits_out(final_bits)
   );
 
