@@ -8,3 +8,10 @@ bench-sim:
 
 xcheck:
 	SIM=$(SIM) tools/xcheck.sh $(XCHECK_DIR)
+
+# scan shift through every chain of the routed netlist
+SCAN_DIR ?= build/tb2/scan
+
+.PHONY: scan-shift
+scan-shift:
+	SIM=$(SIM) tools/scan_shift.sh $(SCAN_DIR)
