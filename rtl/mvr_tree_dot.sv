@@ -1,7 +1,7 @@
 module mvr_tree_dot
   import mvr_arith_pkg::*;
 #(
-  parameter int FIRST_LEVELS = 7
+  parameter int FIRST_LEVELS = 5
 ) (
   input  logic               clk,
   input  logic [9*15-1:0]    difference,
