@@ -111,7 +111,6 @@ module mvr_lane_datapath
 
     logic signed [11:0] rise;
     logic signed [14:0] error;
-    logic signed [9:0]  slope_change;
     logic signed [11:0] slope;
     logic               sign;
 
@@ -120,8 +119,8 @@ module mvr_lane_datapath
     assign rise = {1'b0, row_level[I + 1][J]} - {1'b0, row_level[I][J]};
     assign error = {1'b0, current[8 * neighbour +: 8], 6'b000000} - {1'b0, row_level[I][J], 3'b000}
                  - 15'(rise) * start_y[5][2:0];
-    assign slope_change = 10'(row_slope[I + 1][J]) - 10'(row_slope[I][J]);
-    assign slope = {row_slope[I][J], 3'b000} + 12'(slope_change) * start_y[6][2:0];
+    assign slope = {{3{row_slope[I][J][8]}}, row_slope[I][J]} * {8'd0, 4'd8 - {1'b0, start_y[6][2:0]}}
+                 + {{3{row_slope[I + 1][J][8]}}, row_slope[I + 1][J]} * {9'd0, start_y[6][2:0]};
 
     // the residual is the same tree's sum with a factor of -1 or 1 by sign
     assign sign = difference[15 * neighbour + 14];
