@@ -124,13 +124,16 @@ module mvr_lane_step
   end
 
   // rounding shift, add and clamp
-  logic signed [9:0] halves;
-  logic [28:0]       reach;
-  logic              overflow;
-  logic signed [9:0] moved;
-  logic              high;
-  logic              low;
-  logic signed [9:0] limit;
+  logic signed [9:0]  halves;
+  logic [28:0]        reach;
+  logic               overflow;
+  logic signed [9:0]  moved;
+  logic               high;
+  logic               low;
+  logic signed [9:0]  limit;
+  logic [10:0]        step;
+  logic [10:0]        above;
+  logic [10:0]        below;
 
   // round(t / 2^s) is (t >>> s) plus the last bit shifted out, for every s,
   // 0 included, so the rounding is a carry into the add.
@@ -146,10 +149,16 @@ module mvr_lane_step
   assign low = overflow & scaled[WIDTH-1];
   assign limit = signed'({3'b000, clamp});
 
+  // The bounds are compared with the step, each less the start, so that the
+  // compares run beside the add instead of after it.
+  assign step = {{2{halves[9]}}, halves[9:1]} + {10'd0, halves[0]};
+  assign above = step + ({{3{start[7]}}, start} - {4'd0, clamp} - 11'd1);
+  assign below = step + ({{3{start[7]}}, start} + {4'd0, clamp});
+
   always_ff @(posedge clk) begin
-    if (high || (!low && moved > limit)) begin
+    if (high || (!low && !above[10])) begin
       final_value <= {1'b0, clamp};
-    end else if (low || moved < -limit) begin
+    end else if (low || below[10]) begin
       final_value <= 8'(-limit);
     end else begin
       final_value <= moved[7:0];
