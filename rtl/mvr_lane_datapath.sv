@@ -40,6 +40,7 @@ module mvr_lane_datapath
 
   logic [29:0]          sum;
   logic [7:0]           final_value;
+  logic [7:0]           final_copy;
   logic [8:0]           gain_recode;
   logic [12:0]          gain_booth;
   logic [14:0]          gain_digits;
@@ -187,11 +188,14 @@ module mvr_lane_datapath
     .gain_digits(gain_digits),
     .shift      (shift),
     .clamp      (valid[10] ? clamp_x : clamp_y),
-    .final_value(final_value)
+    .final_value(final_value),
+    .final_copy (final_copy)
   );
 
+  // The row loop starts at out_vx and out_vy, so y is taken from the copy
+  // and the register on out_vx drives the port alone.
   always_ff @(posedge clk) begin
-    out_vy <= final_value;
+    out_vy <= final_copy;
   end
 
   assign out_vx = final_value;

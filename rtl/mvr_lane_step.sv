@@ -7,7 +7,8 @@ module mvr_lane_step
   input  logic [14:0] gain_digits,
   input  logic [4:0]  shift,
   input  logic [6:0]  clamp,
-  output logic [7:0]  final_value
+  output logic [7:0]  final_value,
+  output logic [7:0]  final_copy
 );
 
   localparam int WIDTH = 38;
@@ -134,6 +135,7 @@ module mvr_lane_step
   logic [10:0]        step;
   logic [10:0]        above;
   logic [10:0]        below;
+  logic [7:0]         clamped;
 
   // round(t / 2^s) is (t >>> s) plus the last bit shifted out, for every s,
   // 0 included, so the rounding is a carry into the add.
@@ -155,14 +157,20 @@ module mvr_lane_step
   assign above = step + ({{3{start[7]}}, start} - {4'd0, clamp} - 11'd1);
   assign below = step + ({{3{start[7]}}, start} + {4'd0, clamp});
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (high || (!low && !above[10])) begin
-      final_value <= {1'b0, clamp};
+      clamped = {1'b0, clamp};
     end else if (low || below[10]) begin
-      final_value <= 8'(-limit);
+      clamped = 8'(-limit);
     end else begin
-      final_value <= moved[7:0];
+      clamped = moved[7:0];
     end
+  end
+
+  // result register and its copy
+  always_ff @(posedge clk) begin
+    final_value <= clamped;
+    final_copy <= clamped;
   end
 
 endmodule
