@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mvr_func.sdc",
-      "constraints/mvr_shift.sdc"
+      "constraints/mvr_func.sdc"
     ]
   },
   "goal": {
