@@ -3,12 +3,12 @@
 # Shifts a pattern through every scan chain of the routed netlist in Poppy, with
 # the kit's cell and SRAM models. The netlist is SCAN_NETLIST, else the flow's
 # final netlist, else one that laypnr writes from the routed database. The
-# chain lengths come from SCAN_CHAINS, the flow's stitching record. The check
+# chain lengths come from SCAN_CHAINS, else from the flow's stitching record
+# beside the netlist or in build/flow. The check
 # passes when Poppy exits 0 and its log has SCAN PASS and no error. Poppy may
 # print a summary of its warnings after the bench's last line.
 set -u
 work=${1:-build/tb2/scan}
-chains=${SCAN_CHAINS:-build/flow/chains.txt}
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/mvr/base}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$work"
@@ -33,6 +33,12 @@ if [ -z "$netlist" ]; then
     tail -n 5 "$work/write_netlist.log"
     exit 1
   }
+fi
+# the stitching record that the flow copied beside the netlist, else its own
+chains=${SCAN_CHAINS:-}
+if [ -z "$chains" ]; then
+  chains=$(dirname "$netlist")/chains.txt
+  [ -f "$chains" ] || chains=build/flow/chains.txt
 fi
 [ -f "$netlist" ] && [ -f "$chains" ] || { echo "missing $netlist or $chains"; exit 1; }
 echo "netlist $netlist, chains $chains"
