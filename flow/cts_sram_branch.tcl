@@ -2,36 +2,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(MVR_SRAM_CLOCK_LEAD)
 
-set ::clock_tree_built 1
-source $::env(MVR_FUNC_SDC)
+# The placement estimates are told the extraction rules, so that the branches are tuned to the
+# delays of the routed wires rather than to the layers' average values.
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -placement
 
-# clock nets of the tree with the clock's own polarity, each with its driver, found forward from
-# the clock port through buffers and inverters
-proc tree_nets { port } {
-  set block [ord::get_db_block]
-  set nets {}
-  set todo [list [list [[$block findBTerm $port] getNet] 0]]
-  while { [llength $todo] } {
-    lassign [lindex $todo 0] net inverted
-    set todo [lrange $todo 1 end]
-    if { !$inverted } {
-      lappend nets $net
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind] } {
-        set out [[$inst findITerm [expr { $kind == "buf" ? "X" : "Y" }]] getNet]
-        if { $out != "NULL" } {
-          lappend todo [list $out [expr { $inverted ^ ($kind == "inv") }]]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# registers' mean arrival, the srams' target ahead of it
+# registers' mean arrival, and the srams' target ahead of it
 set total 0.0
 set count 0
 foreach pin [get_pins -hierarchical */CLK] {
@@ -41,168 +17,242 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set mean [expr { $total / $count }]
-puts [format "clock: %d register clock pins arrive at %.3f ns on average, srams aimed %.2f ns earlier" $count $mean $lead]
+set target [expr { $mean - $lead + $::env(MVR_SRAM_CLOCK_LEAD_SHORTFALL) }]
+puts [format "clock: %d register clock pins arrive at %.3f ns on average, srams aimed at %.3f ns" $count $mean $target]
 
-# a chain of one to eight buffers from a tree net to an sram's clock pin, the chain's cells and
-# nets named after the sram so that a later round can take them away again
-proc feed_branch { sram net count } {
+proc um { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc clock_buffer { name master x y input } {
   set block [ord::get_db_block]
-  set name [$sram getName]
-  for { set stage 1 } { $stage < 8 } { incr stage } {
-    set inst [$block findInst "${name}_clock_$stage"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [um $x] [um $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+# a row of large buffers from a net to a point, one every 250 um, east or west first and then
+# north or south
+proc trunk { name net from_x from_y to_x to_y } {
+  set length [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
+  set stages [expr { max(1, int(ceil($length / 250.0))) }]
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set walk [expr { $length * $stage / $stages }]
+    set across [expr { min($walk, abs($to_x - $from_x)) }]
+    set x [expr { $from_x + ($to_x >= $from_x ? $across : -$across) }]
+    set y [expr { $from_y + ($to_y >= $from_y ? 1 : -1) * ($walk - $across) }]
+    set net [clock_buffer "${name}_$stage" sg13g2_buf_8 $x $y $net]
+  }
+  return $net
+}
+
+# nets of the register tree with the clock's own polarity, found forward from the port through
+# buffers and inverters, each with its driver's place and arrival
+proc tree_taps { port } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findBTerm $port] getBBox]
+  set taps {}
+  set todo [list [list [[$block findBTerm $port] getNet] 0 [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }] 0.0]]
+  while { [llength $todo] } {
+    lassign [lindex $todo 0] net inverted x y arrival
+    set todo [lrange $todo 1 end]
+    if { !$inverted } {
+      lappend taps [list $net $x $y $arrival]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind] } {
+        set output [$inst findITerm [expr { $kind == "buf" ? "X" : "Y" }]]
+        if { [$output getNet] != "NULL" } {
+          set cell [$inst getBBox]
+          set pin [sta::find_pin "[$inst getName]/[[$output getMTerm] getName]"]
+          lappend todo [list [$output getNet] [expr { $inverted ^ ($kind == "inv") }] \
+            [expr { ([$cell xMin] + [$cell xMax]) / 2.0 / $dbu }] [expr { ([$cell yMin] + [$cell yMax]) / 2.0 / $dbu }] \
+            [get_property $pin arrival_max_rise]]
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+# srams by tile, with their clock pins
+set tiles [dict create]
+foreach entry $::mvr_sram_clocks {
+  set sram [lindex $entry 0]
+  set tile [expr { [regexp {(?:^|[./])u_lane_?(\d+)[./]} [$sram getName] -> lane] ? "lane_$lane" : "line_store" }]
+  dict lappend tiles $tile $sram
+}
+
+# Each tile's srams take a branch of the register tree: a net of the tree near the tile whose
+# arrival leaves room for the branch, a trunk of large buffers from there to the middle of the tile's
+# band, and from there a chain for each sram, padded with small buffers until its clock pin arrives
+# at the target. The deepest net that leaves room is taken, because the part of the path that the
+# srams share with the registers is not derated twice.
+set core [$block getCoreArea]
+set middle_y [expr { double([$core yMin] + [$core yMax]) / 2 / $dbu }]
+set taps [tree_taps clk_core]
+set chains {}
+set index 0
+dict for {tile srams} $tiles {
+  set left 1e9
+  set right -1e9
+  foreach sram $srams {
+    set box [[$sram findITerm A_CLK] getBBox]
+    set pin_x [expr { double([$box xMin]) / $dbu }]
+    set left [expr { min($left, $pin_x) }]
+    set right [expr { max($right, $pin_x) }]
+  }
+  set hub_x [expr { ($left + $right) / 2 }]
+  set room {}
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr { abs($x - $hub_x) + abs($y - $middle_y) }]
+    if { [llength [$net getITerms]] < 8 && $arrival + 0.0005 * $distance + 0.35 <= $target } {
+      lappend room [list {*}$tap $distance]
+    }
+  }
+  set deepest [lindex [lsort -real -decreasing -index 3 $room] 0 3]
+  set near [lmap tap $room { expr { [lindex $tap 3] >= $deepest - 0.15 ? $tap : [continue] } }]
+  lassign [lindex [lsort -real -index 4 $near] 0] net x y arrival distance
+  set aim [expr { $target + $::env(MVR_SRAM_CLOCK_TRUNK_SHORTFALL) * $distance }]
+  puts [format "clock: %s branches from %s at %.3f ns, %.0f um from the tile's middle, aimed at %.3f ns" $tile \
+    [$net getName] $arrival $distance $aim]
+  set hub [trunk "sram_clock_trunk_$tile" $net $x $y $hub_x $middle_y]
+  foreach sram $srams {
+    set box [[$sram findITerm A_CLK] getBBox]
+    set x [expr { double([$box xMin]) / $dbu }]
+    set y [expr { double([$box yMin]) / $dbu }]
+    set x [expr { [$sram getOrient] == "R90" ? $x + 6 : $x - 12 }]
+    lappend chains [list $sram "sram_clock_leaf_$index" $hub $x $y $aim]
+    incr index
+  }
+}
+
+# a chain of padding buffers and a last buffer at the pin, rebuilt from the hub on each call
+proc feed_chain { chain padding last } {
+  lassign $chain sram name hub x y
+  set block [ord::get_db_block]
+  set old [list "${name}_pin"]
+  for { set stage 1 } { [$block findInst "${name}_pad_$stage"] != "NULL" } { incr stage } {
+    lappend old "${name}_pad_$stage"
+  }
+  foreach inst_name $old {
+    set inst [$block findInst $inst_name]
     if { $inst != "NULL" } {
       set output [[$inst findITerm X] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
     }
   }
-  set last [$block findInst "${name}_clock"]
-  set input [$last findITerm A]
-  if { [$input getNet] != "NULL" } {
-    $input disconnect
+  set net $hub
+  for { set stage 1 } { $stage <= $padding } { incr stage } {
+    set net [clock_buffer "${name}_pad_$stage" sg13g2_buf_1 $x $y $net]
   }
-  lassign [$last getLocation] x y
-  for { set stage 1 } { $stage < $count } { incr stage } {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_clock_$stage"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_clock_$stage"]
-    [$buffer findITerm X] connect $net
-  }
-  $input connect $net
-}
-
-# Each sram takes a buffer beside its clock pin and up to seven more ahead of it, fed from a tree
-# net whose driver lies within reach. Each round tries the net and chain whose arrival is foretold
-# nearest the target, from the driver's arrival, a wire delay that grows with the distance, a delay
-# for each buffer and the mean error of the choices tried so far.
-set wire_delay 0.0003
-set buffer_delay 0.12
-set candidates {}
-foreach net [tree_nets clk_core] {
-  if { [llength [$net getITerms]] > 8 } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-      set arrival [get_property [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-      lappend candidates [list $net [$driver getBBox] $arrival]
-    }
-  }
-}
-set target [expr { $mean - $lead }]
-set branches {}
-foreach entry $::mvr_sram_clocks {
-  set sram [lindex $entry 0]
+  set net [clock_buffer "${name}_pin" $last $x $y $net]
   set pin [$sram findITerm A_CLK]
-  set box [$pin getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set near {}
-  set earliest 1e9
-  for { set reach 300 } { ([llength $near] < 16 || $earliest > $target - $buffer_delay) && $reach < 4000 } \
-    { set reach [expr { 2 * $reach }] } {
-    set near {}
-    foreach candidate $candidates {
-      lassign $candidate net driver_box arrival
-      set distance [expr { (abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)) / double($dbu) }]
-      set foretold [expr { $arrival + $wire_delay * $distance }]
-      if { $distance <= $reach } {
-        for { set count 1 } { $count <= 8 } { incr count } {
-          lappend near [list $net $count [expr { $foretold + $count * $buffer_delay }]]
-        }
-        set earliest [expr { min($earliest, $foretold) }]
-      }
-    }
+  if { [$pin getNet] != "NULL" } {
+    $pin disconnect
   }
-  puts [format "clock: %s chooses among %d nets within %d um, the earliest foretold at %.3f ns" \
-    [$sram getName] [expr { [llength $near] / 8 }] $reach $earliest]
-
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "[$sram getName]_clock"]
-  $buffer setLocation [expr { [$sram getOrient] == "R90" ? $x + 6000 : $x - 12000 }] $y
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "[$sram getName]_clock"]
-  [$buffer findITerm X] connect $branch
-  $pin disconnect
-  $pin connect $branch
-  lappend branches [list $sram $near]
+  $pin connect $net
 }
 
-# One sram at a time, so that each measures the tree as the others leave it; a net that feeds
-# one sram's chain is not offered to another. A second pass takes again those that the later
-# choices pushed more than 0.1 ns off their target.
-set taken [dict create]
-foreach pass {1 2} {
-  foreach branch $branches {
-    lassign $branch sram near
-    set name [$sram getName]
-    if { $pass == 2 } {
-      estimate_parasitics -placement
-      if { abs([get_property [sta::find_pin "$name/A_CLK"] arrival_max_rise] - $target) < 0.1 } {
-        continue
-      }
+proc sram_arrival { sram } {
+  return [get_property [sta::find_pin "[$sram getName]/A_CLK"] arrival_max_rise]
+}
+
+# Padding first, with the last buffer at sg13g2_buf_4, by as many buffers as the miss holds of the
+# pad's delay measured on the chain's own last change. Then every size of the last buffer with that
+# padding and with one pad less, and the chain keeps the nearest of all that were tried. All srams
+# move together, since the register tree stays as it is.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set state [dict create]
+foreach chain $chains {
+  dict set state [lindex $chain 1] [dict create padding 0 last sg13g2_buf_4 tried {} pad_delay 0.1 \
+    before 0.0 added 0 queue {} done 0]
+  feed_chain $chain 0 sg13g2_buf_4
+}
+for { set round 0 } { $round < 20 } { incr round } {
+  estimate_parasitics -placement
+  set moved 0
+  foreach chain $chains {
+    lassign $chain sram name hub x y aim
+    set entry [dict get $state $name]
+    if { [dict get $entry done] } {
+      continue
     }
-    dict unset taken $name
-    set used [dict values $taken]
-    set tried {}
-    for { set round 0 } { $round < 6 } { incr round } {
-      set error 0.0
-      set best_miss 1e9
-      foreach {choice arrival} $tried {
-        set error [expr { $error + ($arrival - [lindex $choice 2]) * 2 / [llength $tried] }]
-        set best_miss [expr { min($best_miss, abs($arrival - $target)) }]
+    dict with entry {
+      set arrival [sram_arrival $sram]
+      set miss [expr { $arrival - $aim }]
+      dict set tried [list $padding $last] $miss
+      if { $added != 0 && abs($arrival - $before) > 0.02 } {
+        set pad_delay [expr { ($arrival - $before) / $added }]
       }
-      if { $best_miss < 0.05 } {
-        break
-      }
-      set pick {}
-      set pick_miss 1e9
-      foreach candidate $near {
-        set miss [expr { abs([lindex $candidate 2] + $error - $target) }]
-        if { $miss < $pick_miss && [lsearch -exact $used [lindex $candidate 0]] < 0
-             && ![dict exists $tried $candidate] } {
-          set pick $candidate
-          set pick_miss $miss
+      set before $arrival
+      set added 0
+      set steps [expr { abs($miss) > 0.6 * $pad_delay ? int(round(-$miss / $pad_delay)) : 0 }]
+      if { abs($miss) < 0.015 } {
+        set done 1
+      } elseif { ![llength $queue] && $steps != 0 && $padding + $steps >= 0
+                 && ![dict exists $tried [list [expr { $padding + $steps }] sg13g2_buf_4]] } {
+        incr padding $steps
+        set added $steps
+        set last sg13g2_buf_4
+      } else {
+        if { ![llength $queue] } {
+          foreach pads [list $padding [expr { $padding - 1 }]] {
+            foreach size $sizes {
+              if { $pads >= 0 && ![dict exists $tried [list $pads $size]] } {
+                lappend queue [list $pads $size]
+              }
+            }
+          }
+        }
+        if { [llength $queue] } {
+          lassign [lindex $queue 0] padding last
+          set queue [lrange $queue 1 end]
+        } else {
+          set done 1
         }
       }
-      if { $pick == {} } {
-        break
-      }
-      feed_branch $sram [lindex $pick 0] [lindex $pick 1]
-      detailed_placement
-      estimate_parasitics -placement
-      set arrival [get_property [sta::find_pin "$name/A_CLK"] arrival_max_rise]
-      dict set tried $pick $arrival
-      puts [format "clock: pass %d round %d, %s at %.3f ns, aim %.3f, through %d buffers from a net foretold at %.3f" \
-        $pass $round $name $arrival $target [lindex $pick 1] [lindex $pick 2]]
     }
-
-    # the best choice tried stays
-    set best {}
-    set best_miss 1e9
-    foreach {choice arrival} $tried {
-      if { abs($arrival - $target) < $best_miss } {
-        set best $choice
-        set best_miss [expr { abs($arrival - $target) }]
-      }
+    dict set state $name $entry
+    if { ![dict get $entry done] } {
+      feed_chain $chain [dict get $entry padding] [dict get $entry last]
+      incr moved
     }
-    feed_branch $sram [lindex $best 0] [lindex $best 1]
-    dict set taken $name [lindex $best 0]
   }
+  puts "clock: round $round, $moved chains changed"
+  if { !$moved } {
+    break
+  }
+}
+
+# each chain keeps the nearest of all that were tried
+foreach chain $chains {
+  lassign $chain sram name
+  set tried [dict get $state $name tried]
+  set best [lindex [lsort -real -index 1 [lmap {config miss} $tried { list $config [expr { abs($miss) }] }]] 0 0]
+  feed_chain $chain {*}$best
+  puts [format "clock: %s takes %d pads and %s, foretold %+.3f ns off" [[lindex $chain 0] getName] {*}$best \
+    [dict get $tried $best]]
 }
 detailed_placement
 estimate_parasitics -placement
-foreach branch $branches {
-  set sram [lindex $branch 0]
-  set arrival [get_property [sta::find_pin "[$sram getName]/A_CLK"] arrival_max_rise]
+foreach inst [$block getInsts] {
+  if { [regexp {^sram_clock_} [$inst getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach chain $chains {
+  set sram [lindex $chain 0]
+  set arrival [sram_arrival $sram]
   puts [format "clock: %s at %.3f ns, %.3f ns ahead of the registers" [$sram getName] $arrival [expr { $mean - $arrival }]]
 }
-
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-
-source $::env(MVR_ROOT)/flow/report.tcl
-stage_report 4_cts
