@@ -32,13 +32,14 @@ export MVR_OUTLINE = $(MVR_ROOT)/flow/outline.txt
 export MVR_CORRIDOR_HEIGHT = 120
 export MVR_PASS_PIN_ORDER = $(MVR_ROOT)/flow/pass_pin_order.txt
 export MAKE_TRACKS = $(MVR_ROOT)/flow/make_tracks.tcl
-export POST_FLOORPLAN_TCL = $(MVR_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(MVR_ROOT)/flow/floorplan_post.tcl
+export MVR_TIE_FANOUT = 8
 export MACRO_PLACEMENT_TCL = $(MVR_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(MVR_ROOT)/flow/pdn.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/regions.tcl
+export PRE_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(MVR_ROOT)/flow/placed.tcl
 export MVR_CHAINS ?= $(MVR_ROOT)/build/flow/chains.txt

@@ -21,6 +21,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the tie cells that the floorplan will share out, one to each group of tied pins
+foreach {master output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set pins 0
+  set ties 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $master } {
+      incr ties
+      set net [[$inst findITerm $output] getNet]
+      foreach iterm [expr { $net == "NULL" ? {} : [$net getITerms] }] {
+        incr pins [$iterm isInputSignal]
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $master]
+  set extra [expr { int(ceil(double($pins) / $::env(MVR_TIE_FANOUT))) - $ties }]
+  set cell_area [expr { $cell_area + $extra * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  incr cell_count $extra
+}
+
 # margins of whole sites and rows, with room for the edge pins
 set site_width 0.48
 set row_height 3.78

@@ -1,4 +1,5 @@
 source $::env(MVR_ROOT)/flow/scan_stitch.tcl
+source $::env(MVR_ROOT)/flow/ties_place.tcl
 
 # The lane regions guide global placement only. Repair and clock buffers join no group, and
 # legalization would drive every such cell out of a region, so the regions go now and their

@@ -1,0 +1,2 @@
+source $::env(MVR_ROOT)/flow/regions.tcl
+source $::env(MVR_ROOT)/flow/ties_release.tcl
