@@ -71,3 +71,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(MVR_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MVR_ROOT)/flow/global_route.tcl
+
+# finishing
+# Decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(MVR_ROOT)/flow/final_report_pre.tcl

@@ -8,7 +8,7 @@ FLOW_NETLIST ?= build/synth/mvr.v
 FLOW_SDC ?= constraints/mvr_func.sdc
 PLATFORM_COPY := build/platform/ihp-sg13g2
 FLOW_IMAGE_NAME ?= mvr_placed
-FLOW_CHAINS ?= build/flow/chains.txt
+FLOW_CHAINS ?= $(FLOW_WORK)/$(if $(filter base,$(FLOW_VARIANT)),chains.txt,chains_$(FLOW_VARIANT).txt)
 
 include tools/flow.mk
 
@@ -43,7 +43,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 FLOW_INPUTS = $(PLATFORM_COPY).stamp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: platform floorplan place cts route flow-clean flow-check flow-image
+.PHONY: platform floorplan place cts route final handoff flow-clean flow-check flow-image
 platform: $(PLATFORM_COPY).stamp
 
 FLOW_DEFS_floorplan = 2_floorplan
@@ -51,15 +51,49 @@ FLOW_DEFS_place = $(FLOW_DEFS_floorplan) 3_place
 FLOW_DEFS_cts = $(FLOW_DEFS_place) 4_cts
 FLOW_DEFS_route = $(FLOW_DEFS_cts) 5_route
 
-# each stage also leaves a DEF, which the check, the picture and the early sign-off read
-floorplan place cts route: $(FLOW_INPUTS)
-	$(ORFS) $@
-	for stage in $(FLOW_DEFS_$@); do \
+# each stage also leaves a DEF, which the checks, the picture and the early sign-off read
+write_defs = for stage in $(1); do \
 		if [ $(FLOW_RESULTS)/$$stage.odb -nt $(FLOW_RESULTS)/$$stage.def ]; then \
 			ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def \
 				$(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl || exit 1; \
 		fi; \
 	done
+
+floorplan place cts route: $(FLOW_INPUTS)
+	$(ORFS) $@
+	$(call write_defs,$(FLOW_DEFS_$@))
+
+# the whole flow to the stream file, copied where sign-off reads it; the stream is written beside
+# the final DEF, since the layer file finds the LEF views from the DEF's folder
+FINAL_DIR := build/flow/final
+final: $(FLOW_INPUTS)
+	$(ORFS) finish
+	$(call write_defs,$(FLOW_DEFS_place))
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/mvr.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/mvr.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/mvr.v
+	cp $(FLOW_CHAINS) $(FINAL_DIR)/chains.txt
+
+# views for the chip: abstract, timing model and parasitics for each corner, constraints and netlist.
+# The timing models are written one corner to a session, from constraints without the driving
+# cells, which would otherwise count into every arc.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
+handoff:
+	test -f $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)/work
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/work/mvr_model.sdc
+	for pair in $(HANDOFF_CORNERS); do \
+		HANDOFF_CORNER=$${pair%%:*} HANDOFF_SRAM_CORNER=$${pair##*:} HANDOFF_DIR=$(HANDOFF_DIR) \
+		HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_DIR)/work/mvr_model.sdc \
+		PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD_EXE) -exit flow/handoff.tcl \
+			> $(HANDOFF_DIR)/work/$${pair%%:*}.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/$${pair%%:*}.log; exit 1; }; \
+	done
+	cp constraints/mvr_func.sdc constraints/mvr_shift.sdc $(HANDOFF_DIR)/
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/mvr.v
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/mvr.gds
+	ls -l $(HANDOFF_DIR)
 
 FLOW_CHECK = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_CHAINS=$(FLOW_CHAINS) FLOW_CONFIG=flow/config.mk \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -69,9 +103,44 @@ flow-check:
 	FLOW_STAGE=floorplan FLOW_DEF=$(FLOW_RESULTS)/2_floorplan.def $(FLOW_CHECK)
 	FLOW_STAGE=place FLOW_DEF=$(FLOW_RESULTS)/3_place.def $(FLOW_CHECK)
 
+# the flow's own measures of a finished layout: utilization, clocks at both corners, hold buffers
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(FLOW_VARIANT)
+FLOW_SCRIPT = FLOW_PLATFORM=$(PLATFORM_COPY) openroad -exit -no_init -no_splash
+FLOW_CORNERS := slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
+corner_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(2).lib
+
+.PHONY: flow-reports flow-route-checks
+flow-reports:
+	status=0; \
+	FLOW_START_DEF=$(FLOW_RESULTS)/2_floorplan.def FLOW_DEF=$(FLOW_RESULTS)/6_final.def \
+		$(FLOW_SCRIPT) scripts/utilization.tcl || status=1; \
+	FLOW_DEF=$(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPT) scripts/hold_buffers.tcl || status=1; \
+	for pair in $(FLOW_CORNERS); do \
+		CLOCK_CORNER=$${pair%%:*} CLOCK_LIBS="$(call corner_libs,$${pair%%:*},$${pair##*:})" \
+		FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
+			$(FLOW_SCRIPT) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# the flow through detailed routing, held to the floorplan and scan targets and then to a routed
+# layout's: every net routed, no router violation, legal placement, connected supplies, and no
+# negative slack that the sign-off configuration does not list as open
+flow-route-checks: route
+	$(MAKE) --no-print-directory flow-check
+	status=0; \
+	for pair in $(FLOW_CORNERS); do \
+		CHECK_CORNER=$${pair%%:*} CHECK_LIBS="$(call corner_libs,$${pair%%:*},$${pair##*:})" \
+		CHECK_SETUP=$$([ $${pair%%:*} = slow_1p08V_125C ] && echo 1 || echo 0) CHECK_PENDING=signoff/pending \
+		FLOW_DEF=$(FLOW_RESULTS)/5_route.def FLOW_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt FLOW_SDC=$(FLOW_SDC) \
+			$(FLOW_SCRIPT) scripts/check_route.tcl || status=1; \
+	done; \
+	exit $$status
+
+FLOW_IMAGE_DEF ?= $(FLOW_RESULTS)/3_place.def
+FLOW_IMAGE_WIDTH ?= 1500
 flow-image:
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_PLATFORM=$(PLATFORM_COPY) \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_IMAGE_DEF) FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_IMAGE_WIDTH=$(FLOW_IMAGE_WIDTH) \
 		FLOW_IMAGE=runs/$(FLOW_IMAGE_NAME).png openroad -exit -no_splash flow/layout_image.tcl
 
 flow-clean:
