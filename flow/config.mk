@@ -60,10 +60,6 @@ export PRE_CTS_TCL = $(MVR_ROOT)/flow/cts_sram_off.tcl
 export POST_CTS_TCL = $(MVR_ROOT)/flow/cts_post.tcl
 export MVR_FUNC_SDC = $(SDC_FILE)
 export MVR_SRAM_CLOCK_LEAD = 0.4
-# The tree's estimate reads the srams' lead short of the routed and extracted layout's, by about
-# 0.09 ns and 0.16 ns for each mm of a branch's trunk (runs final-layout and sram-lead).
-export MVR_SRAM_CLOCK_LEAD_SHORTFALL = 0.09
-export MVR_SRAM_CLOCK_TRUNK_SHORTFALL = 0.00016
 export HOLD_SLACK_MARGIN = 0.02
 
 # routing

@@ -17,7 +17,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set mean [expr { $total / $count }]
-set target [expr { $mean - $lead + $::env(MVR_SRAM_CLOCK_LEAD_SHORTFALL) }]
+set target [expr { $mean - $lead }]
 puts [format "clock: %d register clock pins arrive at %.3f ns on average, srams aimed at %.3f ns" $count $mean $target]
 
 proc um { value } {
@@ -30,7 +30,7 @@ proc clock_buffer { name master x y input } {
   $buffer setLocation [um $x] [um $y]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
   return $output
@@ -115,23 +115,22 @@ dict for {tile srams} $tiles {
   foreach tap $taps {
     lassign $tap net x y arrival
     set distance [expr { abs($x - $hub_x) + abs($y - $middle_y) }]
-    if { [llength [$net getITerms]] < 8 && $arrival + 0.0005 * $distance + 0.35 <= $target } {
+    if { [llength [$net getITerms]] < 8 && $arrival + 0.0006 * $distance + 0.4 <= $target } {
       lappend room [list {*}$tap $distance]
     }
   }
   set deepest [lindex [lsort -real -decreasing -index 3 $room] 0 3]
   set near [lmap tap $room { expr { [lindex $tap 3] >= $deepest - 0.15 ? $tap : [continue] } }]
   lassign [lindex [lsort -real -index 4 $near] 0] net x y arrival distance
-  set aim [expr { $target + $::env(MVR_SRAM_CLOCK_TRUNK_SHORTFALL) * $distance }]
-  puts [format "clock: %s branches from %s at %.3f ns, %.0f um from the tile's middle, aimed at %.3f ns" $tile \
-    [$net getName] $arrival $distance $aim]
+  puts [format "clock: %s branches from %s at %.3f ns, %.0f um from the tile's middle" $tile [$net getName] \
+    $arrival $distance]
   set hub [trunk "sram_clock_trunk_$tile" $net $x $y $hub_x $middle_y]
   foreach sram $srams {
     set box [[$sram findITerm A_CLK] getBBox]
     set x [expr { double([$box xMin]) / $dbu }]
     set y [expr { double([$box yMin]) / $dbu }]
     set x [expr { [$sram getOrient] == "R90" ? $x + 6 : $x - 12 }]
-    lappend chains [list $sram "sram_clock_leaf_$index" $hub $x $y $aim]
+    lappend chains [list $sram "sram_clock_leaf_$index" $hub $x $y]
     incr index
   }
 }
@@ -171,7 +170,8 @@ proc sram_arrival { sram } {
 # Padding first, with the last buffer at sg13g2_buf_4, by as many buffers as the miss holds of the
 # pad's delay measured on the chain's own last change. Then every size of the last buffer with that
 # padding and with one pad less, and the chain keeps the nearest of all that were tried. All srams
-# move together, since the register tree stays as it is.
+# move together, since the register tree stays as it is, and each round is legalized first, since
+# the trunks' buffers can land on an sram and move far.
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set state [dict create]
 foreach chain $chains {
@@ -180,17 +180,18 @@ foreach chain $chains {
   feed_chain $chain 0 sg13g2_buf_4
 }
 for { set round 0 } { $round < 20 } { incr round } {
+  detailed_placement
   estimate_parasitics -placement
   set moved 0
   foreach chain $chains {
-    lassign $chain sram name hub x y aim
+    lassign $chain sram name
     set entry [dict get $state $name]
     if { [dict get $entry done] } {
       continue
     }
     dict with entry {
       set arrival [sram_arrival $sram]
-      set miss [expr { $arrival - $aim }]
+      set miss [expr { $arrival - $target }]
       dict set tried [list $padding $last] $miss
       if { $added != 0 && abs($arrival - $before) > 0.02 } {
         set pad_delay [expr { ($arrival - $before) / $added }]

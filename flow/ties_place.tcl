@@ -28,7 +28,7 @@ dict for {master loads} $::mvr_tie_loads {
       set tie [lindex $ties $group]
     } else {
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "tie_${master}_$group"]
-      [$tie findITerm $output] connect [odb::dbNet_create $block "tie_${master}_$group"]
+      [$tie findITerm $output] connect [odb::dbNet_create $block "tie_${master}_${group}_net"]
     }
     set net [[$tie findITerm $output] getNet]
     set members [lrange $keyed [expr { $group * $::env(MVR_TIE_FANOUT) }] [expr { ($group + 1) * $::env(MVR_TIE_FANOUT) - 1 }]]
