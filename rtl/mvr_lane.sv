@@ -258,6 +258,9 @@ module mvr_lane #(
     .out_slot       (out_tag[12:11]),
     .out_vx         (out_vx),
     .out_vy         (out_vy),
+    .retired_valid  (record_valid),
+    .retired_slot   (record_slot),
+    .retired_vector (record_data[15:0]),
     .record_row     (out_row),
     .running        (running),
     .rows_retired   (row_retired_count)

@@ -52,6 +52,9 @@ module mvr_lane_control #(
   input  logic [1:0]   out_slot,
   input  logic [7:0]   out_vx,
   input  logic [7:0]   out_vy,
+  input  logic         retired_valid,
+  input  logic [1:0]   retired_slot,
+  input  logic [15:0]  retired_vector,
 
   output logic [10:0]  record_row,
   output logic         running,
@@ -612,9 +615,15 @@ module mvr_lane_control #(
     end
   end
 
+  // Rows keep their final vectors from the record registers, a cycle after
+  // the datapath's outputs, so that those outputs drive only the row loop.
+  // A row's next turn and a row start both come later than that.
+  logic retired_first;
+
   always_ff @(posedge clk) begin
-    if (out_valid && out_first) begin
-      start_vector <= {out_vy, out_vx};
+    retired_first <= out_valid && out_first;
+    if (retired_first) begin
+      start_vector <= retired_vector;
     end
 
     for (int r = 0; r < 3; r++) begin
@@ -629,8 +638,8 @@ module mvr_lane_control #(
           source[r][i] <= start_source[i];
         end
       end else begin
-        if (out_valid && out_slot == 2'(r)) begin
-          held[r] <= {out_vy, out_vx};
+        if (retired_valid && retired_slot == 2'(r)) begin
+          held[r] <= retired_vector;
         end
         if (shift[r] && !before_frame[r] && next_column[r] != width - 11'd1) begin
           next_column[r] <= next_column[r] + 11'd1;
