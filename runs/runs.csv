@@ -1,0 +1,15 @@
+run,commit,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,notes
+layout-0252,4ea052b,synth 02:02 (108829 cells),route,-0.146,,0.013,36284,0,,earlier flow; two SRAM leads missed; hold buffers 5934 (2.14%); drop 0.68/0.39% at 0.2 on every net
+grid-metal5,99ad8b1,synth 02:02 private copy,route,0.027,0.000,0.050,36979,0,2089213,Metal5 mid-row straps and column pairs; slacks after the tree (estimate); hold buffers 1.966%; drop 0.11/0.13%
+clock-scan-order,99ad8b1 + working tree,synth 02:02 private copy,route,0.083,0.000,0.052,25381,0,2064386,scan chains by leaf buffer and SRAM branches from tree nets on the grid-metal5 placement; slacks after the tree (estimate); hold buffers 0.929%
+first-final,99ad8b1 + working tree,synth 02:02 private copy,final,0.030,0.000,,,0,,whole flow with the clock and scan changes before the ties were shared; 13898 tie cells; flow report
+shared-ties,99ad8b1 + working tree,synth 02:02 private copy,final,-0.470,-19.200,,42204,0,2058404,ties shared by name pull read-path capture registers off their SRAM; flow report; overflow during repair
+ties-by-place,99ad8b1 + working tree,synth 02:02 private copy,final,0.150,0.000,,11857,0,2059451,ties shared by place after global placement; hold buffers 1.270%; branch tuning circled
+lead-tuning,99ad8b1 + working tree,synth 02:02 private copy,final,0.180,0.000,0.060,13696,0,2053364,branch tuning rewritten; hold buffers 1.199%; SRAM leads as read 0.362 to 0.535 ns (branch wires dropped)
+tap-allowance,99ad8b1 + working tree,synth 02:02 private copy,final,-0.030,-0.060,,13711,0,2059850,tap allowance 0.25 ns let lane 2 branch too late; hold buffers 1.383%
+sram-lead,99ad8b1 + working tree,synth 02:02 private copy,final,0.120,0.000,,11335,0,2060269,lead aim shortened 0.13 ns; SRAM leads as read 0.336 to 0.514 ns (branch wires dropped); hold buffers 1.307%
+trunk-shortfall,87c1b2c..4185379,synth 02:02 private copy,final,0.150,0.000,0.062,13122,0,2062546,lead aim shortened by trunk length; SRAM leads as read 0.322 to 0.400 ns (branch wires dropped); hold buffers 1.420%
+net-names,87c1b2c..4185379 + net names,synth 02:02 private copy,final,0.150,0.000,,13122,0,2062546,same layout with branch nets renamed; SRAM leads 0.110 to 0.280 ns read correctly
+lead-flat,0dfbc8d less legal rounds,synth 02:02 private copy,final,0.210,0.000,,11056,0,2052769,no lead allowance; SRAM leads 0.287 to 0.374 ns; hold buffers 1.090%
+lead-legal,0dfbc8d less tap room,synth 02:02 private copy,final,0.140,0.000,,,0,,tuning rounds legalized; SRAM leads 0.290 to 0.424 ns with lane 3 lowest; hold buffers 1.133%
+final-layout,0dfbc8d,synth 02:02 private copy,final,0.256,0.000,0.045,11203,0,2058132,check_route: setup slow 0.256/0.365 and hold fast 0.045/0.045 (clk_core/clk_fabric); flow report WNS 0.26; SRAM leads 0.351 to 0.434 ns; hold buffers 1.094%; drop 0.18/0.18%
