@@ -183,16 +183,19 @@ module mvr_window (
   end
 
   // Only four pixels of a word reach the patch, those from the patch's first
-  // column on, turned so that pixel offset + i lands at place i. The words are
-  // then put in the order of their residue class.
+  // column on, turned so that pixel offset + i lands at place i by shifts of
+  // four, two and one pixels. The words are then put in the order of their
+  // residue class.
+  logic [55:0] by_four [3];
+  logic [39:0] by_two [3];
   logic [31:0] turned [3];
   logic [31:0] by_class [3];
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      for (int i = 0; i < 4; i++) begin
-        turned[b][8*i +: 8] = captured[b][8 * ((int'(turn_offset[b]) + i) % 8) +: 8];
-      end
+      by_four[b] = turn_offset[b][2] ? {captured[b][23:0], captured[b][63:32]} : captured[b][55:0];
+      by_two[b] = turn_offset[b][1] ? by_four[b][55:16] : by_four[b][39:0];
+      turned[b] = turn_offset[b][0] ? by_two[b][39:8] : by_two[b][31:0];
     end
     for (int q = 0; q < 3; q++) begin
       by_class[q] = '0;
