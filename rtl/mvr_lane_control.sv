@@ -69,6 +69,15 @@ module mvr_lane_control #(
     return (value > 11'd15) ? 4'd15 : value[3:0];
   endfunction
 
+  // Limits are compared with the vector's whole steps, -12 to 12 across and
+  // -8 to 8 down, so a limit past either end stands for always or never.
+  function automatic logic [4:0] column_limit(input logic signed [6:0] value);
+    return 5'((value < -7'sd13) ? -7'sd13 : (value > 7'sd13) ? 7'sd13 : value);
+  endfunction
+
+  localparam logic [4:0] LINE_ALWAYS = 5'(-9);
+  localparam logic [4:0] LINE_NEVER = 5'd9;
+
   // rows in flight
   logic        active [3];
   logic        all_issued [3];
@@ -168,71 +177,86 @@ module mvr_lane_control #(
     end
   end
 
-  // position of the row whose turn comes, taken in phase 2 so that the
-  // constants below start from registers
+  // Position of the row whose turn comes, taken in phase 1, and its distances
+  // to the frame's right and bottom edges, taken in phase 2. A row started
+  // after phase 1 cannot issue in this turn, since its pixels are not fetched
+  // yet. The word is the pixel's own, or the next for its last three pixels.
   logic        snapshot_clk;
+  logic        room_clk;
+  logic        late_pixel;
   logic [8:0]  snap_column;
   logic [4:0]  snap_quotient;
   logic [1:0]  snap_remainder;
-  logic [3:0]  snap_right_room;
   logic [4:0]  snap_slot;
   logic [10:0] snap_line;
+  logic [3:0]  snap_right_room;
+  logic [3:0]  snap_bottom_room;
 
   mvr_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (phase == 2'd2),
+    .enable      (phase == 2'd1),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
+  mvr_clock_gate u_room_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (room_clk)
+  );
+
+  assign late_pixel = column[turn][2:0] >= 3'd5;
+
   always_ff @(posedge snapshot_clk) begin
     snap_column <= column[turn];
-    snap_quotient <= word_quotient[turn];
-    snap_remainder <= word_remainder[turn];
-    snap_right_room <= saturate(stripe_span - {2'b00, column[turn]});
+    snap_quotient <= word_quotient[turn] + {4'd0, late_pixel && word_remainder[turn] == 2'd2};
+    snap_remainder <= !late_pixel ? word_remainder[turn]
+                    : (word_remainder[turn] == 2'd2) ? 2'd0 : word_remainder[turn] + 2'd1;
     snap_slot <= row_slot[turn];
     snap_line <= row_line[turn];
   end
 
-  // constants of the next vector of the row whose turn comes, loaded in phase 3
-  logic signed [5:0] offset_less_one;
-  logic signed [5:0] left_limit;
-  logic signed [5:0] right_limit;
-  logic signed [5:0] left_position;
-  logic signed [5:0] right_position;
-  logic [23:0]       word_limits;
-  logic [4:0]        left_choice;
-  logic [4:0]        right_choice;
+  always_ff @(posedge room_clk) begin
+    snap_right_room <= saturate(stripe_span - {2'b00, snap_column});
+    snap_bottom_room <= saturate(height - 11'd1 - snap_line);
+  end
+
+  // Constants of the next vector, loaded in phase 3. The patch's first column
+  // lies in one of four words from that word, and each limit is the least
+  // whole step that passes a word or line boundary, the frame's edges included.
   logic [3:0]        left_room;
   logic [3:0]        right_room;
+  logic [2:0]        pixel_offset;
+  logic              late_word;
+  logic signed [6:0] low_column;
+  logic signed [6:0] high_column;
+  logic [14:0]       word_limits;
   logic [53:0]       low_address;
   logic [5:0]        word_residue;
-  logic [2:0]        base_group;
-  logic [1:0]        base_offset;
-  logic [4:0]        top_limit;
-  logic [4:0]        bottom_limit;
-  logic [4:0]        base_slot;
-  logic [10:0]       below;
+  logic [4:0]        line_slot;
+  logic [3:0]        top_room;
+  logic [3:0]        bottom_room;
+  logic              one_line;
 
   always_comb begin
     left_room = (stripe == 2'd0) ? saturate({2'b00, snap_column}) : 4'd15;
     right_room = snap_right_room;
-    offset_less_one = $signed({3'b000, snap_column[2:0]}) - 6'sd1;
-    left_limit = 6'sd1 - $signed({2'b00, left_room});
-    right_limit = 6'sd1 + $signed({2'b00, right_room});
-    left_position = $signed({3'b000, snap_column[2:0]}) - $signed({2'b00, left_room});
-    right_position = $signed({3'b000, snap_column[2:0]}) + $signed({2'b00, right_room});
+    pixel_offset = snap_column[2:0];
+    late_word = pixel_offset >= 3'd5;
+    low_column = $signed({4'd0, pixel_offset}) - $signed({3'd0, left_room});
+    high_column = $signed({4'd0, pixel_offset}) + $signed({3'd0, right_room});
 
-    // whole steps at which the patch's first column enters each next word
-    for (int k = 0; k < 4; k++) begin
-      word_limits[6*k +: 6] = 6'(8 * k - 7) - {3'b000, snap_column[2:0]};
+    for (int j = 1; j < 4; j++) begin
+      logic signed [6:0] boundary;
+      boundary = 7'sd8 * ($signed({6'd0, late_word}) + $signed(7'(j)) - 7'sd2);
+      word_limits[5 * (j - 1) +: 5] = (low_column >= boundary) ? column_limit(-7'sd13)
+                                      : (high_column < boundary) ? column_limit(7'sd13)
+                                      : column_limit(boundary - $signed({4'd0, pixel_offset}) + 7'sd1);
     end
-    left_choice = 5'b00001 << (3'({left_position[5], left_position[5:3]} + 4'd2));
-    right_choice = 5'b00001 << (3'({right_position[5], right_position[5:3]} + 4'd2));
 
     // low address bits of the first read in each memory, for the first three
-    // words the patch can start in, from the word of the pixel's column (the
-    // window starts two words before the stripe)
+    // words the patch can start in
     for (int d = 0; d < 3; d++) begin
       logic [4:0] quotient;
       logic [2:0] remainder_sum;
@@ -251,35 +275,36 @@ module mvr_lane_control #(
       end
     end
 
-    base_slot = (snap_slot >= 5'd9) ? snap_slot - 5'd9 : snap_slot + 5'd15;
-    below = height - 11'd1 - snap_line;
-    base_group = 3'(base_slot / 5'd3);
-    base_offset = 2'(base_slot % 5'd3);
-    top_limit = (snap_line < 11'd9) ? 5'(11'd9 - snap_line) : 5'd0;
-    bottom_limit = (below > 11'd22) ? 5'd31 : 5'(below + 11'd9);
+    // slot of the line above the pixel, where a vector with no vertical
+    // step starts its patch
+    line_slot = (snap_slot == 5'd0) ? 5'd23 : snap_slot - 5'd1;
+    top_room = saturate(snap_line);
+    bottom_room = snap_bottom_room;
+    one_line = top_room == 4'd0 && bottom_room == 4'd0;
   end
 
   logic              turn_clk;
-  logic signed [5:0] turn_offset_less_one;
-  logic signed [5:0] turn_left_limit;
-  logic signed [5:0] turn_right_limit;
-  logic [2:0]        turn_left_position;
-  logic [2:0]        turn_right_position;
-  logic [23:0]       turn_word_limits;
-  logic [4:0]        turn_left_choice;
-  logic [4:0]        turn_right_choice;
+  logic [14:0]       turn_word_limits;
+  logic [4:0]        turn_left_limit;
+  logic [4:0]        turn_right_limit;
+  logic [2:0]        turn_pixel_offset;
   logic [3:0]        turn_left_room;
   logic [3:0]        turn_right_room;
   logic [53:0]       turn_low_address;
   logic [5:0]        turn_word_residue;
   logic [2:0]        turn_base_group;
-  logic [1:0]        turn_base_offset;
+  logic [2:0]        turn_base_residue;
   logic [4:0]        turn_top_limit;
   logic [4:0]        turn_bottom_limit;
+  logic [4:0]        turn_four_limit;
+  logic [4:0]        turn_spread_low;
+  logic [4:0]        turn_spread_high;
   logic [3:0]        turn_top_room;
   logic [3:0]        turn_bottom_room;
   logic [15:0]       turn_vector;
   logic [15:0]       turn_bypass;
+  logic [9:0]        turn_limit_vector;
+  logic [9:0]        turn_limit_bypass;
   logic [14:0]       turn_tag;
 
   mvr_clock_gate u_turn_gate (
@@ -290,88 +315,127 @@ module mvr_lane_control #(
   );
 
   always_ff @(posedge turn_clk) begin
-    turn_offset_less_one <= offset_less_one;
-    turn_left_limit <= left_limit;
-    turn_right_limit <= right_limit;
-    turn_left_position <= left_position[2:0];
-    turn_right_position <= right_position[2:0];
     turn_word_limits <= word_limits;
-    turn_left_choice <= left_choice;
-    turn_right_choice <= right_choice;
+    turn_left_limit <= column_limit(7'sd1 - $signed({3'd0, left_room}));
+    turn_right_limit <= column_limit($signed({3'd0, right_room}) - 7'sd1);
+    turn_pixel_offset <= pixel_offset;
     turn_left_room <= left_room;
     turn_right_room <= right_room;
     turn_low_address <= low_address;
     turn_word_residue <= word_residue;
-    turn_base_group <= base_group;
-    turn_base_offset <= base_offset;
-    turn_top_limit <= top_limit;
-    turn_bottom_limit <= bottom_limit;
-    turn_top_room <= saturate(snap_line);
-    turn_bottom_room <= saturate(below);
+    turn_base_group <= 3'(line_slot / 5'd3);
+    turn_base_residue <= {line_slot % 5'd3 == 5'd2, line_slot % 5'd3 == 5'd1, line_slot % 5'd3 == 5'd0};
+    turn_top_limit <= (top_room > 4'd9) ? LINE_ALWAYS : 5'(1 - int'(top_room));
+    turn_bottom_limit <= (bottom_room > 4'd7) ? LINE_NEVER : {1'b0, bottom_room} + 5'd2;
+    turn_four_limit <= (bottom_room > 4'd10) ? LINE_NEVER : 5'(int'(bottom_room) - 1);
+    turn_spread_low <= one_line ? LINE_NEVER : (top_room > 4'd7) ? LINE_ALWAYS : 5'(-1 - int'(top_room));
+    turn_spread_high <= (bottom_room > 4'd8) ? LINE_NEVER : {1'b0, bottom_room} + 5'd1;
+    turn_top_room <= top_room;
+    turn_bottom_room <= bottom_room;
     turn_vector <= last_issued[turn] ? 16'd0 : held[turn];
     turn_bypass <= {16{last_issued[turn]}};
+    turn_limit_vector <= last_issued[turn] ? 10'd0 : {held[turn][15:11], held[turn][7:3]};
+    turn_limit_bypass <= {10{last_issued[turn]}};
     turn_tag <= {snap_column == 9'd0, snap_column == stripe_width - 9'd1, turn,
                  stripe_start + {2'b00, snap_column}};
   end
 
   // cycle 0: the row's start vector comes straight from the datapath when the
   // row's previous vector, issued one turn ago, has just completed. The select
-  // has a register for each bit, so that it costs one gate on the row loop.
+  // has a register for each bit, so that it costs one gate on the row loop,
+  // and the whole steps have a second copy for the edge and word-end tests.
   logic [15:0] vector;
+  logic [9:0]  limit_step;
+  logic [3:0]  word_choice;
+  logic [2:0]  line_group;
+  logic [2:0]  line_residue;
+  logic        two_words;
+  logic        four_lines;
   logic [4:0]  line_select;
   logic [2:0]  column_offset;
   logic [4:0]  column_select;
-  logic [59:0] later_reads_next;
 
   assign vector = ({out_vy, out_vx} & turn_bypass) | turn_vector;
+  assign limit_step = ({out_vy[7:3], out_vx[7:3]} & turn_limit_bypass) | turn_limit_vector;
   assign read_offset = column_offset;
+
+  // whole steps stay within the largest clamps, which the patch decode covers
+  assert property (@(posedge clk) !(phase == 2'd0 && issued
+                   && ($signed(vector[7:3]) < -5'sd12 || $signed(vector[7:3]) > 5'sd12
+                       || $signed(vector[15:11]) < -5'sd8 || $signed(vector[15:11]) > 5'sd8)));
+
+  // cycles 1 to 4, and the datapath inputs written at the end of cycle 4
+  logic         stage_clk;
+  logic         select_clk;
+  logic         stage_valid;
+  logic [3:0]   stage_choice;
+  logic [2:0]   stage_group;
+  logic [2:0]   stage_residue;
+  logic         stage_two_words;
+  logic         stage_four_lines;
+  logic [4:0]   stage_line_select;
+  logic [4:0]   stage_column_select;
+  logic [3:1]   stage_second_place;
+  logic [15:0]  stage_vector;
+  logic [14:0]  stage_tag;
+  logic [127:0] patch;
 
   mvr_patch_address u_address (
     .whole_x         (vector[7:3]),
     .whole_y         (vector[15:11]),
-    .offset_less_one (turn_offset_less_one),
+    .limit_x         (limit_step[4:0]),
+    .limit_y         (limit_step[9:5]),
+    .word_limits     (turn_word_limits),
     .left_limit      (turn_left_limit),
     .right_limit     (turn_right_limit),
-    .left_position   (turn_left_position),
-    .right_position  (turn_right_position),
-    .word_limits     (turn_word_limits),
-    .left_choice     (turn_left_choice),
-    .right_choice    (turn_right_choice),
-    .left_room       (turn_left_room),
-    .right_room      (turn_right_room),
+    .pixel_offset    (turn_pixel_offset),
     .low_address     (turn_low_address),
     .word_residue    (turn_word_residue),
     .base_group      (turn_base_group),
-    .base_offset     (turn_base_offset),
+    .base_residue    (turn_base_residue),
     .top_limit       (turn_top_limit),
     .bottom_limit    (turn_bottom_limit),
+    .four_limit      (turn_four_limit),
+    .spread_low      (turn_spread_low),
+    .spread_high     (turn_spread_high),
     .bottom_group    (bottom_group),
     .bottom_offset   (bottom_offset),
-    .top_room        (turn_top_room),
-    .bottom_room     (turn_bottom_room),
     .first_address   (first_address),
     .second_enable   (second_enable),
-    .later_reads     (later_reads_next),
+    .word_choice     (word_choice),
+    .line_group      (line_group),
+    .line_residue    (line_residue),
+    .two_words       (two_words),
+    .four_lines      (four_lines),
+    .stage_x         (stage_vector[7:3]),
+    .stage_y         (stage_vector[15:11]),
+    .stage_choice    (stage_choice),
+    .stage_group     (stage_group),
+    .stage_residue   (stage_residue),
+    .stage_two_words (stage_two_words),
+    .stage_four_lines(stage_four_lines),
+    .left_room       (turn_left_room),
+    .right_room      (turn_right_room),
+    .top_room        (turn_top_room),
+    .bottom_room     (turn_bottom_room),
+    .later_reads     (later_reads),
     .line_select     (line_select),
     .column_offset   (column_offset),
     .column_select   (column_select)
   );
-
-  // cycles 1 to 4, and the datapath inputs written at the end of cycle 4
-  logic        stage_clk;
-  logic        stage_valid;
-  logic [4:0]  stage_line_select;
-  logic [4:0]  stage_column_select;
-  logic [3:1]  stage_second_place;
-  logic [15:0] stage_vector;
-  logic [14:0] stage_tag;
-  logic [127:0] patch;
 
   mvr_clock_gate u_stage_gate (
     .clk         (clk),
     .enable      (phase == 2'd0),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
+  );
+
+  mvr_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
   );
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
@@ -383,12 +447,11 @@ module mvr_lane_control #(
   end
 
   always_ff @(posedge stage_clk) begin
-    later_reads <= later_reads_next;
-    stage_line_select <= line_select;
-    stage_column_select <= column_select;
-    for (int i = 1; i < 4; i++) begin
-      stage_second_place[i] <= {1'b0, column_offset} + 4'(i) >= 4'd8;
-    end
+    stage_choice <= word_choice;
+    stage_group <= line_group;
+    stage_residue <= line_residue;
+    stage_two_words <= two_words;
+    stage_four_lines <= four_lines;
     stage_vector <= vector;
     stage_tag <= turn_tag;
     in_tag <= stage_tag;
@@ -397,6 +460,15 @@ module mvr_lane_control #(
                    window[stage_tag[12:11]][0]};
     in_vx <= stage_vector[7:0];
     in_vy <= stage_vector[15:8];
+  end
+
+  // patch selects, formed in cycle 1 and used in cycle 4
+  always_ff @(posedge select_clk) begin
+    stage_line_select <= line_select;
+    stage_column_select <= column_select;
+    for (int i = 1; i < 4; i++) begin
+      stage_second_place[i] <= {1'b0, column_offset} + 4'(i) >= 4'd8;
+    end
   end
 
   mvr_pixel_select u_select (
@@ -502,10 +574,22 @@ module mvr_lane_control #(
   // shift at cycle 4
   logic shift [3];
   logic issue_shift [3];
+  logic [2:0] issue_row;
+
+  // the row that issues, registered in phase 3 for its vector's cycle 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_row <= 3'b000;
+    end else begin
+      for (int r = 0; r < 3; r++) begin
+        issue_row[r] <= phase == 2'd3 && issue_next && turn == 2'(r);
+      end
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      issue_shift[r] = phase == 2'd0 && issued && slot == 2'(r);
+      issue_shift[r] = issue_row[r];
       shift[r] = (primes[r] != 2'd0 && group_valid[r] && active[r])
                  || (phase == 2'd0 && stage_valid && stage_tag[12:11] == 2'(r));
     end

@@ -70,8 +70,7 @@ module mvr_window (
   assign write_address = {write_group, 6'd21 * {4'd0, write_offset} + {1'b0, word_third}
                                        + {5'd0, residue_sum >= 3'd3}};
 
-  // second and third reads, formed in cycles 1 and 2 from the pieces that
-  // cycle 0 registered
+  // second and third reads, formed in cycles 1 and 2
   logic [5:0] low_first [3];
   logic [5:0] low_second [3];
   logic [1:0] slot_first [3];
@@ -120,6 +119,16 @@ module mvr_window (
   logic [2:0]  rotation [3];
   logic [2:0]  turn_offset [3];
 
+  // the second read's enables come last, since they end the row loop's cycle 0
+  logic [2:0] other_enable;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      other_enable[b] = load_first || (load_third && third_enable[b])
+                        || (!load_third && take && write_sram == 2'(b));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 3'b000;
@@ -136,21 +145,13 @@ module mvr_window (
       read_second <= load_second;
       read_third <= load_third;
       for (int b = 0; b < 3; b++) begin
-        if (load_second) begin
-          enable[b] <= second_enable[b];
-        end else if (load_first) begin
-          enable[b] <= 1'b1;
-        end else if (load_third) begin
-          enable[b] <= third_enable[b];
-        end else begin
-          enable[b] <= take && write_sram == 2'(b);
-        end
+        enable[b] <= load_second ? second_enable[b] : other_enable[b];
         write[b] <= !load_first && !load_second && !load_third && take && write_sram == 2'(b);
 
         // each memory's and class's selects have a register of their own,
         // since each drives a whole word's multiplexers
         if (load_third) rotation[b] <= rotation_next;
-        if (load_second) turn_offset[b] <= offset;
+        if (load_third) turn_offset[b] <= offset;
       end
     end
   end
@@ -161,18 +162,24 @@ module mvr_window (
     data <= write_data;
   end
 
-  // memories and read registers
+  // memories and read registers; the first read's address comes last, as it
+  // ends the row loop's cycle 0
+  logic [8:0]  later_address [3];
   logic [63:0] sram_out [3];
   logic [63:0] captured [3];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      later_address[b] = read_second ? second_address[b] : read_third ? third_address[b] : address;
+    end
+  end
 
   for (genvar b = 0; b < 3; b++) begin : g_sram
     mvr_sram_512x64 u_sram (
       .clk        (clk),
       .enable     (enable[b]),
       .write      (write[b]),
-      .address    (read_first ? first_address[9*b +: 9]
-                   : read_second ? second_address[b]
-                   : read_third ? third_address[b] : address),
+      .address    (read_first ? first_address[9*b +: 9] : later_address[b]),
       .write_data (data),
       .read_data  (sram_out[b])
     );
