@@ -92,3 +92,6 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "in shift mode the reset port bypasses the synchronizer and is held inactive by the tester"
+
+[decks]
+extra_rules = false
