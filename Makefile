@@ -23,17 +23,37 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # continuous integration
+CI_CORES ?= 8
 .PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
-ci-flow: place
+ci-flow:
+	$(MAKE) final FLOW_CORES=$(CI_CORES)
 
-ci-flow-check: flow-check
-	python3 scripts/check_cells.py --kit $(KIT_DIR) $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.def
+ci-flow-check:
+	status=0; \
+	$(MAKE) --no-print-directory flow-route-checks FLOW_CORES=$(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory flow-reports || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) $(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v \
+		$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds || status=1; \
+	exit $$status
 
 ci-equiv:
-	$(MAKE) equiv EQUIV_NETLIST=$(SYNTH_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 ci-early:
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early
+
+# sign-off of the whole block from a clean checkout: every stage, the command and the own checks
+.PHONY: signoff
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory flow-reports || status=1; \
+	$(MAKE) --no-print-directory flow-route-checks || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
+		$(FLOW_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(SIGNOFF) || status=1; \
+	exit $$status

@@ -87,11 +87,5 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "in shift mode the reset port bypasses the synchronizer and is held inactive by the tester"
-
 [decks]
 extra_rules = false
