@@ -11,7 +11,7 @@ single-port SRAMs.
 Algorithm
 ---------
 
-The model in ``model/`` is the bit-exact reference of this section.
+The repository's reference model computes this section bit for bit.
 
 Vectors
   A vector ``(vx, vy)`` is in eighth pixels, two's complement. It is clamped
@@ -111,8 +111,9 @@ which pairs records into beats and serves the lanes on the south edge.
    * - output packer
      - ``u_packer``
      - 1
-     - per-lane and per-slot pairing of records into beats, one 8-entry beat
-       queue per lane, round-robin service, tags
+     - per-lane and per-slot pairing of records into beats, one 6-entry beat
+       queue per lane with each entry written through its own clock gate,
+       round-robin service, tags
    * - pass-through
      - ``u_pass_through``
      - 1
@@ -136,9 +137,9 @@ Memories
 All fifteen memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` single-port
 SRAMs behind the ``mvr_sram_512x64`` wrapper, with the byte mask all ones,
 ``A_DLY`` high and the BIST inputs tied off. Their access time is 6.42 ns at
-the slow corner of a 7.692 ns period, so a read takes the SRAM for a whole
-cycle and the read data is captured in registers at the ``A_DOUT`` pins with
-no logic in front of them.
+the slow corner of a 7.692 ns period (the SRAM's Liberty model), so a read
+takes the SRAM for a whole cycle and the read data is captured in registers
+at the ``A_DOUT`` pins with no logic in front of them.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +154,11 @@ no logic in front of them.
      - 3
      - six lines of 256 words, line ``Y`` in SRAM ``Y mod 3`` at address
        ``256 * ((Y mod 6) div 3) + word``
+
+The wrapper drives ``A_MEN`` and ``A_REN`` from the same enable register, so
+that no gate stands between the caller's register and either pin. A write
+therefore also reads, and the written word appears on ``A_DOUT``
+(write-through). No reader takes it.
 
 Reference window
 ~~~~~~~~~~~~~~~~
@@ -195,9 +201,30 @@ A patch needs two adjacent words on each of four consecutive lines. Line
 residues as 3, 3 and 2, so no SRAM holds more than three of the eight words.
 Because 24 is a multiple of 3, this holds across the wrap from slot 23 to
 slot 0. Clamped lines and columns only repeat a line or word already in the
-set, and only distinct lines and words are read, so a clamped patch never
-needs more than three reads in any SRAM either. The three reads of a vector
-take three cycles.
+set, so a clamped patch never needs more than three reads in any SRAM either.
+The three reads of a vector take three cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Words
+     - SRAMs enabled
+   * - first
+     - lines 0 to 2 of the first word
+     - all three
+   * - second
+     - line 3 of the first word, lines 0 and 1 of the second word
+     - those whose word is needed
+   * - third
+     - lines 2 and 3 of the second word
+     - those whose word is needed
+
+The first read enables all three SRAMs of the window even when the patch is
+clamped. ``A_MEN`` must come straight from a register, and the first read's
+enable register is loaded in the cycle before cycle 0, before the vector is
+known. The second and third reads enable an SRAM only when the patch needs its
+word, that is when the patch spans four distinct lines or two words.
 
 With ``|vx| <= 96`` a patch reaches 13 columns to the left and 14 to the right
 of its pixel, which lies inside the 16-pixel margins of the window. With
@@ -205,11 +232,12 @@ of its pixel, which lies inside the 16-pixel margins of the window. With
 flight in a lane therefore read 22 lines, and the two spare slots take the
 next lines in advance.
 
-Line indices are clamped to ``0 .. H - 1`` and column indices to ``0 .. W -
-1`` in cycle 0, before the slot and word addresses are formed. A window
-word outside the frame (left of column 0 in stripe 0, or right of column ``W
-- 1``) is never written and never read, and a slot that still holds a line of
-the previous frame is never addressed.
+Line indices are limited to ``0 .. H - 1`` and column indices to ``0 .. W -
+1`` before the slot and word addresses are formed, because the limits that
+cycle 0 compares against already hold the frame's edges (see Row loop). A
+window word outside the frame (left of column 0 in stripe 0, or right of
+column ``W - 1``) is never written and never read, and a slot that still holds
+a line of the previous frame is never addressed.
 
 Current line store
 ~~~~~~~~~~~~~~~~~~
@@ -227,38 +255,101 @@ Row loop
 
 A row is a serial recurrence, because every vector starts from its left
 neighbour's final vector. A row's vector takes 12 cycles from one update of
-its vector register to the next:
+its vector register to the next. Its issue is decided two cycles ahead, in the
+turn before its own:
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Step
+   * - -3
+     - the row's column, word, slot and line taken for its turn
+   * - -2
+     - the row's distances to the stripe's right end and the frame's bottom,
+       the issue decision
+   * - -1
+     - limits of the vector's whole steps (each the least step that passes a
+       word or line boundary or the frame's edge), candidate word addresses,
+       slot group and residue of the line above the pixel, tag, enables of
+       the first read
    * - 0
-     - patch origin and phases, the four line and four column indices clamped
-       to the frame, slot, SRAM and word addresses
-   * - 1 to 3
-     - three SRAM reads, each captured at the ``A_DOUT`` registers at the end
-       of its cycle
+     - start vector, compares of its whole steps with the limits, choice of
+       the first word among four and of the first line's slot (line 0 above
+       the frame, line ``H - 1`` below it), addresses of the first read,
+       enables of the second
+   * - 1
+     - first read, addresses and enables of the second and third reads, the
+       first column's offset in its word, line and column selects of a
+       clamped patch
+   * - 2
+     - second read, the first read's words turned to the first column by
+       shifts of four, two and one pixels and put in residue order
+   * - 3
+     - third read, the second read's words turned
    * - 4
-     - pixel select of the 16 patch pixels, replication of clamped lines and
-       columns
-   * - 5, 6
-     - horizontal and then vertical interpolation of the nine samples,
-       gradients
+     - the third read's words turned, pixel select of the 16 patch pixels
+       with clamped lines and columns repeated, current neighbourhood from
+       the row's pixel registers
+   * - 5
+     - horizontal interpolation ``8 p0 + fx (p1 - p0)`` on the four patch
+       lines, horizontal differences kept
+   * - 6
+     - vertical differences ``Gy = h1 - h0``, displaced frame differences
+       ``e = 64 c - 8 h0 - fy Gy``, Booth digits of ``Gy``
+   * - 7 to 11
+     - dot products, gain steps, rounding, add and clamp, in the table below
+
+From cycle 7 the datapath forms the three sums in turn on one dot-product
+tree, and the two steps on one gain multiplier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``vy``
+     - ``vx``
+     - Residual
    * - 7
-     - displaced frame differences against the current neighbourhood
-   * - 8, 9
-     - the 18 products
+     - partial products of ``e Gy``, first five carry-save levels
+     - ``Gx = (8 - fy) d0 + fy d1`` from the horizontal differences, its
+       Booth digits
+     -
+   * - 8
+     - last four levels and the adder (``Sy``)
+     - partial products of ``e Gx``, first five levels
+     - signs of ``e`` as factors of -1 and +1
+   * - 9
+     - gain product
+     - last four levels and the adder (``Sx``)
+     - partial products, first five levels
    * - 10
-     - the two reduction trees, residual
+     - rounding, add and clamp
+     - gain product
+     - last four levels and the adder (``R``)
    * - 11
-     - gain, rounding, add, clamp, vector register
+     - output register
+     - rounding, add and clamp
+     - saturation to 16 bits, output register
+
+Each read's address and enable are on the SRAM pins in the cycle before its
+read cycle, so the first read's addresses end cycle 0. The start vector comes
+straight from the datapath's output registers when the row's vector of the
+previous turn has just completed, through one AND-OR gate per bit, and from
+the row's held vector otherwise. The whole steps have a second copy of that
+select for the compares. The compares are the only arithmetic of cycle 0,
+because the limits were formed a cycle ahead from the row's position and the
+frame's edges.
 
 Cycles 5 to 11 are the lane datapath, ``mvr_lane_datapath``, whose inputs are
 registers written at the end of cycle 4 and whose outputs are registers
-written at the end of cycle 11 (a latency of 7). The final vector feeds cycle
-0 of the row's next vector directly from the datapath's output registers.
+written at the end of cycle 11 (a latency of 7). The residual is the tree's
+sum of ``e`` times the sign of ``e``. The tree takes a vector for three
+consecutive cycles and the gain multiplier for two, so the datapath accepts at
+most one vector every four cycles, and an assertion in the datapath checks
+this spacing. ``vy`` passes to its output
+register from a copy of the step's result register, so that the result
+register itself drives only ``vx``.
 
 Each lane runs three rows of its stripe at once, in 4-cycle slots. Row ``r``
 uses slot 0, row ``r + 1`` slot 1 and row ``r + 2`` slot 2, and each slot
@@ -286,14 +377,22 @@ free cycles in those 1,920.
 
 A slot issues a vector only when every line that its patch and its current
 neighbourhood may need is complete in the window and the store, and when the
-packer has room for the record (a lane issues only while its vectors in flight
-are fewer than the free entries of its beat queue). Otherwise the slot passes
-empty. ``A_MEN`` stays low in its read cycles, the row's vector register holds
-its value, and a vector already in flight completes. The SRAMs, their write
-ports and the slot counters never stop, so missing input on either north
-stream and back-pressure on the south port are handled alike in every lane.
-Clock gates stop only idle logic (a lane between frames, the configuration
-registers), never a pipeline with reads in flight.
+packer has room for the record. A lane issues only while its vectors in
+flight are fewer than the free entries of its beat queue. A vector counts as
+in flight from its issue decision until one cycle after the packer has taken
+its record, so up to four vectors are in flight at a decision. With the south
+port ready the beat of the oldest of them can still be queued, and six
+entries keep a lane at full rate. Otherwise the slot passes empty. ``A_MEN``
+stays low in its read cycles, the row's vector register holds its value, and
+a vector already in flight completes. The SRAMs, their write ports and the
+slot counters never stop, so missing input on either north stream and
+back-pressure on the south port are handled alike in every lane.
+
+Clock gates stop a lane's control and datapath between frames, and load
+registers that change only in a known phase of the slot or on a push (the
+configuration, the lane's turn and stage registers, the rows' pixel
+registers, the packer's queue entries). None of them stops a pipeline with
+reads in flight.
 
 Frame sequence
 --------------
@@ -302,9 +401,9 @@ A frame starts when the ingest accepts a paired configuration beat and first
 reference beat. Before the first row, window writes use every cycle, so the
 fill of ``min(13, H)`` reference lines takes 3,120 cycles for a full-width
 frame at one beat per cycle. Row 0 then starts in every active lane at
-once, and rows 1 and 2 follow 1,920 and 3,840 cycles later. Row 2 reads up to line 12, which
-is why 13 lines are filled. From then on each row start needs one line, 240
-beats of the reference stream in 1,920 cycles.
+once, and rows 1 and 2 follow 1,920 and 3,840 cycles later. Row 2 reads up to
+line 12, which is why 13 lines are filled. From then on each row start needs
+one line, 240 beats of the reference stream in 1,920 cycles.
 
 The next frame's configuration beat and first reference beat are accepted
 only after every lane has retired the last vector of the current frame, so a
@@ -322,24 +421,22 @@ A frame of ``H`` full-width lines takes
 
 .. math::
 
-   T(H) = F + 1920 (H - 1) + 5760 + D = 1920 H + F + 3840 + D
+   T(H) = 1920 H + O
 
-cycles, where ``F`` = 3,120 is the fill, 3,840 is the two-thirds-row ramp of
-the stagger and ``D`` is the drain of the last vectors through the datapath and
-the packer (tens of cycles). A 1080-line frame therefore takes about
-2,080,600 cycles, 16.0 ms, or 62.5 frames/s. At ``LANES = 2`` two passes take
-32.0 ms of the 33.3 ms of a 30 Hz frame.
+cycles. The overhead ``O`` covers the fill (3,120 cycles), the
+two-thirds-row ramp of the stagger (3,840 cycles), and the start and drain of
+the frame, and it does not grow with ``H``. The rate of a shorter frame is
+therefore a lower bound on the rate of a 1080-line frame. The sustained
+workload of the testbench streams a 1920 x 256 frame with the south port
+always ready, and reports ``FIGURE mvectors_per_s`` from the first input beat
+to the last output beat. It stays above 124.4 Mvectors/s for any ``O`` below
+22,000 cycles.
 
-Because the overhead ``O = T(H) - 1920 H`` does not grow with ``H``, the rate
-of a shorter frame is a lower bound on the rate of a 1080-line frame. The
-sustained workload of the testbench streams a 1920 x 256 frame with the south
-port always ready, and reports ``FIGURE mvectors_per_s`` from the first input
-beat to the last output beat. With ``O`` near 7,000 cycles it gives about
-128 Mvectors/s, and it stays above 124.4 Mvectors/s for any overhead below
-22,000 cycles. The 1080-line rate follows from the same run as
-``130 x 2,073,600 / (2,073,600 + O)`` Mvectors/s, with ``O`` taken from the
-measured cycle count. The measured figures are kept in the run table in
-``runs/``.
+In the sign-off of run ``freeze`` (RTL at commit ``34fa9df``) the workload
+took 501,077 cycles, 127.53 Mvectors/s, so ``O`` is 9,557 cycles. A 1080-line
+frame then takes 2,083,157 cycles, 16.02 ms or 62.4 frames/s, which is
+129.4 Mvectors/s. At ``LANES = 2`` two passes take 32.0 ms of the 33.3 ms of a
+30 Hz frame.
 
 Clocks and modes
 ----------------
@@ -371,13 +468,41 @@ Setup uncertainty is 3% of each period. Setup is judged at the slow corner
 clocks are asynchronous and no signal crosses between them. Port delays count
 from the mean clock arrival at the port registers.
 
-The SRAM clock pins take a branch of the ``clk_core`` tree about 0.4 ns ahead
-of the registers. At the slow corner the read path has 0.31 ns of slack
-without this skew and about 0.65 ns with it. The skew also pays for hold at
-the SRAM inputs, where ``A_ADDR`` and ``A_DIN`` need 0.8 to 1.1 ns of hold.
-``A_ADDR`` and ``A_DIN`` have a negative setup time (about -0.7 ns), but
+The SRAM clock pins take a branch of the ``clk_core`` tree that is aimed
+0.40 ns ahead of the mean arrival at the registers, and the clock report
+accepts 0.30 to 0.50 ns at the slow corner. The lead gives the read path,
+which ends at the ``A_DOUT`` registers, time beyond the SRAM's access time,
+and it pays for hold at the SRAM inputs, where the SRAM's Liberty model asks
+0.8 to 1.1 ns of hold on ``A_ADDR`` and ``A_DIN``. The same model gives
+``A_ADDR`` and ``A_DIN`` a negative setup time (about -0.7 ns), but
 ``A_MEN``, ``A_REN`` and ``A_WEN`` need about +0.4 ns, so those three come
 straight from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run ``freeze``, routed
+     - Slow corner
+     - Fast corner
+   * - ``clk_core`` insertion delay, 15,324 registers
+     - 1.83 to 2.35 ns, mean 2.23 ns
+     - 0.80 to 1.02 ns, mean 0.97 ns
+   * - ``clk_fabric`` insertion delay, 536 registers
+     - 0.87 to 0.89 ns
+     - 0.39 to 0.40 ns
+   * - SRAM clock lead, 15 pins
+     - 0.322 to 0.397 ns
+     - 0.135 to 0.171 ns
+   * - worst SRAM read path, setup
+     - +0.371 ns
+     -
+   * - worst SRAM input, hold
+     - +0.175 ns
+     - +0.032 ns
+
+The delays and leads come from the clock report of the flow, and the slacks
+from the sign-off timing of the same layout. The slacks rest on the SRAM's
+Liberty model.
 
 Reset
 -----
@@ -397,13 +522,14 @@ Every flop is a scan flop, and there are 16 chains (``scan_in[15:0]`` and
 ``scan_out[15:0]``). Chains 0 to 14 hold the ``clk_core`` flops and chain 15
 holds the ``clk_fabric`` flops. Chains never mix the two clocks, because the
 restricted cell list has no lockup latch. Chain 15 holds the pass-through's
-536 flops (two stages of 264 bus bits and two of 4 credit bits), and the core
-flops are shared evenly among chains 0 to 14. The chains are stitched by
-location after global placement, so that most hops join flops on one leaf
-buffer and their hold can be met with plain buffers. The RTL ties
-``scan_out`` low, and scan insertion drives it from the chains. Chain lengths
-and the shift time at 40 ns are taken from the synthesized netlist and
-recorded in ``runs/``.
+536 flops (two stages of 264 bus bits and two of 4 credit bits). The core
+flops are shared among chains 0 to 14 by location, each chain taking a strip
+of the die with its ``scan_in`` and ``scan_out`` pins on the south edge below
+it. The chains are stitched after global placement, so that most hops join
+flops on one leaf buffer and their hold can be met with plain buffers. The
+RTL ties ``scan_out`` low, and scan insertion drives it from the chains. In
+run ``freeze`` the core chains hold 994 to 1,102 flops (15,845 flops in all
+with chain 15), so a full load takes 1,102 shift cycles, 44.1 us at 40 ns.
 
 Ports and budgets
 -----------------
@@ -462,52 +588,61 @@ Metal3. The block has 788 signal and clock pins.
 Floorplan
 ---------
 
-The die is a rectangle of 3:2 with its long side east to west, and its size
-is frozen with the RTL so that the starting utilization (standard cells and
-SRAMs over the core) is 62%. The core area is therefore
+The die is a rectangle of 3:2 with its long side east to west. Its size was
+derived from the synthesized netlist of the frozen RTL (commit ``34fa9df``)
+so that standard cells and SRAMs fill 62% of the core at the start of
+placement, and it stays fixed from then on:
 
 .. math::
 
-   A_{core} = (A_{cells} + 2.25\ \mathrm{mm^2}) / 0.62
+   A_{core} = (A_{cells} + A_{SRAM}) / 0.62
+
+With every flop counted as its scan flop and the tie cells as they are
+shared, the netlist holds 1.906 mm2 of cells and the SRAMs 2.252 mm2, so the
+core needs 6.706 mm2. Margins of 10.08 um east and west and 11.34 um north
+and south, snapped up to whole sites (0.48 um) and rows (3.78 um), give the
+outline below. The figures are those of the layout run ``freeze``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cell area
-     - Core area
-     - Core width x height
-     - Free band north and south
-   * - 1.73 mm2
-     - 6.42 mm2
-     - 3,103 x 2,069 um
-     - 250 um
-   * - 1.90 mm2
-     - 6.69 mm2
-     - 3,169 x 2,113 um
-     - 272 um
-   * - 1.95 mm2
-     - 6.77 mm2
-     - 3,188 x 2,125 um
-     - 278 um
+   * - Item
+     - Run ``freeze``
+   * - die
+     - 3204.00 x 2135.70 um, 6.843 mm2, aspect 1.500
+   * - core
+     - 3183.84 x 2113.02 um
+   * - cell area at the start of placement
+     - 1.897 mm2
+   * - starting utilization
+     - 61.67%
+   * - final utilization
+     - 64.41% (2.082 mm2 of cells)
+   * - lane bands
+     - 264.84 um (lane 3: 264.36 um)
+   * - line-store band
+     - 211.56 um
+   * - north and south bands
+     - 272.03 um each
 
-With the core margin the die is about 3,200 x 2,140 um at 1.9 mm2 of cells.
-Cell area at the start of placement must stay under 1.95 mm2, or the die
-passes the 7 mm2 limit of the specification.
+A die of 62% passes the 7 mm2 limit of the specification above 1.95 mm2 of
+cells, and below 1.73 mm2 it is too narrow for lane bands of about 250 um.
+The flow checks the first bound at every run.
 
 The SRAMs stand as upright strips (rotated, 191.34 x 784.48 um) in five tiles
 from west to east: lane 0, lane 1, the current line store, lane 2 and lane 3.
 Each tile has a stacked pair of SRAMs on one side and a single SRAM on the
-other, with their pins facing the tile's own logic band between them.
+other, with their pin edges facing the tile's own logic band between them.
 Adjacent tiles are mirrored, so that SRAM backs meet and no channel is lost
 between tiles. The strips are centred vertically, and the stacked pair
-(1,569 um) leaves the free bands north and south in the table above.
+(1,568.96 um) leaves the north and south bands of 272.03 um. Each SRAM keeps
+4 um free along its pin edge and 10 um at each end.
 
-The ten SRAM columns take 1,913 um of the core width. The five logic bands
-share the rest, less the macro halos, in the ratio 5:5:4:5:5, which gives
-about 250 um for a lane band and 200 um for the line-store band at 1.9 mm2
-of cells. The floorplan derives the band widths from the frozen die in this
-way and does not fix them, because fixed widths of 250 and 200 um only fit the
-die for 1.73 to 1.97 mm2 of cells.
+The ten SRAM columns take 1,913.40 um of the core width. The remaining
+1,270.44 um is shared among the five bands in the ratio 5:5:4:5:5, with each
+tile's east edge snapped to the site grid, and lane 3 ends at the core's last
+whole site. The floorplan derives the band widths from the frozen die in this
+way and does not fix them.
 
 .. list-table::
    :header-rows: 1
@@ -518,28 +653,34 @@ die for 1.73 to 1.97 mm2 of cells.
      - stream ingest and configuration, north pins at the centre,
        ``clk_core`` and ``rst_core_n``
    * - lane region (four)
-     - the lane's whole tile column: its band, the pocket beside its single
-       SRAM, and its slices of the north and south bands outside the ingest,
-       the packer and the corridor
+     - a fence over the lane's tile column, from the top of the corridor to
+       the core's north edge, that holds the lane's cells
    * - line-store band
      - line store control, distribution to the lanes through the north and
        south bands
    * - south band
      - output packer at the centre, south and scan pins, the pass-through
        corridor in its bottom 120 um
+   * - pass-through stages (two)
+     - fences 300 um wide in the corridor, at a third and at two thirds of the
+       core width, for the registers on the west and the east ports
 
-A lane region is about 0.8 mm2 for about 0.41 mm2 of lane cells, or 51% at the
-start of placement. The band and pocket alone would be 0.54 mm2 and 76%. The
-pins of a tile's SRAM pair span 1,547 um, so the row loop's wires are
-budgeted at about 1.6 mm.
+A lane region is 647.52 um wide (647.04 um for lane 3) and 1,993.02 um high,
+which leaves 0.84 mm2 beside its three SRAMs. After detailed placement in run
+``freeze`` the cells fill 49.7% to 50.5% of it. The pins of a tile's SRAM pair
+span 1,547 um, so the row loop's wires are budgeted at about 1.6 mm.
 
 The pass-through runs east to west in the corridor, below the SRAM field, on
-Metal3 and Metal5. Its west and east pins lie within the corridor's height,
-in the same order on both edges, so that every bit runs straight. With 134
-pins on each of the two horizontal layers at a 0.48 um track pitch they take
-64 um of each layer, which fits the 120 um corridor with room between pins.
-The pin order is a committed file under ``flow/`` that the floorplan script
-reads. ``clk_fabric`` enters on the west edge at the corridor.
+Metal3 and Metal5. Its west and east pins are placed at the same heights, so
+that every bit runs straight. The committed pin order file of the flow lists
+one west and east pin pair per line, from the south upwards: the valid, the
+tag, the data from bit 0 and the credit. The rows are placed 0.42 um apart
+from about 2 um above the core's south edge, alternately on Metal3 and Metal5,
+so each layer carries 134 pins at a 0.84 um pitch and the 268 rows take
+112.6 um of the 120 um corridor. ``clk_fabric`` enters on the west edge on
+Metal3, two rows above the top pass-through row and still inside the
+corridor. The north and south pins are 0.96 um apart, alternately on Metal2
+and Metal4.
 
 Power grid
 ----------
@@ -550,37 +691,52 @@ Power grid
    * - Layer
      - Use
    * - Metal1
-     - standard-cell rails, signals
+     - standard-cell rails (0.44 um), joined by via stacks to every TopMetal1
+       strap they cross
    * - Metal2 to Metal4
      - signals, blocked over the SRAMs
    * - Metal5
-     - signals (the pass-through among them), straps over the standard cells
+     - signals (the pass-through among them), and straps of 1.6 um over the
+       cell rows, a VDD and a VSS strap in every 75.6 um, joined to TopMetal1
+       only
    * - TopMetal1
-     - straps across the whole block, per-SRAM straps, the block's supply pins
+     - straps in VDD and VSS pairs running the die's height, which carry the
+       block's supply pins
    * - TopMetal2
      - left to the chip
 
-Signals route on Metal1 to Metal5. Over the rotated SRAMs the Metal4 supply
-pins run east to west, and TopMetal1 straps reach them through stacked vias.
-The SRAM's ``VDD!`` pins lie only within 38.8 um of its pin edge, and
+Signals route on Metal1 to Metal5. The Metal5 straps run east to west like
+the rails. A strap over a rail would stop the via stacks of that rail and of
+its neighbours of the same net, so each strap lies over the middle of a row.
+The straps start above the pass-through corridor, whose Metal5 tracks carry
+the bus, and stop at the SRAM columns.
+
+Across the bands between SRAM columns the TopMetal1 pairs are about 40 um
+apart. Over the rotated SRAMs the Metal4 supply pins run east to west, and
+every TopMetal1 strap crosses them and reaches them through via stacks. The
+SRAM's ``VDD!`` pins lie only within 38.8 um of its pin edge, and
 ``VDDARRAY!`` and ``VSS!`` cover the rest, so a block-wide TopMetal1 pitch
-(75.6 um in the kit's grid) misses ``VDD!`` on some SRAMs. Each SRAM therefore
-gets its own TopMetal1 straps over each of its supply zones, placed by
-querying the instance's position and orientation.
+(75.6 um in the kit's grid) misses ``VDD!`` on some SRAMs. Each SRAM column
+therefore gets a wide pair (5 um) over its ``VDD!`` zone and four pairs of
+3 um about 40 um apart over the rest, placed by querying each SRAM's position
+and orientation. These straps also feed the north and south bands beyond the
+column's ends.
 
 Static IR drop is at most 3% of each rail (36 mV of the 1.20 V supply on
 ``VDD`` and on ``VSS``). This is the block's own share, and the chip's grid
-adds its own. The measured drop is kept in ``runs/``.
+adds its own. In run ``freeze`` the flow's static analysis, at a toggle rate
+of 0.2 on every net (257 mW at the slow corner), gives 0.16% on ``VDD`` and
+0.17% on ``VSS``.
 
 Hold
 ----
 
 Delay cells are not on the restricted list, so hold is repaired with plain
-buffers. Hold buffers must stay under 2% of the cell area (0.038 mm2 at
-1.9 mm2, about 5,200 ``sg13g2_buf_1``), and the SRAM input hold buffers count
-inside this budget. Without the early SRAM clock branch the buffers on
-``A_DIN`` alone would take 2.4% of the cell area. With it, ``A_DIN`` needs
-about 0.4 ns of hold per bit. Scan hops are met by stitching by location.
+buffers. Hold buffers must stay under 2% of the cell area, and the SRAM input
+hold buffers count inside this budget. The early SRAM clock branch keeps the
+SRAM inputs within it, and scan hops are met by stitching by location. In run
+``freeze`` the hold buffers take 0.90% of the cell area (2,504 buffers,
+18,799 um2), of which 0.42% (1,150 buffers) stand before SRAM inputs.
 
 Technology restriction
 ----------------------
@@ -603,33 +759,47 @@ Budgets
    * - Item
      - Budget
      - Measured by
+     - Run ``freeze``
    * - cells
      - about 105,000 at ``LANES = 4``
-     - first synthesis
+     - synthesis
+     - 107,136 (synthesis of ``34fa9df``)
    * - cell area
      - 1.9 mm2, at most 1.95 mm2 at the start of placement
-     - synthesis, and the floorplan at RTL freeze
+     - the floorplan's utilization check
+     - 1.897 mm2
    * - SRAMs
      - 15 x 0.150 mm2
      -
+     - 2.252 mm2
    * - die
      - 3:2, at most 7 mm2, 62% starting utilization
      - the floorplan at RTL freeze
+     - 6.843 mm2, aspect 1.500, 61.67%
    * - row loop
      - 12 cycles, placed slack at the slow corner within 5% of the period
      - every placement
+     - +0.19 ns routed (worst of ``clk_core``, in the tree's cycle 8)
    * - SRAM read
      - 0.31 ns of slack, 0.65 ns with 0.4 ns of useful skew
      - timing after the clock tree
+     - +0.371 ns routed, with leads of 0.322 to 0.397 ns (SRAM's Liberty
+       model)
    * - throughput
      - 130 Mvectors/s peak, at least 124.4 Mvectors/s measured
      - the testbench's sustained workload
+     - 127.53 Mvectors/s
    * - IR drop
      - 3% of each rail
      - static IR analysis of the routed grid
+     - 0.16% on ``VDD``, 0.17% on ``VSS`` (toggle rate 0.2)
    * - hold buffers
      - under 2% of cell area
      - the hold-buffer area count after repair
+     - 0.90%
 
-Measured figures are entered in the run table in ``runs/``, each with the run
-that made it.
+The synthesis figure is taken before scan insertion. The timing figures
+come from the sign-off timing of the routed layout with its extracted
+parasitics. The flow's placement report gives the worst slack of all paths
+with ideal clocks, not of the row loop alone, so the loop's placed slack is
+not recorded.
