@@ -281,7 +281,10 @@ The next frame's configuration beat and first reference beat are accepted
 only after every lane has retired the last vector of the current frame. Once
 the last beat of a frame has been accepted on a stream, that stream's ready
 stays low until then. A frame therefore never shares the windows, the line
-store or a setting with the frame before it.
+store or a setting with the frame before it. When either beat is accepted, at
+most ``6 * LANES + 1`` beats of the frame before (25 at ``LANES = 4``) are
+still to be sent on the south port (at most six in each lane's beat queue and
+one in the port register).
 
 At ``LANES`` below 4, a frame pair is sent ``ceil(ceil(W / 480) / LANES)``
 times, once for each pass, each time with its own configuration beat and a
