@@ -61,8 +61,19 @@ arrival at the block's port registers. The ready outputs on the north edge
 ``south_ready`` as an input at 3.8 ns, so the fetch and the interpolator must
 register them like the data. Every stream port is registered inside the
 block at the port, and its north and south pins are placed at the centre of
-their edge. The port list, the stream handshake and the beat formats are
-given in the Interface document.
+their edge, 0.96 um apart and alternately on Metal2 and Metal4. The port list,
+the stream handshake and the beat formats are given in the Interface
+document.
+
+Outline
+-------
+
+The block is a rectangle of 3204.00 x 2135.70 um (6.843 mm2), with its long
+side east to west. Its core is 3183.84 x 2113.02 um, inset 10.08 um from the
+west and east edges and 11.34 um from the north and south edges. The fifteen
+SRAMs stand in ten upright columns across the middle of the die, and the
+pass-through runs along the bottom 120 um of the core. These figures are those
+of the layout run ``freeze`` (RTL at commit ``34fa9df``).
 
 Clocks
 ------
@@ -83,10 +94,27 @@ Clocks
      - 40 ns
      - west edge, at the pass-through corridor
 
-Each clock has its own tree inside the block, balanced to its own pins, with
-the SRAM clock pins on a branch of ``clk_core`` about 0.4 ns ahead of the
-registers. The chip supplies each clock at its pin with no constraint of
-phase between the two. In shift mode both clocks run at 25 MHz.
+Each clock has its own tree inside the block, balanced to its own registers,
+with the SRAM clock pins on a branch of ``clk_core`` that leads the registers.
+The chip supplies each clock at its pin with no constraint of phase between
+the two. In shift mode both clocks run at 25 MHz. The insertion delays from
+the clock pins, measured in run ``freeze`` on the routed layout, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``clk_core``, 15,324 registers
+     - 1.83 to 2.35 ns, mean 2.23 ns
+     - 0.80 to 1.02 ns, mean 0.97 ns
+   * - ``clk_fabric``, 536 registers
+     - 0.87 to 0.89 ns
+     - 0.39 to 0.40 ns
+   * - ``clk_core`` lead of the 15 SRAM clock pins over the registers' mean
+     - 0.322 to 0.397 ns
+     - 0.135 to 0.171 ns
 
 Reset
 -----
@@ -111,11 +139,16 @@ reset, so nothing is ever dropped or held. The chip must account for the two
 cycles of latency in its credit loop.
 
 The west and east pins of the pass-through lie in a corridor along the bottom
-120 um of the block, on Metal3 and Metal5, in the same order on both edges so
-that every bit runs straight through. The pin order is kept as a committed
-file under ``flow/``, written with the floorplan and read by it. The chip's
-neighbours on the west and east should take their pins in the same order to
-avoid crossings at the block's edges.
+120 um of the core, at the same heights on both edges, so that every bit runs
+straight through. The committed pin order file of the flow lists one west and
+east pin pair per line, from the south upwards: ``pass_w_valid``, the tag
+from bit 0, the data from bit 0 and the credit from bit 0, each beside its
+``pass_e_*`` partner. The rows are 0.42 um apart from about 2 um above the
+core's south edge, alternately on Metal3 and Metal5, and the 268 rows take
+112.6 um. ``clk_fabric`` enters on the west edge on Metal3, two rows above the
+top pass-through row and still inside the corridor. The chip's neighbours on
+the west and east should take their pins in the same order to avoid crossings
+at the block's edges.
 
 Scan
 ----
@@ -125,13 +158,17 @@ chain 15 by ``clk_fabric``, and no chain mixes the two clocks, so the chip's
 test controller must shift chain 15 on ``clk_fabric``. ``scan_en`` is high in
 shift mode and must be low in functional mode. In shift mode the block's reset
 synchronizer is bypassed, so ``rst_core_n`` controls the core reset directly.
-The chain lengths are recorded in the run table in ``runs/``.
+Each core chain serves a strip of the die, and its ``scan_in`` and
+``scan_out`` pins lie on the south edge below its strip. In run ``freeze``
+the core chains hold 994 to 1,102 flops and chain 15 holds 536, so a full load
+takes 1,102 shift cycles.
 
 Power
 -----
 
 The block's supply pins (``VDD`` and ``VSS``) are TopMetal1 straps that
-run across the whole block. Signals use Metal1 to Metal5, and TopMetal2 is
+run north to south over the whole height of the block, in VDD and VSS pairs
+about 40 um apart, with a wider pair over each SRAM column's ``VDD!`` zone. Signals use Metal1 to Metal5, and TopMetal2 is
 left to the chip, which connects its TopMetal2 grid to the block's TopMetal1
 pins wherever they cross. The chip may route signals over the block on
 TopMetal2 only.
@@ -139,7 +176,9 @@ TopMetal2 only.
 The static IR drop of the block is at most 3% of each rail, measured from the
 block's supply pins. This is the block's own share, and the chip's grid adds
 its own drop above it, so the chip must budget its share to the block's pins
-separately. The block's measured figure is in the run table in ``runs/``.
+separately. In run ``freeze`` the flow's static analysis, at a toggle rate of
+0.2 on every net (257 mW at the slow corner), gives 0.16% on ``VDD`` and
+0.17% on ``VSS``.
 
 Hand-off views
 --------------
