@@ -8,36 +8,49 @@ hazards. Every fault below was shown by its failing case, and the
 specification carries its fix. The last three rows come from a second review
 of the stream protocol after the first fixes.
 
+The result column gives the outcome of the covering runs and checks on run
+``freeze`` (RTL at commit ``34fa9df``). The bench runs are those of its
+sign-off. The floorplan check, the hold-buffer count and the clock report
+with its SRAM lead are the flow's own checks, and the grid, macros, placement
+and slack checks are those of the sign-off. SRAM timing rests on the SRAM's
+Liberty model.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 4 28 7 23 20 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A lane's band and the pocket beside its single SRAM give 0.54 mm2 for
        about 0.41 mm2 of lane cells. That is 76% at the start of placement
        and 86 to 95% after the clock tree and repair, walled in by SRAMs that
        block Metal1 to Metal4, while the north and south bands stay near 15%.
      - medium
-     - A lane's region is its whole tile column, with its slices of the north
-       and south bands (about 0.8 mm2, 51%). The row loop's wires are
-       budgeted at 1.6 mm, because the pins of a tile's SRAM pair span
-       1,547 um.
-     - Density and congestion per lane region at the first placement, from
-       the floorplan check, and the layout picture.
+     - A lane's region is its whole tile column above the pass-through
+       corridor, with its slices of the north and south bands (0.84 mm2
+       beside its SRAMs). The row loop's wires are budgeted at 1.6 mm,
+       because the pins of a tile's SRAM pair span 1,547 um.
+     - The lane fences of the floorplan, the flow's cell density per lane
+       region after detailed placement, the floorplan check, the sign-off
+       placement check, and the layout picture.
+     - Lane regions 49.7% to 50.5% full after detailed placement. Floorplan
+       and placement checks pass. Detailed routing ends with no violation.
    * - R2
      - The SRAM's ``VDD!`` exists only within 38.8 um of its pin edge. At a
        block-wide TopMetal1 pitch of 75.6 um no ``VDD`` strap lands on six of
        the fifteen SRAMs, and their supply stays open.
      - medium
-     - Each SRAM gets its own straps over each supply zone, placed by query
-       from the instance's position and orientation.
-     - The sign-off grid and macro checks, and the floorplan check that lists
-       the connection of every SRAM supply pin.
+     - Each SRAM column gets its own straps over each supply zone, placed by
+       query from the instance's position and orientation.
+     - The sign-off grid and macros checks, and the floorplan check, which
+       lists the connection of every SRAM supply pin.
+     - Grid 7 of 7 and macros 7 of 7 pass. The floorplan check finds every
+       SRAM supply pin and every shape of ``VDD`` and ``VSS`` connected.
    * - R3
      - Stalling a lane by its clock gate breaks the SRAM schedule. With the
        SRAMs running, the frozen sequencer reads again and overwrites the
@@ -47,21 +60,24 @@ of the stream protocol after the first fixes.
      - high
      - A lane stalls by issue. A slot passes empty (``A_MEN`` low, vector
        held), the SRAMs, write ports and slot counters never stop, and packer
-       room is reserved at issue. Clock gates stop only idle logic.
-     - Bench runs with random south back-pressure (``+test=backpressure``)
-       and with each north stream starved (``+test=starve``) at every slot
-       phase, the scoreboard comparing every record with the model.
+       room is reserved at issue. No clock gate stops a pipeline with reads in
+       flight.
+     - Bench runs ``backpressure`` (random south back-pressure) and
+       ``starve`` (each north stream held off at every slot phase), the
+       scoreboard comparing every record with the model.
+     - Both pass.
    * - R4
      - Clamping in cycle 4 cannot recover lines or columns that were never
        read. Row 0 with ``vy = -32`` reads slots 19 to 22, which still hold
        lines 1075 to 1078 of the previous frame, and lane 0 at ``x = 0`` with
        ``vx = -32`` reads window word 1, which is never written.
      - medium
-     - The four line and four column indices are clamped to the frame in
-       cycle 0, before slot and word addressing. Cycle 4 only replicates.
-     - Bench run with vectors at the clamps on all four frame edges, in the
-       frame after a full-size frame (``+test=edges``), and the golden cases
-       (``+test=golden``).
+     - The frame's edges are built into the limits that cycle 0 compares
+       the start vector against, so the slot and word addresses never leave
+       the frame. Cycle 4 only replicates.
+     - Bench runs ``edges`` (vectors at the clamps on all four frame edges,
+       after a frame that writes every window slot) and ``golden``.
+     - Both pass.
    * - R5
      - A new configuration reaches the old frame. The first current beat of
        frame ``n + 1`` is accepted when slot 0 frees, while rows 1076 to 1079
@@ -72,9 +88,10 @@ of the stream protocol after the first fixes.
      - A shadow configuration, and ``north_ref_first`` on the reference
        stream. After a reset, reference beats are discarded until a first
        beat.
-     - Bench run of back-to-back frames with different size, gain and clamps
-       (``+test=reconfig``), and a core reset in mid-frame followed by correct
-       frames (``+test=reset``).
+     - Bench runs ``reconfig`` (back-to-back frames with different size,
+       gain and clamps) and ``reset`` (core resets in mid-frame followed by
+       correct frames).
+     - Both pass.
    * - R6
      - A valid-only pass-through with a reset loses beats and credits in
        flight at a fabric reset, and a synchronized release drops beats sent
@@ -84,8 +101,9 @@ of the stream protocol after the first fixes.
        ``clk_fabric`` has no reset port. Its outputs are known two cycles
        after its inputs.
      - Every bench run checks the fixed two-cycle latency of every beat and
-       credit, through the core reset of ``+test=reset`` and from the first
-       cycles after power-up.
+       credit, from the first cycles after power-up and through the core
+       resets of ``reset``.
+     - All runs pass. ``reset`` checks 93 fabric edges inside core resets.
    * - R7
      - The throughput bound had no margin. A 128-line frame gives
        124.9 Mvectors/s with 10,000 cycles of overhead, and 121.9 if the fill
@@ -94,16 +112,19 @@ of the stream protocol after the first fixes.
      - medium
      - Window writes use every cycle before the first row, the fill is
        ``min(13, H)`` lines, and the workload frame is 256 lines.
-     - The ``FIGURE mvectors_per_s`` of the sustained workload
-       (``+test=workload``) against 124.4, and a frame of fewer than 13 lines
-       (``+test=short``).
+     - Bench runs ``workload`` (``FIGURE mvectors_per_s`` against 124.4) and
+       ``short`` (frames of fewer than 13 lines).
+     - 127.53 Mvectors/s (overhead 9,557 cycles). ``short`` passes.
    * - R8
      - Band widths fixed at 250 and 200 um fit the 62% die only for 1.73 to
        1.97 mm2 of cells. At 1.70 mm2 the die is 3,136 um wide and the tiles
        need 3,148 um.
      - medium
      - Band widths are derived from the frozen die.
-     - The floorplan record at RTL freeze, which checks both bounds.
+     - The floorplan record at RTL freeze, which checks both bounds, and the
+       cell-area check of the flow's utilization report.
+     - 1.897 mm2 of cells at the start of placement, within 1.73 and
+       1.95 mm2. Bands of 264.84 and 211.56 um.
    * - R9
      - The useful skew rested on negative setup, which only ``A_ADDR`` and
        ``A_DIN`` have. ``A_MEN``, ``A_REN`` and ``A_WEN`` need about +0.4 ns.
@@ -112,10 +133,15 @@ of the stream protocol after the first fixes.
        ``A_DIN`` alone, over the 2% budget.
      - medium
      - The early SRAM clock branch is kept for the read path and for hold at
-       the SRAM inputs. The enables come straight from registers, and SRAM
-       input hold buffers count inside the 2%.
-     - Timing of the SRAM read and SRAM input hold paths after the clock
-       tree at both corners, and the hold-buffer area count.
+       the SRAM inputs. The enables come straight from registers, so the
+       first read enables all three SRAMs of a window, and SRAM input hold
+       buffers count inside the 2%.
+     - The clock report with its SRAM lead, the hold-buffer count, and the
+       sign-off slack check of the SRAM read and SRAM input hold paths at
+       both corners.
+     - SRAM lead 0.322 to 0.397 ns. Hold buffers 0.90% of cell area (0.42%
+       at SRAM inputs). Read path +0.371 ns, input hold +0.175 ns slow and
+       +0.032 ns fast. The slack check passes.
    * - S1
      - A core reset can leave the two north streams paired one frame apart.
        The configuration beat of frame ``n + 1`` is taken into the shadow
@@ -128,9 +154,10 @@ of the stream protocol after the first fixes.
        in the configuration beat. The ingest starts a frame only on equal
        numbers and otherwise drops the stream that is behind, up to its next
        frame start.
-     - Bench run with core resets at several points of a frame and with the
-       streams restarted one frame apart (``+test=reset``), and the model's
-       pairing tests.
+     - Bench run ``reset`` (core resets at several points of a frame, the
+       streams restarted one frame apart), and the model's pairing tests.
+     - ``reset`` passes, with one current frame dropped by the pairing rule
+       and the next frame checked.
    * - S2
      - The next frame's fill and settings can overtake the last rows of the
        current frame. Lines 0 to 12 of frame ``n + 1`` go to slots 0 to 12,
@@ -140,9 +167,11 @@ of the stream protocol after the first fixes.
      - The next configuration beat and first reference beat are accepted only
        after every lane has retired the current frame's last vector. The
        fill then no longer overlaps the drain, and the frame time counts it.
-     - Back-to-back frames with changed settings and the sources always
-       ready (``+test=reconfig``), and the workload figure, which includes
-       the cost.
+     - Bench run ``reconfig`` (back-to-back frames with changed settings and
+       the sources always ready), and the workload figure, which includes the
+       cost.
+     - ``reconfig`` passes. The second frame's settings would change 2,880
+       records of the first.
    * - S3
      - After a reset early in a frame the interpolator cannot tell a new row 0
        from the old one. Stripe row (``s``, 0) of the lost frame is partly
@@ -152,16 +181,25 @@ of the stream protocol after the first fixes.
      - ``south_first`` marks the beat that holds column ``480s``. The
        receiver restarts its column count at every ``south_first`` and drops
        a partial row of the same tag.
-     - Bench run with a core reset while row 0 is being sent
-       (``+test=reset``), and the tags of the golden cases, which hold
-       ``south_first`` for every beat (``+test=golden``).
+     - Bench run ``reset`` (a core reset while row 0 is being sent), and the
+       tags of the golden cases, which hold ``south_first`` for every beat
+       (``golden``).
+     - Both pass. The reset cuts line 0 of three stripes after 125 of 240
+       beats.
 
 The review also worked through the following and found them to hold: the
 skewed window mapping (highest address 511, at most three reads in any SRAM,
 clamped patches included), the 22 window slots for three rows and the time to
 write the next line, the load of the current line store, the packer's
 bursts, the 1080-line frame time and the two passes at ``LANES = 2``, the
-north, south and pass-through port budgets, the row loop stage by stage at
-the slow corner with scan flops (cycle 11 has about 0.9 ns of slack), the
-IR-drop budget, and scan hops at the fast corner. The specification derives
-each of them.
+north, south and pass-through port budgets, the row loop of the plan stage by
+stage at the slow corner with scan flops (cycle 11 had about 0.9 ns of slack),
+the IR-drop budget, and scan hops at the fast corner. The specification
+derives each of them.
+
+The row loop has changed since the review. Cycle 0 compares against limits
+formed a cycle ahead, and one dot-product tree and one gain multiplier serve
+the three sums and the two steps of a vector. That change has had no such
+review. Its timing is covered
+by the sign-off slack check, whose worst ``clk_core`` setup slack on run
+``freeze`` is +0.19 ns, in cycle 8 of the tree.
