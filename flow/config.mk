@@ -60,7 +60,7 @@ export PRE_CTS_TCL = $(MVR_ROOT)/flow/cts_sram_off.tcl
 export POST_CTS_TCL = $(MVR_ROOT)/flow/cts_post.tcl
 export MVR_FUNC_SDC = $(SDC_FILE)
 export MVR_SRAM_CLOCK_LEAD = 0.4
-export HOLD_SLACK_MARGIN = 0.02
+export HOLD_SLACK_MARGIN = 0.04
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

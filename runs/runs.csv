@@ -12,4 +12,6 @@ trunk-shortfall,87c1b2c..4185379,synth 02:02 private copy,final,0.150,0.000,0.06
 net-names,87c1b2c..4185379 + net names,synth 02:02 private copy,final,0.150,0.000,,13122,0,2062546,same layout with branch nets renamed; SRAM leads 0.110 to 0.280 ns read correctly
 lead-flat,0dfbc8d less legal rounds,synth 02:02 private copy,final,0.210,0.000,,11056,0,2052769,no lead allowance; SRAM leads 0.287 to 0.374 ns; hold buffers 1.090%
 lead-legal,0dfbc8d less tap room,synth 02:02 private copy,final,0.140,0.000,,,0,,tuning rounds legalized; SRAM leads 0.290 to 0.424 ns with lane 3 lowest; hold buffers 1.133%
-final-layout,0dfbc8d,synth 02:02 private copy,final,0.256,0.000,0.045,11203,0,2058132,check_route: setup slow 0.256/0.365 and hold fast 0.045/0.045 (clk_core/clk_fabric); flow report WNS 0.26; SRAM leads 0.351 to 0.434 ns; hold buffers 1.094%; drop 0.18/0.18%
+tap-room,0dfbc8d,synth 02:02 private copy,final,0.256,0.000,0.045,11203,0,2058132,check_route: setup slow 0.256/0.365 and hold fast 0.045/0.045 (clk_core/clk_fabric); flow report WNS 0.26; SRAM leads 0.351 to 0.434 ns; hold buffers 1.094%; drop 0.18/0.18%
+final-0334,0dfbc8d,synth 03:34 private copy,final,0.005,0.000,-0.015,24450,0,2078014,netlist with the packer clock gates on scan_en; clk_fabric setup 0.005; hold margin 0.02 misses hold on clk_core by 0.011 slow and 0.015 fast; hold buffers 0.757%; SRAM leads 0.343 to 0.398 ns
+final-layout,0dfbc8d + hold margin 0.04,synth 03:34 private copy,final,0.157,0.000,0.016,24333,0,2080863,check_route: setup slow 0.326/0.157 and hold fast 0.016/0.083 (clk_core/clk_fabric); hold buffers 0.857%; SRAM leads 0.350 to 0.389 ns; drop 0.16/0.17%

@@ -2,8 +2,8 @@ SRAM clock lead against the routed layout
 =========================================
 
 Runs ``lead-tuning``, ``tap-allowance``, ``sram-lead``, ``trunk-shortfall``,
-``net-names``, ``lead-flat``, ``lead-legal`` and ``final-layout``, layout
-variant ``base``, the whole flow on the same netlist. Leads are measured by
+``net-names``, ``lead-flat``, ``lead-legal`` and ``tap-room``, layout variant
+``base``, the whole flow on the same netlist. Leads are measured by
 ``scripts/clock_report.tcl`` on the final DEF with the flow's extracted
 parasitics, against the mean arrival at the registers of ``clk_core``, each
 arrival midway between early and late.
@@ -51,7 +51,7 @@ legalized first (run ``lead-legal``). That held every other tile within
 0.04 ns of its aim, but lane 3's chains ended with no pad and the smallest
 last buffer still 0.09 ns late: its tap, 857 um away, left less room than the
 search allowed for. The search now allows 0.4 ns and 0.6 ns for each mm of
-trunk (run ``final-layout``).
+trunk (run ``tap-room``).
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,7 @@ trunk (run ``final-layout``).
      - 0.40 ns
      - 0.309 to 0.440 ns
      - 0.290 to 0.424 ns
-   * - ``final-layout``
+   * - ``tap-room``
      - 0.40 ns
      - 0.361 to 0.440 ns
      - 0.351 to 0.434 ns
