@@ -166,12 +166,12 @@ takes 1,102 shift cycles.
 Power
 -----
 
-The block's supply pins (``VDD`` and ``VSS``) are TopMetal1 straps that
-run north to south over the whole height of the block, in VDD and VSS pairs
-about 40 um apart, with a wider pair over each SRAM column's ``VDD!`` zone. Signals use Metal1 to Metal5, and TopMetal2 is
-left to the chip, which connects its TopMetal2 grid to the block's TopMetal1
-pins wherever they cross. The chip may route signals over the block on
-TopMetal2 only.
+The block's supply pins (``VDD`` and ``VSS``) are TopMetal1 straps that run
+north to south over the whole height of the block, in VDD and VSS pairs about
+40 um apart, with a wider pair over each SRAM column's ``VDD!`` zone. Signals
+use Metal1 to Metal5, and TopMetal2 is left to the chip, which connects its
+TopMetal2 grid to the block's TopMetal1 pins wherever they cross. The chip may
+route signals over the block on TopMetal2 only.
 
 The static IR drop of the block is at most 3% of each rail, measured from the
 block's supply pins. This is the block's own share, and the chip's grid adds
