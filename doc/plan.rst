@@ -726,7 +726,8 @@ Static IR drop is at most 3% of each rail (36 mV of the 1.20 V supply on
 ``VDD`` and on ``VSS``). This is the block's own share, and the chip's grid
 adds its own. In run ``freeze`` the flow's static analysis, at a toggle rate
 of 0.2 on every net (257 mW at the slow corner), gives 0.16% on ``VDD`` and
-0.17% on ``VSS``.
+0.17% on ``VSS``. The sign-off analysis, at the power of the testbench's
+workload (167 mW, without glitch power), gives 0.09% and 0.08%.
 
 Hold
 ----
