@@ -178,7 +178,8 @@ block's supply pins. This is the block's own share, and the chip's grid adds
 its own drop above it, so the chip must budget its share to the block's pins
 separately. In run ``freeze`` the flow's static analysis, at a toggle rate of
 0.2 on every net (257 mW at the slow corner), gives 0.16% on ``VDD`` and
-0.17% on ``VSS``.
+0.17% on ``VSS``, and the sign-off analysis at the power of the testbench's
+workload (167 mW) gives 0.09% and 0.08%.
 
 Hand-off views
 --------------
