@@ -32,3 +32,12 @@ EQUIV_WALL_S ?= 3600
 equiv: $(EQUIV_NETLIST)
 	python3 tools/eqcheck_job/run.py --netlist $(EQUIV_NETLIST) --hints $(EQUIV_HINTS) \
 		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S)
+
+# a later netlist of the flow against the synthesized one, register by register;
+# with the proof above it carries the routed netlist back to the RTL
+EQUIV_GOLDEN ?= $(SYNTH_NETLIST)
+
+.PHONY: equiv-netlist
+equiv-netlist: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
+	python3 tools/eqcheck_job/run.py --netlist $(EQUIV_NETLIST) --golden-netlist $(EQUIV_GOLDEN) \
+		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S)

@@ -40,6 +40,8 @@ def drop_output(text, port):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--golden-netlist", type=Path,
+                        help="prove the netlist equal to this netlist, register by register, instead of to the RTL")
     parser.add_argument("--hints", type=Path, help="the --stages folder of the synthesis run")
     parser.add_argument("--kit", default="build/kit", type=Path)
     parser.add_argument("--work", default="build/equiv", type=Path)
@@ -71,6 +73,16 @@ def main():
     else:
         (inputs / "stages").mkdir()
 
+    # a later netlist against an earlier one: both lose the scan outputs, and
+    # registers keep their names, so they are paired one to one
+    if options.golden_netlist:
+        (inputs / "ref.v").write_text(drop_output(options.golden_netlist.read_text(), "scan_out"))
+        job = (HERE / "netlist_job.yaml.in").read_text()
+        job = job.replace("@LIBERTY@", ", ".join(f"'in/{library.name}'" for library in libraries))
+        job = job.replace("@WALL@", str(options.wall)).replace("@THREADS@", str(options.threads))
+        (work / "job.yaml").write_text(job)
+        return prove(work)
+
     # reference from the RTL, without the scan outputs
     reference = ["gatesyn", "ref", "--top", "mvr", "-G", "LANES=4", "--remove-port", "scan_out",
                  "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.found")]
@@ -97,7 +109,10 @@ def main():
     job = job.replace("@GOLDEN_X@", golden_x).replace("@MODE@", mode).replace("@WALL@", str(options.wall))
     job = job.replace("@THREADS@", str(options.threads))
     (work / "job.yaml").write_text(job)
+    return prove(work)
 
+
+def prove(work):
     start = time.monotonic()
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
     seconds = time.monotonic() - start
