@@ -15,3 +15,5 @@ lead-legal,0dfbc8d less tap room,synth 02:02 private copy,final,0.140,0.000,,,0,
 tap-room,0dfbc8d,synth 02:02 private copy,final,0.256,0.000,0.045,11203,0,2058132,check_route: setup slow 0.256/0.365 and hold fast 0.045/0.045 (clk_core/clk_fabric); flow report WNS 0.26; SRAM leads 0.351 to 0.434 ns; hold buffers 1.094%; drop 0.18/0.18%
 final-0334,0dfbc8d,synth 03:34 private copy,final,0.005,0.000,-0.015,24450,0,2078014,netlist with the packer clock gates on scan_en; clk_fabric setup 0.005; hold margin 0.02 misses hold on clk_core by 0.011 slow and 0.015 fast; hold buffers 0.757%; SRAM leads 0.343 to 0.398 ns
 final-layout,0dfbc8d + hold margin 0.04,synth 03:34 private copy,final,0.157,0.000,0.016,24333,0,2080863,check_route: setup slow 0.326/0.157 and hold fast 0.016/0.083 (clk_core/clk_fabric); hold buffers 0.857%; SRAM leads 0.350 to 0.389 ns; drop 0.16/0.17%
+freeze-place,34fa9df,synth of 34fa9df (107136 cells),place,-1.090,-23.390,,,,1897264,placement report with ideal clocks before repair; worst south_ready to packer queue count; datapath in_vx to row_level -0.79
+freeze,34fa9df,synth of 34fa9df (107136 cells),final,0.191,0.000,0.025,13747,0,2081783,sign-off slack (setup func slow; hold func fast); hold buffers 0.903%; SRAM leads 0.322 to 0.397 ns; drop 0.09/0.08%; utilization 61.67% start 64.41% final
