@@ -93,6 +93,40 @@ The worst setup path runs inside the lane datapath's dot-product tree, from
 ``u_dot.partial`` to ``u_dot.sum`` (cycle 8) in lane 3. The worst hold path
 at the fast corner ends on ``u_ingest.lane_retired``.
 
-Static IR drop at the workload's power, fed over the block's TopMetal1 pins:
-0.09% on ``VDD`` and 0.08% on ``VSS`` (``ir`` analysis logs of the whole run,
-whose verdict was not printed).
+Static IR drop at the workload's power, fed over the block's 249 TopMetal1
+pin shapes of each net: 0.09% on ``VDD`` and 0.08% on ``VSS``.
+
+Checks run again
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Verdict
+     - Note
+   * - freeze3
+     - crossings
+     - pass, 3 of 3
+     - with the shift-mode entry removed
+   * - freeze3
+     - faults, levels
+     - not applicable
+     - no fault is planted and no block is hardened
+   * - freeze2
+     - bench, placement, power
+     - pass
+     -
+   * - freeze2
+     - routing
+     - pass, 6 of 6
+     - no router marker, open, short or wire outside the die
+   * - freeze2
+     - drc
+     - pass, 3 of 3
+     - the kit's main rules; the extra rules and density were not run
+   * - freeze2
+     - ir
+     - pass, 2 of 2
+     - 0.09% and 0.08%
