@@ -130,3 +130,19 @@ Checks run again
      - ir
      - pass, 2 of 2
      - 0.09% and 0.08%
+   * - freeze2
+     - lvs
+     - pass, 10 of 10
+     - the SRAMs are the kit's black boxes, compared at their pins
+   * - freeze2
+     - goals
+     - pass, 4 of 4
+     - 127.53 Mvectors/s, die 6.843 mm2, aspect 1.500
+   * - freeze2
+     - record
+     - error
+     - ``runs/signoff.csv`` has no row yet, listed in ``signoff/pending``
+
+The mutants check was not run again here. It passes in CI on the same RTL
+(``bench`` step: 2 of 2 items). With the pending list as committed, the only
+check that does not pass on this layout is ``record``.
