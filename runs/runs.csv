@@ -17,3 +17,4 @@ final-0334,0dfbc8d,synth 03:34 private copy,final,0.005,0.000,-0.015,24450,0,207
 final-layout,0dfbc8d + hold margin 0.04,synth 03:34 private copy,final,0.157,0.000,0.016,24333,0,2080863,check_route: setup slow 0.326/0.157 and hold fast 0.016/0.083 (clk_core/clk_fabric); hold buffers 0.857%; SRAM leads 0.350 to 0.389 ns; drop 0.16/0.17%
 freeze-place,34fa9df,synth of 34fa9df (107136 cells),place,-1.090,-23.390,,,,1897264,placement report with ideal clocks before repair; worst south_ready to packer queue count; datapath in_vx to row_level -0.79
 freeze,34fa9df,synth of 34fa9df (107136 cells),final,0.191,0.000,0.025,13747,0,2081783,sign-off slack (setup func slow; hold func fast); hold buffers 0.903%; SRAM leads 0.322 to 0.397 ns; drop 0.09/0.08%; utilization 61.67% start 64.41% final
+whole-a9d317b,a9d317b,synth of a9d317b (107136 cells),final,0.258,0.000,0.029,,0,2081720,whole sign-off with record; electrical fails: 7 SCE slews 2.541 ns (limit 2.507) and 2 capacitances 322.3/303.9 fF (limit 300)
