@@ -7,6 +7,7 @@ include mk/kit.mk
 include tools/tools.mk
 include mk/flow.mk
 include mk/units.mk
+include mk/handoff.mk
 include tools/bench.mk
 
 SIGNOFF := signoff run signoff/mvr.toml
@@ -23,17 +24,16 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # continuous integration
-CI_CORES ?= 8
 .PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 ci-flow:
-	$(MAKE) final FLOW_CORES=$(CI_CORES)
+	$(MAKE) final
 
 ci-flow-check:
 	status=0; \
-	$(MAKE) --no-print-directory flow-route-checks FLOW_CORES=$(CI_CORES) || status=1; \
+	$(MAKE) --no-print-directory flow-route-checks || status=1; \
 	$(MAKE) --no-print-directory flow-reports || status=1; \
 	python3 scripts/check_cells.py --kit $(KIT_DIR) $(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v \
 		$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds || status=1; \

@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= build/kit
 FLOW_VARIANT ?= base
-FLOW_CORES ?= 6
+# one thread count for every build of the layout, since the placer and router give a different
+# layout for another count
+override FLOW_CORES := 8
 FLOW_WORK := $(abspath build/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(FLOW_VARIANT)
 FLOW_NETLIST ?= build/synth/mvr.v
@@ -43,7 +45,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 
 FLOW_INPUTS = $(PLATFORM_COPY).stamp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: platform floorplan place cts route final handoff flow-clean flow-check flow-image
+.PHONY: platform floorplan place cts route final flow-clean flow-check flow-image
 platform: $(PLATFORM_COPY).stamp
 
 FLOW_DEFS_floorplan = 2_floorplan
@@ -74,26 +76,6 @@ final: $(FLOW_INPUTS)
 	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/mvr.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/mvr.v
 	cp $(FLOW_CHAINS) $(FINAL_DIR)/chains.txt
-
-# views for the chip: abstract, timing model and parasitics for each corner, constraints and netlist.
-# The timing models are written one corner to a session, from constraints without the driving
-# cells, which would otherwise count into every arc.
-HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
-handoff:
-	test -f $(FLOW_RESULTS)/6_final.odb
-	mkdir -p $(HANDOFF_DIR)/work
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/work/mvr_model.sdc
-	for pair in $(HANDOFF_CORNERS); do \
-		HANDOFF_CORNER=$${pair%%:*} HANDOFF_SRAM_CORNER=$${pair##*:} HANDOFF_DIR=$(HANDOFF_DIR) \
-		HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_DIR)/work/mvr_model.sdc \
-		PLATFORM_DIR=$(PLATFORM_COPY) $(OPENROAD_EXE) -exit flow/handoff.tcl \
-			> $(HANDOFF_DIR)/work/$${pair%%:*}.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/$${pair%%:*}.log; exit 1; }; \
-	done
-	cp constraints/mvr_func.sdc constraints/mvr_shift.sdc $(HANDOFF_DIR)/
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/mvr.v
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/mvr.gds
-	ls -l $(HANDOFF_DIR)
 
 FLOW_CHECK = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_CHAINS=$(FLOW_CHAINS) FLOW_CONFIG=flow/config.mk \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
