@@ -2,13 +2,18 @@
 # usage: tools/bench_sim.sh [WORK_DIR]
 # Runs every testbench run listed in design.json in Poppy, in four states,
 # from the repository root. A run passes when Poppy exits 0 and the last line
-# of its log is BENCH PASS.
+# of its log is BENCH PASS. BENCH_CHECKS names bench files that bind checks
+# into the design; they are compiled after the bench.
 set -u
 work=${1:-build/tb/sim}
 design=${DESIGN_JSON:-design.json}
 mkdir -p "$work"
 
 python3 tools/sim_files.py --design "$design" --out "$work/bench.f" || exit 1
+for check in ${BENCH_CHECKS:-}; do
+  [ -f "$check" ] || { echo "no bench check $check"; exit 1; }
+  echo "$check" >> "$work/bench.f"
+done
 top=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 period=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
