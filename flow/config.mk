@@ -45,6 +45,16 @@ export POST_DETAIL_PLACE_TCL = $(MVR_ROOT)/flow/placed.tcl
 export MVR_CHAINS ?= $(MVR_ROOT)/build/flow/chains.txt
 export MVR_SCAN_CHAINS = 16
 export PLACE_DENSITY = 0.68
+
+# scan enable tree: fanout within the kit's limit of 8, and at most 600 um of wire a net (about
+# 100 fF by the flow's estimate), so that a net still meets half the capacitance limit when
+# extracted wire comes out twice the estimate; buf_2 up to 90 fF, buf_4 above
+export MVR_SCAN_ENABLE_FANOUT = 8
+export MVR_SCAN_ENABLE_WIRE = 600
+export MVR_SCAN_ENABLE_PIN_CAP = 5
+export MVR_SCAN_ENABLE_SMALL_LOAD = 90
+export MVR_SCAN_ENABLE_SMALL_BUFFER = sg13g2_buf_2
+export MVR_SCAN_ENABLE_LARGE_BUFFER = sg13g2_buf_4
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 

@@ -1,5 +1,6 @@
 source $::env(MVR_ROOT)/flow/scan_stitch.tcl
 source $::env(MVR_ROOT)/flow/ties_place.tcl
+source $::env(MVR_ROOT)/flow/scan_enable_tree.tcl
 
 # The lane regions guide global placement only. Repair and clock buffers join no group, and
 # legalization would drive every such cell out of a region, so the regions go now and their
