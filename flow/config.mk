@@ -59,7 +59,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # The kit allows 2.5 ns of slew and 0.3 pF on any pin, which let long lane nets hang on one weak
-# cell, so repairs aim at half the capacitance and 40% of the slew.
+# cell, so repairs aim at half the capacitance and 40% of the slew. Sign-off's extraction at the
+# slow corner reads up to 1.2 times the flow's own on nets over 50 fF (median 1.13), so half the
+# limit leaves room for that and for the estimate before detailed routing.
 export CAP_MARGIN = 50
 export SLEW_MARGIN = 60
 
@@ -77,6 +79,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(MVR_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MVR_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MVR_ROOT)/flow/global_routed.tcl
 
 # finishing
 # Decap cells break the kit's Metal1 spacing rule, so the rows are filled with plain fill cells.
