@@ -35,15 +35,15 @@ ci-flow-check:
 	status=0; \
 	$(MAKE) --no-print-directory flow-route-checks || status=1; \
 	$(MAKE) --no-print-directory flow-reports || status=1; \
-	python3 scripts/check_cells.py --kit $(KIT_DIR) $(SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v \
-		$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) $(SYNTH_NETLIST) $(FINAL_DIR)/mvr.v \
+		$(FINAL_DIR)/mvr.def $(FINAL_DIR)/mvr.gds || status=1; \
 	exit $$status
 
 # the routed netlist reaches the RTL in two proofs: the synthesized netlist against the RTL, then
 # the routed netlist against the synthesized one with registers paired by name
 ci-equiv:
 	$(MAKE) equiv
-	$(MAKE) equiv-netlist EQUIV_NETLIST=$(FLOW_RESULTS)/6_final.v EQUIV_DIR=build/equiv-routed
+	$(MAKE) equiv-netlist EQUIV_NETLIST=$(FINAL_DIR)/mvr.v EQUIV_DIR=build/equiv-routed
 
 ci-early:
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early
@@ -54,8 +54,8 @@ signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory flow-reports || status=1; \
 	$(MAKE) --no-print-directory flow-route-checks || status=1; \
-	python3 scripts/check_cells.py --kit $(KIT_DIR) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def \
-		$(FLOW_RESULTS)/6_final.gds || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) $(FINAL_DIR)/mvr.v $(FINAL_DIR)/mvr.def \
+		$(FINAL_DIR)/mvr.gds || status=1; \
 	$(MAKE) --no-print-directory ci-equiv || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

@@ -65,16 +65,46 @@ floorplan place cts route: $(FLOW_INPUTS)
 	$(ORFS) $@
 	$(call write_defs,$(FLOW_DEFS_$@))
 
-# the whole flow to the stream file, copied where sign-off reads it; the stream is written beside
-# the final DEF, since the layer file finds the LEF views from the DEF's folder
+# The routed block goes through the electrical ECO into a variant of its own, which then gets the
+# final report and the stream file; that variant is what sign-off and the hand-off read. The
+# stream is written beside the final DEF, since the layer file finds the LEF views from the DEF's
+# folder.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(ECO_VARIANT)
+ECO_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# sign-off scales the slow corner's wire capacitance by 1.12; 1.25 leaves a tenth more
+ECO_CAP_SCALE := 1.25
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+	MVR_CHAINS=$(abspath $(FLOW_CHAINS))
+
 FINAL_DIR := build/flow/final
 final: $(FLOW_INPUTS)
 	$(ORFS) finish
 	$(call write_defs,$(FLOW_DEFS_place))
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	PLATFORM_DIR=$(abspath $(PLATFORM_COPY)) MVR_ROOT=$(CURDIR) ECO_THREADS=$(FLOW_CORES) \
+	ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	ECO_OUTPUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_RULES=$(ECO_RULES) ECO_CAP_SCALE=$(ECO_CAP_SCALE) \
+	FILL_CELLS="$(call flow_setting,FILL_CELLS)" MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+		$(OPENROAD_EXE) -exit flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
+	cat $(ECO_REPORTS)/eco.rpt | grep -v A_DOUT
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/mvr.def
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/mvr.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/mvr.v
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/mvr.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/mvr.sdc
+	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/mvr.def
+	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/mvr.gds
+	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/mvr.v
 	cp $(FLOW_CHAINS) $(FINAL_DIR)/chains.txt
 
 FLOW_CHECK = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_CHAINS=$(FLOW_CHAINS) FLOW_CONFIG=flow/config.mk \
@@ -85,7 +115,7 @@ flow-check:
 	FLOW_STAGE=floorplan FLOW_DEF=$(FLOW_RESULTS)/2_floorplan.def $(FLOW_CHECK)
 	FLOW_STAGE=place FLOW_DEF=$(FLOW_RESULTS)/3_place.def $(FLOW_CHECK)
 
-# the flow's own measures of a finished layout: utilization, clocks at both corners, hold buffers
+# the flow's own measures of the finished layout, after the ECO: utilization, clocks at both corners, hold buffers
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(FLOW_VARIANT)
 FLOW_SCRIPT = FLOW_PLATFORM=$(PLATFORM_COPY) openroad -exit -no_init -no_splash
 FLOW_CORNERS := slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
@@ -94,12 +124,12 @@ corner_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_COPY)/lib/
 .PHONY: flow-reports flow-route-checks
 flow-reports:
 	status=0; \
-	FLOW_START_DEF=$(FLOW_RESULTS)/2_floorplan.def FLOW_DEF=$(FLOW_RESULTS)/6_final.def \
+	FLOW_START_DEF=$(FLOW_RESULTS)/2_floorplan.def FLOW_DEF=$(ECO_RESULTS)/6_final.def \
 		$(FLOW_SCRIPT) scripts/utilization.tcl || status=1; \
-	FLOW_DEF=$(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPT) scripts/hold_buffers.tcl || status=1; \
+	FLOW_DEF=$(ECO_RESULTS)/6_final.def $(FLOW_SCRIPT) scripts/hold_buffers.tcl || status=1; \
 	for pair in $(FLOW_CORNERS); do \
 		CLOCK_CORNER=$${pair%%:*} CLOCK_LIBS="$(call corner_libs,$${pair%%:*},$${pair##*:})" \
-		FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
+		FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
 			$(FLOW_SCRIPT) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
