@@ -48,7 +48,9 @@ ci-equiv:
 ci-early:
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early
 
-# sign-off of the whole block from a clean checkout: every stage, the command and the own checks
+# sign-off of the whole block from a clean checkout: every stage, the command and the own checks;
+# SIGNOFF_ARGS passes --record or --release to the command
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
 	status=0; \
@@ -59,5 +61,5 @@ signoff: final
 	$(MAKE) --no-print-directory ci-equiv || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
