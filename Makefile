@@ -6,6 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include mk/kit.mk
 include tools/tools.mk
 include mk/flow.mk
+include mk/picture.mk
 include mk/units.mk
 include mk/handoff.mk
 include tools/bench.mk
