@@ -68,7 +68,7 @@ floorplan place cts route: $(FLOW_INPUTS)
 # The routed block goes through the electrical ECO into a variant of its own, which then gets the
 # final report and the stream file; that variant is what sign-off and the hand-off read. The
 # stream is written beside the final DEF, since the layer file finds the LEF views from the DEF's
-# folder.
+# folder. Its dates are fixed, so that two builds of one commit give the same file.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(ECO_VARIANT)
@@ -104,6 +104,7 @@ final: $(FLOW_INPUTS)
 	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/mvr.sdc
 	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/mvr.def
 	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/mvr.gds
+	python3 scripts/gds_fixed_dates.py $(FINAL_DIR)/mvr.gds
 	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/mvr.v
 	cp $(FLOW_CHAINS) $(FINAL_DIR)/chains.txt
 
