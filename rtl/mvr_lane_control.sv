@@ -78,7 +78,9 @@ module mvr_lane_control #(
   localparam logic [4:0] LINE_ALWAYS = 5'(-9);
   localparam logic [4:0] LINE_NEVER = 5'd9;
 
-  // rows in flight
+  // Rows in flight. A row index held in a register picks row 2 by its high
+  // bit, so that the value 3, never reached from reset, reads row 2 and not
+  // past the end of these arrays.
   logic        active [3];
   logic        all_issued [3];
   logic [10:0] row_line [3];
@@ -97,7 +99,7 @@ module mvr_lane_control #(
   logic        group_valid [3];
   logic        before_frame [3];
   logic [10:0] next_column [3];
-  logic [23:0] window [3][3];
+  logic [71:0] window [3];
   logic [1:0]  source [3][3];
   logic [2:0]  read_enable [3];
   logic [2:0]  read_half [3];
@@ -114,12 +116,14 @@ module mvr_lane_control #(
   logic [1:0]  started;
   logic        next_is_last;
   logic [1:0]  start_index;
+  logic [8:0]  last_column;
 
   // The decision to start a row and the new row's constants are registered,
   // and a start blocks the next two cycles so that both are always taken on
   // the state after a start.
   assign start_index = !active[0] ? 2'd0 : !active[1] ? 2'd1 : 2'd2;
   assign start_row = start_allowed && started == 2'b00 && !(active[0] && active[1] && active[2]);
+  assign last_column = row_last[1] ? column[2] : column[row_last[0]];
 
   // lines and memories of the new row's current neighbourhood
   logic [2:0] line_mod6 [3];
@@ -456,8 +460,7 @@ module mvr_lane_control #(
     stage_tag <= turn_tag;
     in_tag <= stage_tag;
     in_patch <= patch;
-    in_current <= {window[stage_tag[12:11]][2], window[stage_tag[12:11]][1],
-                   window[stage_tag[12:11]][0]};
+    in_current <= stage_tag[12] ? window[2] : window[stage_tag[11]];
     in_vx <= stage_vector[7:0];
     in_vy <= stage_vector[15:8];
   end
@@ -501,6 +504,7 @@ module mvr_lane_control #(
   logic [1:0]  fetch_row;
   logic        fetch_half;
   logic        fetch_load;
+  logic [1:0]  fetch_source [3];
   logic [31:0] fetch_group [3];
 
   assign request_phase = phase == REQUEST_PHASE;
@@ -524,7 +528,9 @@ module mvr_lane_control #(
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      fetch_group[i] = store_data[64 * source[fetch_row][i] + 32 * fetch_half +: 32];
+      fetch_source[i] = fetch_row[1] ? source[2][i] : source[fetch_row[0]][i];
+      fetch_group[i] = fetch_source[i][1] ? store_data[128 + 32 * fetch_half +: 32]
+                       : store_data[64 * fetch_source[i][0] + 32 * fetch_half +: 32];
     end
   end
 
@@ -631,7 +637,7 @@ module mvr_lane_control #(
       end
 
       start_allowed <= running && row_next < height
-                       && (row_next == 11'd0 || (start_ready && column[row_last] >= stagger));
+                       && (row_next == 11'd0 || (start_ready && last_column >= stagger));
       started <= frame_start ? 2'b11 : {started[0], start_row};
       if (start_row) begin
         row_next <= row_next + 11'd1;
@@ -766,11 +772,9 @@ module mvr_lane_control #(
       end
     end
 
-    for (genvar i = 0; i < 3; i++) begin : g_line
-      assign window[r][i] = row_window[i];
-    end
+    assign window[r] = {row_window[2], row_window[1], row_window[0]};
   end
 
-  assign record_row = row_line[out_slot];
+  assign record_row = out_slot[1] ? row_line[2] : row_line[out_slot[0]];
 
 endmodule
