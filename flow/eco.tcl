@@ -86,8 +86,13 @@ proc driver_of { pin_name } {
   return [lindex $drivers 0]
 }
 
+# functional slacks, with scan_en held as the flow's constraints hold it
 proc worst_slacks {} {
-  return "setup [format %.3f [expr { [sta::worst_slack_cmd max] * 1e9 }]] ns, hold [format %.3f [expr { [sta::worst_slack_cmd min] * 1e9 }]] ns"
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
+  set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
+  unset_case_analysis [get_ports scan_en]
+  return "setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 }
 
 extract_scaled before
