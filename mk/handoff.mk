@@ -1,4 +1,4 @@
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 # views for the chip, from the final database and the parasitics of the sign-off run that timed it
 HANDOFF_DIR ?= build/handoff
@@ -93,3 +93,40 @@ handoff: $(PLATFORM_COPY).stamp
 	done
 	python3 scripts/handoff_check.py shift $(HANDOFF_DIR) --corners $(HANDOFF_CORNER_NAMES)
 	ls -l $(HANDOFF_DIR)
+
+# The views read back as the chip reads them: the abstract and each corner's model under a small
+# top, timed against the block's own database, and the netlist with each mode's SDC and each
+# corner's SPEF in a timer that has no sign-off helper.
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+HANDOFF_TOP_CASE := tests/cases/handoff
+HANDOFF_TOLERANCE ?= 0.010
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	status=0; \
+	python3 scripts/handoff_check.py views $(HANDOFF_DIR) --corners $(HANDOFF_CORNER_NAMES) \
+		--tech $(HANDOFF_TECH_LEF) --sram-gds $(PLATFORM_COPY)/gds/$(HANDOFF_SRAM).gds \
+		--pin-order flow/pass_pin_order.txt || status=1; \
+	for pair in $(HANDOFF_CORNERS); do \
+		corner=$${pair%%:*}; \
+		PORTS_DB=$(HANDOFF_DIR)/mvr.odb PORTS_LIBS="$(call handoff_libs,$${pair%%:*},$${pair##*:})" \
+			PORTS_SPEF=$(HANDOFF_DIR)/mvr_$$corner.spef PORTS_SDC=$(HANDOFF_TOP_CASE)/boundary.sdc \
+			PORTS_PATTERN="north_* south_* pass_*" PORTS_OUT=$(HANDOFF_CHECK)/block_$$corner.ports \
+			$(OPENROAD_EXE) -exit -no_init -no_splash -threads 8 scripts/handoff_ports.tcl \
+			> $(HANDOFF_CHECK)/block_$$corner.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/block_$$corner.log; status=1; }; \
+		PORTS_LEFS="$(HANDOFF_TECH_LEF) $(HANDOFF_DIR)/mvr.lef" PORTS_LIBS=$(HANDOFF_DIR)/mvr_$$corner.lib \
+			PORTS_NETLIST=$(HANDOFF_TOP_CASE)/mvr_top.v PORTS_TOP=mvr_top PORTS_SDC=$(HANDOFF_TOP_CASE)/boundary.sdc \
+			PORTS_PATTERN="north_* south_* pass_*" PORTS_OUT=$(HANDOFF_CHECK)/top_$$corner.ports \
+			$(OPEN_EXE) -exit -no_init -no_splash scripts/handoff_ports.tcl \
+			> $(HANDOFF_CHECK)/top_$$corner.log 2>&1 || { tail -5 $(HANDOFF_CHECK)/top_$$corner.log; status=1; }; \
+		for mode in func shift; do \
+			FLAT_LIBS="$(call handoff_libs,$${pair%%:*},$${pair##*:})" FLAT_NETLIST=$(HANDOFF_DIR)/mvr.v \
+				FLAT_SDC=$(HANDOFF_DIR)/mvr_$${mode}_$$corner.sdc FLAT_SPEF=$(HANDOFF_DIR)/mvr_$$corner.spef \
+				$(STA_EXE) -no_init -exit scripts/handoff_flat.tcl \
+				> $(HANDOFF_CHECK)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+		done; \
+	done; \
+	python3 scripts/handoff_check.py timing $(HANDOFF_DIR) --corners $(HANDOFF_CORNER_NAMES) \
+		--signoff-report $(HANDOFF_WORK)/signoff_report.json --tolerance $(HANDOFF_TOLERANCE) || status=1; \
+	exit $$status
