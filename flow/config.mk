@@ -72,6 +72,10 @@ export PRE_CTS_TCL = $(MVR_ROOT)/flow/cts_sram_off.tcl
 export POST_CTS_TCL = $(MVR_ROOT)/flow/cts_post.tcl
 export MVR_FUNC_SDC = $(SDC_FILE)
 export MVR_SRAM_CLOCK_LEAD = 0.4
+# Routed, a tile's trunk arrives later than its placement estimate, by 0.115 ns on a 521 um trunk
+# of lane 2 and by 0.033 ns on a 615 um one, and by 0.006 ns on the 23 um trunk of lane 0. Each
+# tile aims earlier by the mean of the two long trunks' figures, 0.14 ps per um of trunk.
+export MVR_SRAM_TRUNK_LATE = 0.00014
 export HOLD_SLACK_MARGIN = 0.04
 
 # routing

@@ -115,22 +115,24 @@ dict for {tile srams} $tiles {
   foreach tap $taps {
     lassign $tap net x y arrival
     set distance [expr { abs($x - $hub_x) + abs($y - $middle_y) }]
-    if { [llength [$net getITerms]] < 8 && $arrival + 0.0006 * $distance + 0.4 <= $target } {
+    set tap_target [expr { $target - $::env(MVR_SRAM_TRUNK_LATE) * $distance }]
+    if { [llength [$net getITerms]] < 8 && $arrival + 0.0006 * $distance + 0.4 <= $tap_target } {
       lappend room [list {*}$tap $distance]
     }
   }
   set deepest [lindex [lsort -real -decreasing -index 3 $room] 0 3]
   set near [lmap tap $room { expr { [lindex $tap 3] >= $deepest - 0.15 ? $tap : [continue] } }]
   lassign [lindex [lsort -real -index 4 $near] 0] net x y arrival distance
-  puts [format "clock: %s branches from %s at %.3f ns, %.0f um from the tile's middle" $tile [$net getName] \
-    $arrival $distance]
+  set tile_target [expr { $target - $::env(MVR_SRAM_TRUNK_LATE) * $distance }]
+  puts [format "clock: %s branches from %s at %.3f ns, %.0f um from the tile's middle, aimed at %.3f ns" $tile \
+    [$net getName] $arrival $distance $tile_target]
   set hub [trunk "sram_clock_trunk_$tile" $net $x $y $hub_x $middle_y]
   foreach sram $srams {
     set box [[$sram findITerm A_CLK] getBBox]
     set x [expr { double([$box xMin]) / $dbu }]
     set y [expr { double([$box yMin]) / $dbu }]
     set x [expr { [$sram getOrient] == "R90" ? $x + 6 : $x - 12 }]
-    lappend chains [list $sram "sram_clock_leaf_$index" $hub $x $y]
+    lappend chains [list $sram "sram_clock_leaf_$index" $hub $x $y $tile_target]
     incr index
   }
 }
@@ -185,13 +187,14 @@ for { set round 0 } { $round < 20 } { incr round } {
   set moved 0
   foreach chain $chains {
     lassign $chain sram name
+    set chain_target [lindex $chain 5]
     set entry [dict get $state $name]
     if { [dict get $entry done] } {
       continue
     }
     dict with entry {
       set arrival [sram_arrival $sram]
-      set miss [expr { $arrival - $target }]
+      set miss [expr { $arrival - $chain_target }]
       dict set tried [list $padding $last] $miss
       if { $added != 0 && abs($arrival - $before) > 0.02 } {
         set pad_delay [expr { ($arrival - $before) / $added }]
