@@ -27,11 +27,13 @@ EQUIV_DIR ?= build/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_WALL_S ?= 3600
+# set to 1 to pair registers one to one
+EQUIV_PAIRED ?=
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
 	python3 tools/eqcheck_job/run.py --netlist $(EQUIV_NETLIST) --hints $(EQUIV_HINTS) \
-		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S)
+		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S) $(if $(EQUIV_PAIRED),--paired)
 
 # a later netlist of the flow against the synthesized one, register by register;
 # with the proof above it carries the routed netlist back to the RTL

@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 """Prove a netlist of mvr equal to the RTL with eqcheck, scan outputs left out.
 
-eqcheck refuses paths through symbolic links and inputs in its own folder, so the
-job runs in the real path of the work folder, with every input copied to in/.
+An x of the RTL is free, so the netlist must agree with the RTL whatever value the
+x takes. Registers are matched in mode settled, from any power-up, since synthesis
+drops register bits that nothing reads and stores registers that reset to 1 as
+their complement (the restricted library has no flop with a set pin); --paired
+asks for register by register instead. eqcheck refuses paths through symbolic
+links and inputs in its own folder, so the job runs in the real path of the work
+folder, with every input copied to in/.
 """
 
 import argparse
@@ -48,6 +53,8 @@ def main():
     parser.add_argument("--wall", default=3600, type=int, help="seconds before eqcheck gives up")
     parser.add_argument("--threads", default=4, type=int)
     parser.add_argument("--sources", nargs="*", help="RTL files (default: rtl/*.sv)")
+    parser.add_argument("--paired", action="store_true",
+                        help="pair the RTL's registers one to one with the netlist's, polarity included")
     options = parser.parse_args()
 
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -96,18 +103,16 @@ def main():
     findings = {line.split()[0] for line in (inputs / "ref.found").read_text().splitlines() if line.strip()}
     if "stop" in findings:
         raise SystemExit("gatesyn ref wrote no reference (finding 'stop')")
-    # an x of the RTL may take any value only between free registers, so such a
-    # reference is proved one way from the netlist's power-up instead of pairwise
-    golden_x = "dont_care" if findings & UNKNOWN_FINDINGS else "free"
-    mode = "mode: replace\n" if golden_x == "dont_care" else ""
-    if golden_x == "dont_care":
-        print(f"the reference leaves values open ({', '.join(sorted(findings & UNKNOWN_FINDINGS))}), "
-              "so an x of the RTL may take any value and registers are not paired")
+    # an x that reaches a register or an output fails the proof, one that
+    # nothing sees passes
+    if findings & UNKNOWN_FINDINGS:
+        print(f"the reference holds unknown values ({', '.join(sorted(findings & UNKNOWN_FINDINGS))}); "
+              "the netlist must agree whatever they hold (see in/ref.found)")
 
     job = (HERE / "job.yaml.in").read_text()
     job = job.replace("@LIBERTY@", ", ".join(f"'in/{library.name}'" for library in libraries))
-    job = job.replace("@GOLDEN_X@", golden_x).replace("@MODE@", mode).replace("@WALL@", str(options.wall))
-    job = job.replace("@THREADS@", str(options.threads))
+    job = job.replace("@REGISTERS@", "registers: paired" if options.paired else "mode: settled")
+    job = job.replace("@WALL@", str(options.wall)).replace("@THREADS@", str(options.threads))
     (work / "job.yaml").write_text(job)
     return prove(work)
 
