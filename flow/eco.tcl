@@ -1,7 +1,9 @@
-# Electrical ECO on the routed database. The flow's own extraction reads long nets up to a fifth
-# lighter than sign-off's, so the routed block is extracted here with the kit's rules, its wire
-# capacitance scaled up by ECO_CAP_SCALE, and every driver that then breaks a slew or capacitance
-# limit is upsized or buffered. The touched nets are routed again incrementally.
+# ECO on the routed database. The flow's own extraction reads long nets up to a fifth lighter than
+# sign-off's, so the routed block is extracted here with the kit's rules, its wire capacitance
+# scaled up by ECO_CAP_SCALE. Every driver that then breaks a slew or capacitance limit is upsized
+# or buffered, and on each path that misses setup every cell with a slow output edge is upsized.
+# The touched nets are routed again incrementally, in rounds until nothing is left or nothing
+# more can be done.
 set platform $::env(PLATFORM_DIR)
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
@@ -45,6 +47,7 @@ proc extract_scaled { name } {
     utl::error FLW 821 "$raw has $unit_lines capacitance unit lines"
   }
   read_spef $scaled
+  file delete $scaled
 }
 
 # pins over a limit, read from the checks report; a line of another form stops the stage
@@ -95,73 +98,101 @@ proc worst_slacks {} {
   return "setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 }
 
-extract_scaled before
-set before [limit_violations]
-set report [open $reports/eco.rpt w]
-puts $report "capacitance scale $::env(ECO_CAP_SCALE), [llength $before] pins over a limit before"
-puts $report "slow corner before: [worst_slacks]"
-foreach row $before {
-  puts $report "  before [join $row { }]"
+# the next drive of the same cell in the restricted library, or nothing
+proc larger_master { inst } {
+  if { ![regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> family drive] } {
+    return ""
+  }
+  foreach step {2 4 8} {
+    set master [[ord::get_db] findMaster ${family}_$step]
+    if { $step > $drive && $master != "NULL" } {
+      return $master
+    }
+  }
+  return ""
+}
+
+proc resize { inst master } {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $held
+}
+
+proc is_memory { pin } {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  return [[$inst getMaster] isBlock]
 }
 
 # a macro's output limit of zero comes from the memory's view, not from a load it can drive
-set drivers [dict create]
-set macro_pins 0
-foreach row $before {
-  set driver [driver_of [lindex $row 1]]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-  if { [[$inst getMaster] isBlock] } {
-    incr macro_pins
-    continue
+proc electrical_edits { rows } {
+  set edits {}
+  set drivers [dict create]
+  foreach row $rows {
+    set driver [driver_of [lindex $row 1]]
+    if { ![is_memory $driver] } {
+      dict set drivers [get_full_name $driver] 1
+    }
   }
-  dict set drivers [get_full_name $driver] $inst
+  foreach pin_name [dict keys $drivers] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+    set master [[$inst getMaster] getName]
+    set larger [expr { [regexp {^sg13g2_(buf|inv)_} $master] ? [larger_master $inst] : "" }]
+    if { $larger != "" } {
+      resize $inst $larger
+      lappend edits $inst "resized [$inst getName] $master -> [$larger getName]"
+    } else {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      set buffer [insert_buffer -net $net -buffer_cell $::env(ECO_BUFFER) -buffer_name eco_buffer \
+        -net_name eco_net]
+      lappend edits [$::block findInst [get_full_name $buffer]] \
+        "buffered [get_full_name $net] behind [$inst getName] ($master) with [get_full_name $buffer]"
+    }
+  }
+  return $edits
 }
-puts $report "memory output pins left as they are: $macro_pins"
 
-# buffers and inverters go up in drive, any other driver gets a buffer behind it
-set edits 0
-set touched {}
-dict for {pin_name inst} $drivers {
-  set master [[$inst getMaster] getName]
-  set larger ""
-  if { [regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family drive] } {
-    foreach step {2 4 8} {
-      if { $step > $drive && [$db findMaster ${family}_$step] != "NULL" } {
-        set larger [$db findMaster ${family}_$step]
-        break
+# cells on failing paths whose output edge is slower than the given slew go up one drive
+proc setup_edits { slow_edge } {
+  set_case_analysis 0 [get_ports scan_en]
+  set edits {}
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [sta::Pin_is_top_level_port $pin] || [get_property $pin direction] != "output" || [is_memory $pin] } {
+        continue
+      }
+      set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if { [dict exists $seen [$inst getName]] || [get_property $pin slew_max] <= $slow_edge } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set larger [larger_master $inst]
+      if { $larger != "" } {
+        set master [[$inst getMaster] getName]
+        resize $inst $larger
+        lappend edits $inst [format "resized %s %s -> %s on a path at %.3f ns" [$inst getName] $master \
+          [$larger getName] [get_property $path slack]]
       }
     }
   }
-  set net [[$inst findITerm [lindex [split $pin_name /] end]] getNet]
-  if { $larger != "" } {
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster $larger
-    $inst setDoNotTouch $held
-    puts $report "  resized [$inst getName] $master -> [$larger getName]"
-  } else {
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
-      -buffer_name eco_buffer -net_name eco_net]
-    puts $report "  buffered [$net getName] behind [$inst getName] ($master) with [get_full_name $buffer]"
-  }
-  lappend touched $inst
-  incr edits
+  unset_case_analysis [get_ports scan_en]
+  return $edits
 }
 
-if { $edits > 0 } {
+# legalize the edited cells only, route their nets again and fill
+proc reroute { insts } {
   remove_fillers
   source $::env(MVR_ROOT)/flow/fastroute.tcl
   global_route -start_incremental
-
-  # only new and resized cells move
   set edited [dict create]
-  foreach inst $touched {
+  foreach inst $insts {
     dict set edited [$inst getName] 1
   }
   set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $edited [$inst getName]] \
-        && ![string match eco_buffer* [$inst getName]] } {
+  foreach inst [$::block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $edited [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -170,21 +201,20 @@ if { $edits > 0 } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-
-  foreach inst [$block getInsts] {
-    if { [dict exists $edited [$inst getName]] || [string match eco_buffer* [$inst getName]] } {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
       }
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 0
-  if { [file exists $reports/eco_route_drc.rpt] } {
-    set drc [open $reports/eco_route_drc.rpt]
+  set drc_report $::reports/eco_route_drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 0
+  if { [file exists $drc_report] } {
+    set drc [open $drc_report]
     set violations [regexp -all -line {^\s*violation type} [read $drc]]
     close $drc
     if { $violations > 0 } {
@@ -193,29 +223,94 @@ if { $edits > 0 } {
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
-
-  extract_scaled after
-  set after [limit_violations]
-} else {
-  set after $before
 }
 
-set remaining 0
-foreach row $after {
-  set driver [driver_of [lindex $row 1]]
-  if { ![[[$block findInst [get_full_name [get_cells -of_objects $driver]]] getMaster] isBlock] } {
-    incr remaining
+proc outside_memories { rows } {
+  set count 0
+  foreach row $rows {
+    if { ![is_memory [driver_of [lindex $row 1]]] } {
+      incr count
+    }
   }
+  return $count
 }
-puts $report "slow corner after: [worst_slacks]"
-puts $report "[llength $after] pins over a limit after, $remaining of them outside the memories"
-foreach row $after {
-  puts $report "  after [join $row { }]"
+
+proc worst_setup {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [sta::worst_slack_cmd max]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
 }
+
+# A round whose upsizing leaves the worst setup slack lower than before it, through the load that
+# larger cells put on their drivers, is undone, and the rounds stop there.
+set report [open $reports/eco.rpt w]
+puts $report "capacitance scale $::env(ECO_CAP_SCALE)"
+set total 0
+set previous_setup ""
+set previous_resized {}
+for { set round 0 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  extract_scaled round_$round
+  set rows [limit_violations]
+  set setup [worst_setup]
+  if { $previous_setup != "" && $setup < $previous_setup && [llength $previous_resized] } {
+    puts $report [format "round %d: setup %.3f ns, worse than %.3f ns, so the last round's upsizing is undone" \
+      $round [expr { $setup * 1e9 }] [expr { $previous_setup * 1e9 }]]
+    set insts {}
+    foreach {inst master} $previous_resized {
+      resize $inst $master
+      lappend insts $inst
+    }
+    incr total -[llength $insts]
+    reroute $insts
+    extract_scaled undone
+    set rows [limit_violations]
+    break
+  }
+  set previous_setup $setup
+  puts $report "round $round: [worst_slacks], [outside_memories $rows] pins over a limit outside the memories"
+  foreach row $rows {
+    if { ![is_memory [driver_of [lindex $row 1]]] } {
+      puts $report "  [join $row { }]"
+    }
+  }
+  if { $round == $::env(ECO_ROUNDS) } {
+    break
+  }
+
+  # each round looks at faster edges than the one before
+  set slow_edge [expr { $::env(ECO_SLOW_EDGE) * pow(0.6, $round) }]
+  set electrical [electrical_edits $rows]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  set timing [setup_edits $slow_edge]
+  set previous_resized {}
+  foreach {inst text} $timing {
+    lappend previous_resized $inst [dict get $masters [$inst getName]]
+  }
+  set edits [concat $electrical $timing]
+  if { ![llength $edits] } {
+    break
+  }
+  set insts {}
+  foreach {inst text} $edits {
+    puts $report "  $text"
+    lappend insts $inst
+  }
+  incr total [llength $insts]
+  reroute $insts
+}
+set_case_analysis 0 [get_ports scan_en]
+set failing [llength [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]]
+unset_case_analysis [get_ports scan_en]
+set remaining [outside_memories $rows]
+puts $report "after: [worst_slacks], $remaining pins over a limit outside the memories, $failing endpoints miss setup"
 close $report
-puts "eco: $edits edits, [llength $before] pins over a limit before and [llength $after] after, $remaining outside the memories"
+puts "eco: $total edits, $remaining pins over a limit and $failing setup endpoints left"
+
 if { $remaining > 0 } {
   utl::error FLW 825 "$remaining pins stay over a limit after the ECO"
 }
-
 write_db $::env(ECO_OUTPUT_DB)

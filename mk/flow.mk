@@ -73,8 +73,14 @@ ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(ECO_VARIANT)
 ECO_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-# sign-off scales the slow corner's wire capacitance by 1.12; 1.25 leaves a tenth more
+# sign-off scales the slow corner's wire capacitance by 1.12; 1.25 leaves a tenth more. On a path
+# that misses setup, a cell whose output edge takes over 0.5 ns is upsized. One round only: every
+# incremental route of the packer's south nets comes out differently, and a second round of
+# upsizing there left setup 0.45 ns worse, and undoing it 0.84 ns worse, than the first.
 ECO_CAP_SCALE := 1.25
+ECO_SLOW_EDGE := 0.5
+ECO_BUFFER := sg13g2_buf_4
+ECO_ROUNDS := 1
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
@@ -91,11 +97,12 @@ final: $(FLOW_INPUTS)
 	PLATFORM_DIR=$(abspath $(PLATFORM_COPY)) MVR_ROOT=$(CURDIR) ECO_THREADS=$(FLOW_CORES) \
 	ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	ECO_OUTPUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
-	ECO_RULES=$(ECO_RULES) ECO_CAP_SCALE=$(ECO_CAP_SCALE) \
+	ECO_RULES=$(ECO_RULES) ECO_CAP_SCALE=$(ECO_CAP_SCALE) ECO_SLOW_EDGE=$(ECO_SLOW_EDGE) \
+	ECO_BUFFER=$(ECO_BUFFER) ECO_ROUNDS=$(ECO_ROUNDS) \
 	FILL_CELLS="$(call flow_setting,FILL_CELLS)" MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 		$(OPENROAD_EXE) -exit flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
-	cat $(ECO_REPORTS)/eco.rpt | grep -v A_DOUT
+	cat $(ECO_REPORTS)/eco.rpt
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
