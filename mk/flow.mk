@@ -129,7 +129,7 @@ FLOW_SCRIPT = FLOW_PLATFORM=$(PLATFORM_COPY) openroad -exit -no_init -no_splash
 FLOW_CORNERS := slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
 corner_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(2).lib
 
-.PHONY: flow-reports flow-route-checks
+.PHONY: flow-reports flow-route-checks scan-hop-skew
 flow-reports:
 	status=0; \
 	FLOW_START_DEF=$(FLOW_RESULTS)/2_floorplan.def FLOW_DEF=$(ECO_RESULTS)/6_final.def \
@@ -141,6 +141,11 @@ flow-reports:
 			$(FLOW_SCRIPT) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# hold buffers on scan hops against the skew between the two flops of each hop, at the fast corner
+scan-hop-skew:
+	FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
+		$(FLOW_SCRIPT) scripts/scan_hop_skew.tcl
 
 # the flow through detailed routing, held to the floorplan and scan targets and then to a routed
 # layout's: every net routed, no router violation, legal placement, connected supplies, and no
