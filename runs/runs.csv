@@ -1,20 +1,26 @@
-run,commit,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,notes
-layout-0252,4ea052b,synth 02:02 (108829 cells),route,-0.146,,0.013,36284,0,,earlier flow; two SRAM leads missed; hold buffers 5934 (2.14%); drop 0.68/0.39% at 0.2 on every net
-grid-metal5,99ad8b1,synth 02:02 private copy,route,0.027,0.000,0.050,36979,0,2089213,Metal5 mid-row straps and column pairs; slacks after the tree (estimate); hold buffers 1.966%; drop 0.11/0.13%
-clock-scan-order,99ad8b1 + working tree,synth 02:02 private copy,route,0.083,0.000,0.052,25381,0,2064386,scan chains by leaf buffer and SRAM branches from tree nets on the grid-metal5 placement; slacks after the tree (estimate); hold buffers 0.929%
-first-final,99ad8b1 + working tree,synth 02:02 private copy,final,0.030,0.000,,,0,,whole flow with the clock and scan changes before the ties were shared; 13898 tie cells; flow report
-shared-ties,99ad8b1 + working tree,synth 02:02 private copy,final,-0.470,-19.200,,42204,0,2058404,ties shared by name pull read-path capture registers off their SRAM; flow report; overflow during repair
-ties-by-place,99ad8b1 + working tree,synth 02:02 private copy,final,0.150,0.000,,11857,0,2059451,ties shared by place after global placement; hold buffers 1.270%; branch tuning circled
-lead-tuning,99ad8b1 + working tree,synth 02:02 private copy,final,0.180,0.000,0.060,13696,0,2053364,branch tuning rewritten; hold buffers 1.199%; SRAM leads as read 0.362 to 0.535 ns (branch wires dropped)
-tap-allowance,99ad8b1 + working tree,synth 02:02 private copy,final,-0.030,-0.060,,13711,0,2059850,tap allowance 0.25 ns let lane 2 branch too late; hold buffers 1.383%
-sram-lead,99ad8b1 + working tree,synth 02:02 private copy,final,0.120,0.000,,11335,0,2060269,lead aim shortened 0.13 ns; SRAM leads as read 0.336 to 0.514 ns (branch wires dropped); hold buffers 1.307%
-trunk-shortfall,87c1b2c..4185379,synth 02:02 private copy,final,0.150,0.000,0.062,13122,0,2062546,lead aim shortened by trunk length; SRAM leads as read 0.322 to 0.400 ns (branch wires dropped); hold buffers 1.420%
-net-names,87c1b2c..4185379 + net names,synth 02:02 private copy,final,0.150,0.000,,13122,0,2062546,same layout with branch nets renamed; SRAM leads 0.110 to 0.280 ns read correctly
-lead-flat,0dfbc8d less legal rounds,synth 02:02 private copy,final,0.210,0.000,,11056,0,2052769,no lead allowance; SRAM leads 0.287 to 0.374 ns; hold buffers 1.090%
-lead-legal,0dfbc8d less tap room,synth 02:02 private copy,final,0.140,0.000,,,0,,tuning rounds legalized; SRAM leads 0.290 to 0.424 ns with lane 3 lowest; hold buffers 1.133%
-tap-room,0dfbc8d,synth 02:02 private copy,final,0.256,0.000,0.045,11203,0,2058132,check_route: setup slow 0.256/0.365 and hold fast 0.045/0.045 (clk_core/clk_fabric); flow report WNS 0.26; SRAM leads 0.351 to 0.434 ns; hold buffers 1.094%; drop 0.18/0.18%
-final-0334,0dfbc8d,synth 03:34 private copy,final,0.005,0.000,-0.015,24450,0,2078014,netlist with the packer clock gates on scan_en; clk_fabric setup 0.005; hold margin 0.02 misses hold on clk_core by 0.011 slow and 0.015 fast; hold buffers 0.757%; SRAM leads 0.343 to 0.398 ns
-final-layout,0dfbc8d + hold margin 0.04,synth 03:34 private copy,final,0.157,0.000,0.016,24333,0,2080863,check_route: setup slow 0.326/0.157 and hold fast 0.016/0.083 (clk_core/clk_fabric); hold buffers 0.857%; SRAM leads 0.350 to 0.389 ns; drop 0.16/0.17%
-freeze-place,34fa9df,synth of 34fa9df (107136 cells),place,-1.090,-23.390,,,,1897264,placement report with ideal clocks before repair; worst south_ready to packer queue count; datapath in_vx to row_level -0.79
-freeze,34fa9df,synth of 34fa9df (107136 cells),final,0.191,0.000,0.025,13747,0,2081783,sign-off slack (setup func slow; hold func fast); hold buffers 0.903%; SRAM leads 0.322 to 0.397 ns; drop 0.09/0.08%; utilization 61.67% start 64.41% final
-whole-a9d317b,a9d317b,synth of a9d317b (107136 cells),final,0.258,0.000,0.029,,0,2081720,whole sign-off with record; electrical fails: 7 SCE slews 2.541 ns (limit 2.507) and 2 capacitances 322.3/303.9 fF (limit 300)
+run,commit,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,notes,threads
+layout-0252,4ea052b,synth 02:02 (108829 cells),route,-0.146,,0.013,36284,0,,earlier flow; two SRAM leads missed; hold buffers 5934 (2.14%); drop 0.68/0.39% at 0.2 on every net,
+grid-metal5,99ad8b1,synth 02:02 private copy,route,0.027,0.000,0.050,36979,0,2089213,Metal5 mid-row straps and column pairs; slacks after the tree (estimate); hold buffers 1.966%; drop 0.11/0.13%,
+clock-scan-order,99ad8b1 + working tree,synth 02:02 private copy,route,0.083,0.000,0.052,25381,0,2064386,scan chains by leaf buffer and SRAM branches from tree nets on the grid-metal5 placement; slacks after the tree (estimate); hold buffers 0.929%,
+first-final,99ad8b1 + working tree,synth 02:02 private copy,final,0.030,0.000,,,0,,whole flow with the clock and scan changes before the ties were shared; 13898 tie cells; flow report,
+shared-ties,99ad8b1 + working tree,synth 02:02 private copy,final,-0.470,-19.200,,42204,0,2058404,ties shared by name pull read-path capture registers off their SRAM; flow report; overflow during repair,
+ties-by-place,99ad8b1 + working tree,synth 02:02 private copy,final,0.150,0.000,,11857,0,2059451,ties shared by place after global placement; hold buffers 1.270%; branch tuning circled,
+lead-tuning,99ad8b1 + working tree,synth 02:02 private copy,final,0.180,0.000,0.060,13696,0,2053364,branch tuning rewritten; hold buffers 1.199%; SRAM leads as read 0.362 to 0.535 ns (branch wires dropped),
+tap-allowance,99ad8b1 + working tree,synth 02:02 private copy,final,-0.030,-0.060,,13711,0,2059850,tap allowance 0.25 ns let lane 2 branch too late; hold buffers 1.383%,
+sram-lead,99ad8b1 + working tree,synth 02:02 private copy,final,0.120,0.000,,11335,0,2060269,lead aim shortened 0.13 ns; SRAM leads as read 0.336 to 0.514 ns (branch wires dropped); hold buffers 1.307%,
+trunk-shortfall,87c1b2c..4185379,synth 02:02 private copy,final,0.150,0.000,0.062,13122,0,2062546,lead aim shortened by trunk length; SRAM leads as read 0.322 to 0.400 ns (branch wires dropped); hold buffers 1.420%,
+net-names,87c1b2c..4185379 + net names,synth 02:02 private copy,final,0.150,0.000,,13122,0,2062546,same layout with branch nets renamed; SRAM leads 0.110 to 0.280 ns read correctly,
+lead-flat,0dfbc8d less legal rounds,synth 02:02 private copy,final,0.210,0.000,,11056,0,2052769,no lead allowance; SRAM leads 0.287 to 0.374 ns; hold buffers 1.090%,
+lead-legal,0dfbc8d less tap room,synth 02:02 private copy,final,0.140,0.000,,,0,,tuning rounds legalized; SRAM leads 0.290 to 0.424 ns with lane 3 lowest; hold buffers 1.133%,
+tap-room,0dfbc8d,synth 02:02 private copy,final,0.256,0.000,0.045,11203,0,2058132,check_route: setup slow 0.256/0.365 and hold fast 0.045/0.045 (clk_core/clk_fabric); flow report WNS 0.26; SRAM leads 0.351 to 0.434 ns; hold buffers 1.094%; drop 0.18/0.18%,
+final-0334,0dfbc8d,synth 03:34 private copy,final,0.005,0.000,-0.015,24450,0,2078014,netlist with the packer clock gates on scan_en; clk_fabric setup 0.005; hold margin 0.02 misses hold on clk_core by 0.011 slow and 0.015 fast; hold buffers 0.757%; SRAM leads 0.343 to 0.398 ns,
+final-layout,0dfbc8d + hold margin 0.04,synth 03:34 private copy,final,0.157,0.000,0.016,24333,0,2080863,check_route: setup slow 0.326/0.157 and hold fast 0.016/0.083 (clk_core/clk_fabric); hold buffers 0.857%; SRAM leads 0.350 to 0.389 ns; drop 0.16/0.17%,
+freeze-place,34fa9df,synth of 34fa9df (107136 cells),place,-1.090,-23.390,,,,1897264,placement report with ideal clocks before repair; worst south_ready to packer queue count; datapath in_vx to row_level -0.79,6
+freeze,34fa9df,synth of 34fa9df (107136 cells),final,0.191,0.000,0.025,13747,0,2081783,sign-off slack (setup func slow; hold func fast); hold buffers 0.903%; SRAM leads 0.322 to 0.397 ns; drop 0.09/0.08%; utilization 61.67% start 64.41% final,6
+whole-a9d317b,a9d317b,synth of a9d317b (107136 cells),final,0.258,0.000,0.029,,0,2081720,whole sign-off with record; electrical fails: 7 SCE slews 2.541 ns (limit 2.507) and 2 capacitances 322.3/303.9 fF (limit 300),8
+el-base,dd867dc,synth of a9d317b (107136 cells),final,0.258,0.000,0.029,,0,,rebuilt to show the build repeats: electrical fails on the same 9 pins as whole-a9d317b to the last digit,8
+el-tree,9508744,synth of a9d317b (107136 cells),final,0.074,,,,0,,"scan_en tree and margin repair after timing repair; electrical passes, worst 287.3 fF and 2.219 ns",8
+el-eco,5b72d77 + RTL of a411022,synth of a411022 (107386 cells),final,0.279,,0.009,,0,2110552,"electrical ECO stage; electrical passes, worst 266.8 fF; SRAM lead of lane 2 0.277 to 0.290 ns fails its own check",8
+el-lead,72fcf0b at 0.2 ps/um,synth of a411022 (107386 cells),final,0.294,,0.022,,0,2106112,trunk aim 0.2 ps per um; one SRAM lead at 0.500 ns fails its own check,8
+el-lead2,72fcf0b,synth of a411022 (107386 cells),final,-0.537,,0.026,,0,,trunk aim 0.14 ps per um; SRAM leads 0.350 to 0.466 ns; setup misses at 3 ingest endpoints behind weak repair inverters,8
+el-eco2,3933166,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0,,"ECO with setup sizing, one round; electrical worst 269.9 fF; hold buffers 1.153%; the closing layout, rebuilt byte-identical in a clean clone",8
