@@ -8,62 +8,32 @@ interpolator on its south edge. The fabric domain on ``clk_fabric``
 (200 MHz) is only a pass-through of the interpolator's read-return bus, which
 crosses the block from west to east, and of its credit return from east to
 west. The two clocks are asynchronous, and no signal crosses between them
-inside the block.
+inside the block. The port list, the stream handshake and the beat formats
+are given in the Interface document.
 
-Ports by edge
--------------
+Every figure below belongs to the closing layout, built from commit
+``3933166`` (Closure of the electrical class, section One layout per commit).
+Each one names the run that made it:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Pins
-     - Clock
-     - Input delay
-     - Output delay
-   * - north
-     - ``north_ref_*``, ``north_cur_*``, ``clk_core``, ``rst_core_n``
-     - 138
-     - ``clk_core``
-     - 3.8 ns
-     - 3.1 ns
-   * - south
-     - ``south_*``
-     - 80
-     - ``clk_core``
-     - 3.8 ns
-     - 3.1 ns
-   * - south
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 33
-     - either clock at 40 ns
-     - shift mode only
-     - shift mode only
-   * - west
-     - ``pass_w_data``, ``pass_w_tag``, ``pass_w_valid`` in,
-       ``pass_w_credit`` out, ``clk_fabric``
-     - 269
-     - ``clk_fabric``
-     - 2.75 ns
-     - 2.25 ns
-   * - east
-     - ``pass_e_data``, ``pass_e_tag``, ``pass_e_valid`` out,
-       ``pass_e_credit`` in
-     - 268
-     - ``clk_fabric``
-     - 2.75 ns
-     - 2.25 ns
+   * - Run
+     - Contents
+   * - whole sign-off run of ``3933166``
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
+       ``3933166``: the flow to GDS, the project's own checks and the whole
+       sign-off command, on a layout byte-identical to ``build/flow/final``
+   * - ``make flow-reports`` on the layout of ``3933166``
+     - the project's clock report on the flow's own extraction, run within
+       the whole sign-off run
 
-The delays are the chip's share of each period, counted from the mean clock
-arrival at the block's port registers. The ready outputs on the north edge
-(``north_ref_ready``, ``north_cur_ready``) are timed as outputs at 3.1 ns, and
-``south_ready`` as an input at 3.8 ns, so the fetch and the interpolator must
-register them like the data. Every stream port is registered inside the
-block at the port, and its north and south pins are placed at the centre of
-their edge, 0.96 um apart and alternately on Metal2 and Metal4. The port list,
-the stream handshake and the beat formats are given in the Interface
-document.
+The whole sign-off run passed 28 checks and failed ``rtl``, whose comparison
+of the RTL with the routed netlist finds 27 of 15,839 registers with a
+different next state (``in_flight``, ``all_issued``, ``fetch_valid``,
+``issue_next``, ``request_valid`` and ``write_free`` in lanes 0 to 2). The
+block is therefore not signed off, and the views are those of the best
+routed database.
 
 Outline
 -------
@@ -71,9 +41,118 @@ Outline
 The block is a rectangle of 3204.00 x 2135.70 um (6.843 mm2), with its long
 side east to west. Its core is 3183.84 x 2113.02 um, inset 10.08 um from the
 west and east edges and 11.34 um from the north and south edges. The fifteen
-SRAMs stand in ten upright columns across the middle of the die, and the
-pass-through runs along the bottom 120 um of the core. These figures are those
-of the layout run ``freeze`` (RTL at commit ``34fa9df``).
+SRAMs stand upright in ten columns across the middle of the die, from
+y = 281.61 to 1850.57 um, and the pass-through runs along the bottom 120 um
+of the core. These figures come from the layout and the floorplan check of
+the whole sign-off run of ``3933166``.
+
+Pins
+----
+
+The block has 788 signal pins and two supply pins. Every signal pin is a
+0.3 x 1.0 um shape at the die edge (1.0 x 0.3 um on the west and east
+edges). Positions are pin centres in um from the block's south-west corner,
+in the layout of the whole sign-off run of ``3933166``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position
+   * - north
+     - ``north_ref_*``, ``clk_core``, ``rst_core_n``, ``north_cur_*``
+     - 138
+     - Metal2 69, Metal4 69
+     - x = 1536.00 to 1667.52
+   * - south
+     - ``south_*``, ``scan_en``
+     - 81
+     - Metal2 41, Metal4 40
+     - x = 1562.88 to 1639.68
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - Metal2 17, Metal4 15
+     - below each chain's strip (section Scan)
+   * - west
+     - ``pass_w_valid``, ``pass_w_tag``, ``pass_w_data`` in,
+       ``pass_w_credit`` out, ``clk_fabric``
+     - 269
+     - Metal3 135, Metal5 134
+     - y = 13.44 to 126.84
+   * - east
+     - ``pass_e_valid``, ``pass_e_tag``, ``pass_e_data`` out,
+       ``pass_e_credit`` in
+     - 268
+     - Metal3 134, Metal5 134
+     - y = 13.44 to 125.58
+   * - top
+     - ``VDD``, ``VSS``
+     - 2
+     - TopMetal1
+     - section Power
+
+North and south pins stand 0.96 um apart, alternately on Metal2 and Metal4,
+in the dictionary order of their names, with ``clk_core`` and ``rst_core_n``
+between the reference and the current ports. The pass-through pins are
+described in section Pass-through. No signal pin lies above Metal5.
+
+Port timing
+-----------
+
+The budgets are the chip's share of each period. Each one counts from the
+mean clock arrival at the block's own registers of that clock at the same
+corner (section Clocks), so the block's insertion delay is already inside
+them. The ready outputs on the north edge take the output budget and
+``south_ready`` the input budget, so the fetch and the interpolator must
+register them like the data. Every stream port is registered inside the
+block at the port.
+
+Worst slack of each group of ports in the ``func`` mode, whole sign-off run
+of ``3933166``, in ns at the slow, typical and fast corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ns)
+     - Setup slack
+     - Hold slack
+   * - north inputs
+     - input delay 0.0 to 3.8
+     - 1.061, 2.028, 2.602
+     - 0.529, 0.266, 0.140
+   * - ``north_ref_ready``, ``north_cur_ready``
+     - output delay 0.0 to 3.1
+     - 3.565, 3.911, 4.082
+     - 0.527, 0.316, 0.185
+   * - south outputs
+     - output delay 0.0 to 3.1
+     - 2.159, 3.078, 3.571
+     - 0.498, 0.315, 0.198
+   * - ``south_ready``
+     - input delay 0.0 to 3.8
+     - 0.719, 1.784, 2.420
+     - 0.309, 0.146, 0.078
+   * - ``pass_w_*`` and ``pass_e_credit`` in
+     - input delay 0.0 to 2.75
+     - 0.492, 1.139, 1.513
+     - 0.302, 0.158, 0.066
+   * - ``pass_e_*`` and ``pass_w_credit`` out
+     - output delay 0.0 to 2.25
+     - 0.679, 1.473, 1.926
+     - 0.688, 0.395, 0.237
+   * - ``rst_core_n``
+     - at most 3.0 to the synchronizer
+     - 1.874, 2.315, 2.554
+     -
+
+Every port meets its budget at every corner. ``rst_core_n`` is bounded from
+the pin to the synchronizer's clear pins with no clock latency counted, and
+has no hold check.
 
 Clocks
 ------
@@ -82,50 +161,114 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Pin
      - Functional period
      - Shift period
-     - Entry
+     - Registers
    * - ``clk_core``
+     - north edge, x = 1602.24
      - 7.692 ns
      - 40 ns
-     - north edge
+     - 15,309 flops and the 15 SRAMs
    * - ``clk_fabric``
+     - west edge, y = 126.84
      - 5.000 ns
      - 40 ns
-     - west edge, at the pass-through corridor
+     - 536 flops
 
 Each clock has its own tree inside the block, balanced to its own registers,
-with the SRAM clock pins on a branch of ``clk_core`` that leads the registers.
-The chip supplies each clock at its pin with no constraint of phase between
-the two. In shift mode both clocks run at 25 MHz. The insertion delays from
-the clock pins, measured in run ``freeze`` on the routed layout, are:
+and the SRAM clock pins take a branch of ``clk_core`` that leads the
+registers. The chip supplies each clock at its pin with no phase relation
+between the two. Clock arrival at the flops, midway between early and late,
+in the sign-off timer of the whole sign-off run of ``3933166`` (ns):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Figure
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk_core``, mean
+     - 2.180
+     - 1.358
+     - 0.889
+   * - ``clk_core``, range
+     - 2.053 to 2.360
+     - 1.281 to 1.448
+     - 0.845 to 0.940
+   * - ``clk_fabric``, mean
+     - 0.995
+     - 0.632
+     - 0.432
+   * - ``clk_fabric``, range
+     - 0.988 to 1.001
+     - 0.625 to 0.638
+     - 0.426 to 0.438
+   * - worst port register off the ``clk_core`` mean, 453 registers
+     - 0.175
+     - 0.083
+     - 0.041
+   * - worst port register off the ``clk_fabric`` mean, 536 registers
+     - 0.007
+     - 0.006
+     - 0.006
+
+The means are the references of the port budgets and of the hand-off SDC.
+The worst clock slew at a register is 62 ps at the typical corner.
+``make flow-reports`` on the layout of ``3933166`` measures the same trees on
+the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
      - Slow corner
      - Fast corner
-   * - ``clk_core``, 15,324 registers
-     - 1.83 to 2.35 ns, mean 2.23 ns
-     - 0.80 to 1.02 ns, mean 0.97 ns
-   * - ``clk_fabric``, 536 registers
-     - 0.87 to 0.89 ns
-     - 0.39 to 0.40 ns
-   * - ``clk_core`` lead of the 15 SRAM clock pins over the registers' mean
-     - 0.322 to 0.397 ns
-     - 0.135 to 0.171 ns
+   * - ``clk_core`` insertion delay, 15,324 registers
+     - 1.570 to 2.193 ns, mean 2.036 ns, skew 0.624 ns
+     - 0.679 to 0.928 ns, mean 0.877 ns, skew 0.249 ns
+   * - ``clk_fabric`` insertion delay, 536 registers
+     - 0.903 to 0.914 ns, skew 0.011 ns
+     - 0.412 to 0.420 ns, skew 0.008 ns
+   * - SRAM clock lead over the ``clk_core`` mean, 15 pins
+     - 0.352 to 0.466 ns (aim 0.40 within 0.10)
+     - 0.155 to 0.199 ns
+   * - north and south port registers within their window of the mean
+     - 423 of 423
+     - 423 of 423
+
+The window of a port register is 2% of its period or 0.3 ns, whichever is
+larger, and 3% or 0.5 ns for an SRAM.
 
 Reset
 -----
 
-``rst_core_n`` is active low and may be asserted asynchronously at any time.
-Its release is synchronized to ``clk_core`` inside the block, so the chip
-needs no synchronizer of its own for it. A core reset clears the core domain
-only, and its effect at each port is given in the Interface document, section
-Reset. The pass-through has no reset. Its outputs follow its inputs two
-``clk_fabric`` edges later, through a core reset too, and are unknown only
-for the first two edges after power-up.
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset
+     - Behaviour
+   * - core, ``clk_core``
+     - ``rst_core_n``, active low
+     - Asserted asynchronously at any time and released through the two-flop
+       synchronizer ``u_reset_sync``, so the chip needs no synchronizer of
+       its own. While it is low, and until the release reaches the core
+       registers, ``north_ref_ready``, ``north_cur_ready`` and
+       ``south_valid`` are low. Frames in flight are lost.
+   * - fabric, ``clk_fabric``
+     - none
+     - The outputs follow the inputs two ``clk_fabric`` edges later, also
+       through a core reset, and are unknown only for the first two edges
+       after power-up.
+
+What a core reset does at each port, and which beats are dropped after it,
+is given in the Interface document, section Reset. In the whole sign-off run
+of ``3933166`` the synchronized release meets recovery with 1.169 ns at the
+slow corner and removal with 0.502 ns at the fast corner. In shift mode the
+synchronizer is bypassed, so ``rst_core_n`` drives the clear pins of the core
+flops directly, and the tester must hold it high while shifting.
 
 Pass-through
 ------------
@@ -135,75 +278,283 @@ The 264-bit read-return bus (``pass_w_data[255:0]``, ``pass_w_tag[6:0]``,
 ``pass_e_*`` exactly two ``clk_fabric`` cycles later. The 4-bit credit return
 enters on the east edge as ``pass_e_credit`` and leaves on the west edge as
 ``pass_w_credit`` two cycles later. The stages have no ready, no enable and no
-reset, so nothing is ever dropped or held. The chip must account for the two
-cycles of latency in its credit loop.
+reset, so nothing is dropped or held, and the chip must count the two cycles
+in its credit loop.
 
-The west and east pins of the pass-through lie in a corridor along the bottom
-120 um of the core, at the same heights on both edges, so that every bit runs
-straight through. The committed pin order file of the flow lists one west and
-east pin pair per line, from the south upwards: ``pass_w_valid``, the tag
-from bit 0, the data from bit 0 and the credit from bit 0, each beside its
-``pass_e_*`` partner. The rows are 0.42 um apart from about 2 um above the
-core's south edge, alternately on Metal3 and Metal5, and the 268 rows take
-112.6 um. ``clk_fabric`` enters on the west edge on Metal3, two rows above the
-top pass-through row and still inside the corridor. The chip's neighbours on
-the west and east should take their pins in the same order to avoid crossings
-at the block's edges.
+The pin order file (``pass_pin_order.txt``) lists one west and east pair per
+line from the south upwards: ``pass_w_valid``, the tag from bit 0, the data
+from bit 0 and the credit from bit 0, each beside its ``pass_e_*`` partner at
+the same height. In the layout of the whole sign-off run of ``3933166`` the
+268 rows lie 0.42 um apart from y = 13.44 um (2.10 um above the core's south
+edge) to y = 125.58 um, alternately on Metal3 and Metal5 from Metal3.
+``clk_fabric`` enters on the west edge on Metal3 at y = 126.84 um, two free
+tracks above the top row and inside the corridor. The chip's neighbours on
+the west and east should take their pins in the same order to avoid
+crossings at the block's edges.
 
 Scan
 ----
 
-The block has 16 scan chains. Chains 0 to 14 are clocked by ``clk_core`` and
-chain 15 by ``clk_fabric``, and no chain mixes the two clocks, so the chip's
-test controller must shift chain 15 on ``clk_fabric``. ``scan_en`` is high in
-shift mode and must be low in functional mode. In shift mode the block's reset
-synchronizer is bypassed, so ``rst_core_n`` controls the core reset directly.
-Each core chain serves a strip of the die, and its ``scan_in`` and
-``scan_out`` pins lie on the south edge below its strip. In run ``freeze``
-the core chains hold 994 to 1,102 flops and chain 15 holds 536, so a full load
-takes 1,102 shift cycles.
-
-Power
------
-
-The block's supply pins (``VDD`` and ``VSS``) are TopMetal1 straps that run
-north to south over the whole height of the block, in VDD and VSS pairs about
-40 um apart, with a wider pair over each SRAM column's ``VDD!`` zone. Signals
-use Metal1 to Metal5, and TopMetal2 is left to the chip, which connects its
-TopMetal2 grid to the block's TopMetal1 pins wherever they cross. The chip may
-route signals over the block on TopMetal2 only.
-
-The static IR drop of the block is at most 3% of each rail, measured from the
-block's supply pins. This is the block's own share, and the chip's grid adds
-its own drop above it, so the chip must budget its share to the block's pins
-separately. In run ``freeze`` the flow's static analysis, at a toggle rate of
-0.2 on every net (257 mW at the slow corner), gives 0.16% on ``VDD`` and
-0.17% on ``VSS``, and the sign-off analysis at the power of the testbench's
-workload (167 mW) gives 0.09% and 0.08%.
-
-Hand-off views
---------------
+Every flop is a scan flop, on one of 16 chains. Chains 0 to 14 are clocked by
+``clk_core`` and chain 15, which holds the pass-through's flops, by
+``clk_fabric``. No chain mixes the two clocks, so the chip's test controller
+must shift chain 15 on ``clk_fabric``. ``scan_en`` is high in shift mode and
+must be low in functional mode. Each core chain serves a strip of the die,
+with its pins on the south edge below the strip, except that chain 7's pins
+stand just east of the south stream pins. Lengths come from the floorplan
+and scan check of the whole sign-off run of ``3933166``, and pin positions
+from its layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the block's layout, cells and SRAMs merged
-   * - LEF
-     - the abstract, with pins, blockages up to TopMetal1 and the supply pins
-   * - Liberty
-     - the block's timing at the slow and the fast corner
-   * - netlist
-     - the routed Verilog netlist, with the scan chains
-   * - SPEF
-     - the extracted parasitics of the routed block
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - ``clk_core``
+     - 994
+     - 106.56
+     - 108.48
+   * - 1
+     - ``clk_core``
+     - 995
+     - 320.64
+     - 322.56
+   * - 2
+     - ``clk_core``
+     - 995
+     - 533.76
+     - 535.68
+   * - 3
+     - ``clk_core``
+     - 993
+     - 747.84
+     - 749.76
+   * - 4
+     - ``clk_core``
+     - 993
+     - 960.96
+     - 962.88
+   * - 5
+     - ``clk_core``
+     - 994
+     - 1175.04
+     - 1176.96
+   * - 6
+     - ``clk_core``
+     - 1,111
+     - 1388.16
+     - 1390.08
+   * - 7
+     - ``clk_core``
+     - 1,111
+     - 1640.64
+     - 1641.60
+   * - 8
+     - ``clk_core``
+     - 1,112
+     - 1815.36
+     - 1817.28
+   * - 9
+     - ``clk_core``
+     - 1,004
+     - 2029.44
+     - 2031.36
+   * - 10
+     - ``clk_core``
+     - 1,005
+     - 2242.56
+     - 2244.48
+   * - 11
+     - ``clk_core``
+     - 1,005
+     - 2456.64
+     - 2458.56
+   * - 12
+     - ``clk_core``
+     - 999
+     - 2669.76
+     - 2671.68
+   * - 13
+     - ``clk_core``
+     - 999
+     - 2883.84
+     - 2885.76
+   * - 14
+     - ``clk_core``
+     - 999
+     - 3096.96
+     - 3098.88
+   * - 15
+     - ``clk_fabric``
+     - 536
+     - 1068.48
+     - 2136.00
 
-All six are built by make from a clean checkout and the installed tools. The
-block uses only the yield-approved subset of the SG13G2 core library, and the
-netlist, the routed database and the GDS are checked to hold no other cell.
-Whether the delivered database is signed off, and any target that is still
-missed, is stated in the repository's README.
+The chains hold 15,845 flops, and a full load takes 1,112 shift cycles
+(44.48 us at 40 ns). ``make scan-shift`` in the same run shifted every chain
+of the routed netlist with no wrong or unknown bit.
+
+In shift mode both clocks run at 40 ns. The input and output delays of the
+scan ports must lie between 0.0 and 10.0 ns from the mean clock arrival of
+their chain's clock (section Clocks). Worst slack in shift mode, whole
+sign-off run of ``3933166``, in ns at the slow, typical and fast corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack
+     - Hold slack
+   * - ``scan_in[14:0]``
+     - ``clk_core``
+     - 27.218, 27.810, 28.158
+     - 0.254, 0.153, 0.072
+   * - ``scan_out[14:0]``
+     - ``clk_core``
+     - 27.647, 28.123, 28.377
+     - 0.455, 0.287, 0.175
+   * - ``scan_in[15]``
+     - ``clk_fabric``
+     - 27.992, 28.301, 28.473
+     - 0.293, 0.152, 0.065
+   * - ``scan_out[15]``
+     - ``clk_fabric``
+     - 28.168, 28.413, 28.552
+     - 0.503, 0.288, 0.167
+
+Every scan port meets its budget at every corner.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are TopMetal1 pins, each made of 83 straps that run north
+to south over the whole height of the block (249 pin shapes a net). The
+straps are 3.0 um wide, with one VDD and VSS pair about every 40 um, and a
+5.0 um pair over the ``VDD!`` zone of each of the ten SRAM columns. Signals
+use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Power at the testbench's workload (``test=workload``, a 1920 x 256 frame
+with the south port always ready, 3.88 ms at the functional periods), whole
+sign-off run of ``3933166``, ``func`` mode at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - clock network
+     - 26.2
+   * - sequential cells
+     - 69.8
+   * - combinational cells
+     - 42.9
+   * - SRAMs
+     - 26.8
+   * - total (internal 110.9, switching 54.7, leakage 0.03)
+     - 165.7
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+The specification allows a static IR drop of 3% per rail for the chip, and
+the drops of the chip's grid and of the block add. At the workload's power
+the block's own drop, from its supply pins with ideal supplies there, is
+0.102% (1.23 mV) on ``VDD`` and 0.105% (1.26 mV) on ``VSS`` (whole sign-off
+run of ``3933166``). The chip's grid may therefore drop up to 2.89% of the
+rail between its supply and the block's pins. The flow's own analysis, at a
+toggle rate of 0.2 on every net (256 mW at the slow corner), gives the block
+0.23% on ``VDD`` and 0.19% on ``VSS`` (final report of the same run), which
+leaves 2.77% to the chip for a busier load.
+
+Hand-off views
+--------------
+
+Every view is built by ``make handoff`` from the routed database, with the
+parasitics of the sign-off run that timed that layout. The corners are
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Step
+     - Corner
+   * - ``mvr.odb``, ``mvr.def``
+     - routed database and its DEF
+     - ``make final``, after the ECO stage
+     -
+   * - ``mvr.gds``
+     - layout with the SRAM layouts merged
+     - ``make final``
+     -
+   * - ``mvr.lef``
+     - abstract: outline, pins, obstructions and supply pins
+     - ``make handoff``, from the routed database
+     -
+   * - ``mvr.v``
+     - routed netlist
+     - ``make handoff``, from the routed database
+     -
+   * - ``mvr.pg.v``
+     - routed netlist with supply pins, for LVS
+     - ``make handoff``, from the routed database
+     -
+   * - ``mvr_slow_1p08V_125C.lib``, ``mvr_typ_1p20V_25C.lib``,
+       ``mvr_fast_1p32V_m40C.lib``
+     - timing model of the ``func`` mode
+     - ``make handoff``, with the sign-off parasitics of its corner
+     - one each
+   * - ``mvr_<corner>.spef``
+     - parasitics from sign-off's extraction, capacitances rescaled to whole
+       picofarads
+     - sign-off's extraction, rescaled by ``make handoff``
+     - one each
+   * - ``mvr_func_<corner>.sdc``, ``mvr_shift_<corner>.sdc``
+     - constraints of each mode with the port references resolved
+     - ``make handoff``, in the sign-off timer
+     - one each
+   * - ``pass_pin_order.txt``
+     - pass-through pin order
+     - ``make handoff``, copy of ``flow/pass_pin_order.txt``
+     -
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block
+except the pins and their spacing, so the chip may route only TopMetal2 over
+it. The timing models carry the block's 5% derates in their setup and hold
+checks but not in their output arcs. The chip should derate the block's arcs
+as it derates its own cells, and must not derate the models' checks again.
+The port delays of each SDC refer to a register whose clock arrival is the
+mean of its clock's registers at that corner, so each SDC is read with the
+netlist and the SPEF of its own corner. Units are ns and pF. The block uses
+only the yield-approved subset of the SG13G2 core library, and the own cell
+check of the whole sign-off run of ``3933166`` finds no other cell in its
+netlist, routed database or GDS.
+
+What the chip provides
+----------------------
+
+- ``clk_core`` at 7.692 ns on the north pin and ``clk_fabric`` at 5.000 ns on
+  the west pin, both at 40 ns in shift mode, with the chip's own registers at
+  the block's ports timed against the mean arrivals of section Clocks.
+- A TopMetal2 grid over the block, connected to every TopMetal1 strap of
+  ``VDD`` and ``VSS`` that it crosses.
+- A test controller that shifts chains 0 to 14 on ``clk_core`` and chain 15
+  on ``clk_fabric``, holds ``scan_en`` low in functional mode and holds
+  ``rst_core_n`` high while shifting.
+- A credit loop that counts the pass-through's two cycles in each direction.
+
+Not checked
+-----------
+
+No chip-level route was run over the abstract, and ``mvr.pg.v`` was not run
+through LVS. The shift mode has no timing model. Hold after the ECO stage is
+judged only by sign-off, because the stage reads its own extraction at the
+slow corner alone. ``make handoff`` and its readback (``make handoff-check``)
+were run on an earlier layout (Hand-off views, section Readback), not yet on
+the layout of ``3933166`` with the parasitics of its whole sign-off run.
