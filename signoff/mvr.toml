@@ -81,14 +81,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
-# After the in-range reads of the lane control, these next-state functions of lanes 0 to 2 differ
-# from the RTL's when registers are paired one to one. The equivalence checker proves the netlist
-# equal to the RTL with registers matched from any power-up, and the bench passes on both netlists.
-[[retimed]]
-registers = ["*.in_flight[*]", "*.u_control.all_issued[*]", "*.u_control.fetch_valid",
-             "*.u_control.issue_next", "*.u_control.request_valid", "*.u_window.write_free"]
-reason = "synthesis gives the lane control's issue and fetch state another next-state form; proved sequentially equal by the equivalence checker (runs/rtl_inrange.rst)"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
