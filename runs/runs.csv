@@ -24,3 +24,5 @@ el-eco,5b72d77 + RTL of a411022,synth of a411022 (107386 cells),final,0.279,,0.0
 el-lead,72fcf0b at 0.2 ps/um,synth of a411022 (107386 cells),final,0.294,,0.022,,0,2106112,trunk aim 0.2 ps per um; one SRAM lead at 0.500 ns fails its own check,8
 el-lead2,72fcf0b,synth of a411022 (107386 cells),final,-0.537,,0.026,,0,,trunk aim 0.14 ps per um; SRAM leads 0.350 to 0.466 ns; setup misses at 3 ingest endpoints behind weak repair inverters,8
 el-eco2,3933166,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0,,"ECO with setup sizing, one round; electrical worst 269.9 fF; hold buffers 1.153%; the closing layout, rebuilt byte-identical in a clean clone",8
+whole-3933166,3933166,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0,2110209,make signoff in a clean clone with record; SIGNOFF FAIL on rtl only (27 registers of lanes 0 to 2 differ with registers paired); layout byte-identical to the working build; IR 0.102/0.105%; 165.7 mW,8
+whole-3461423,3461423,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0,2110209,"same layout, the 27 registers listed under retimed; rtl then fails on 2703 registers; entry withdrawn; wrote runs/signoff.csv",8
