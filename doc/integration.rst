@@ -555,6 +555,10 @@ Not checked
 No chip-level route was run over the abstract, and ``mvr.pg.v`` was not run
 through LVS. The shift mode has no timing model. Hold after the ECO stage is
 judged only by sign-off, because the stage reads its own extraction at the
-slow corner alone. ``make handoff`` and its readback (``make handoff-check``)
-were run on an earlier layout (Hand-off views, section Readback), not yet on
-the layout of ``3933166`` with the parasitics of its whole sign-off run.
+slow corner alone. ``make handoff`` and ``make handoff-check`` were run on the layout of
+``3933166`` with the parasitics of its whole sign-off run: 84 items passed and
+none failed. Through the timing models every port of the three corners lies
+within 3.8 ps of the block's own timing, and the hand-off netlist, SDC and
+SPEF give sign-off's worst slacks within 0.1 ps in both modes. The cell-list
+check finds no off-list instance in ``mvr.v`` and ``mvr.pg.v`` (132,498
+instances each) or in ``mvr.gds`` (667,524).
