@@ -170,7 +170,9 @@ One layout per commit
 (``FLOW_CORES`` is fixed in ``mk/flow.mk``), and the final stream file's
 dates are set to a fixed value. The closing layout was built twice from
 ``3933166``, once in the working checkout and once by ``make signoff`` in a
-clean clone, and every file of ``build/flow/final`` came out byte-identical:
+clean clone, and every file of ``build/flow/final`` came out byte-identical.
+A third build, by ``.ci/run`` in another clean clone of ``6e0087c`` (no input
+of the layout changed since ``3933166``), gave the same DEF and GDS again:
 
 ::
 
