@@ -12,7 +12,8 @@ Release 1.0 is built from commit ``3933166``. Its layout is the one that
 ``make signoff`` rebuilds from a clean checkout, byte for byte, and the
 whole sign-off run of that build passed 28 checks and failed the RTL check,
 so release 1.0 is **not signed off**. The run with the sign-off command's
-release bars on the same build gave: @RELEASE_VERDICT@
+release bars on the same build failed the same RTL check, and its record
+check, which read a stale copy of the run table.
 
 Views
 -----
