@@ -80,24 +80,26 @@ module mvr_lane_control #(
 
   // Rows in flight. A row index held in a register picks row 2 by its high
   // bit, so that the value 3, never reached from reset, reads row 2 and not
-  // past the end of these arrays.
-  logic        active [3];
-  logic        all_issued [3];
+  // past the end of these arrays. The one-bit flags of the three rows are
+  // packed vectors, so that bit r is row r under every tool's naming of
+  // register bits; as unpacked arrays, one reader named element 2 as bit 0.
+  logic [2:0]  active;
+  logic [2:0]  all_issued;
   logic [10:0] row_line [3];
   logic [4:0]  row_slot [3];
   logic [8:0]  column [3];
   logic [4:0]  word_quotient [3];
   logic [1:0]  word_remainder [3];
-  logic        last_issued [3];
+  logic [2:0]  last_issued;
   logic [15:0] held [3];
-  logic        ref_ready [3];
-  logic        cur_ready [3];
+  logic [2:0]  ref_ready;
+  logic [2:0]  cur_ready;
 
   // current neighbourhood of each row: the three pixels of the next vector
   // and the four-pixel group holding the pixel that comes after them
   logic [1:0]  primes [3];
-  logic        group_valid [3];
-  logic        before_frame [3];
+  logic [2:0]  group_valid;
+  logic [2:0]  before_frame;
   logic [10:0] next_column [3];
   logic [71:0] window [3];
   logic [1:0]  source [3][3];
