@@ -147,16 +147,18 @@ scan-hop-skew:
 	FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
 		$(FLOW_SCRIPT) scripts/scan_hop_skew.tcl
 
-# the flow through detailed routing, held to the floorplan and scan targets and then to a routed
-# layout's: every net routed, no router violation, legal placement, connected supplies, and no
-# negative slack that the sign-off configuration does not list as open
-flow-route-checks: route
+# the floorplan and placement held to their targets, then the finished layout after the ECO, with
+# the ECO's routing report and the final extraction: every net routed, no router violation, legal
+# placement, connected supplies, and no negative slack that the sign-off configuration does not
+# list as open
+flow-route-checks:
 	$(MAKE) --no-print-directory flow-check
 	status=0; \
 	for pair in $(FLOW_CORNERS); do \
 		CHECK_CORNER=$${pair%%:*} CHECK_LIBS="$(call corner_libs,$${pair%%:*},$${pair##*:})" \
 		CHECK_SETUP=$$([ $${pair%%:*} = slow_1p08V_125C ] && echo 1 || echo 0) CHECK_PENDING=signoff/pending \
-		FLOW_DEF=$(FLOW_RESULTS)/5_route.def FLOW_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc.rpt FLOW_SDC=$(FLOW_SDC) \
+		FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_DRC_REPORT=$(ECO_REPORTS)/eco_route_drc.rpt \
+		FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
 			$(FLOW_SCRIPT) scripts/check_route.tcl || status=1; \
 	done; \
 	exit $$status
