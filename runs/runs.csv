@@ -26,3 +26,5 @@ el-lead2,72fcf0b,synth of a411022 (107386 cells),final,-0.537,,0.026,,0,,trunk a
 el-eco2,3933166,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0,,"ECO with setup sizing, one round; electrical worst 269.9 fF; hold buffers 1.153%; the closing layout, rebuilt byte-identical in a clean clone",8
 whole-3933166,3933166,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0,2110209,make signoff in a clean clone with record; SIGNOFF FAIL on rtl only (27 registers of lanes 0 to 2 differ with registers paired); layout byte-identical to the working build; IR 0.102/0.105%; 165.7 mW,8
 whole-3461423,3461423,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0,2110209,"same layout, the 27 registers listed under retimed; rtl then fails on 2703 registers; entry withdrawn; wrote runs/signoff.csv",8
+whole-9865fd1,9865fd1,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"make signoff in a clean clone with record; the RTL check proves every item and fails only on the stale pending row mvr:rtl; 28 passed; electrical worst 268.8 fF; hold buffers 0.999%; IR 0.077/0.072%; 165.6 mW; placed WNS -1.10 ns",8
+whole-1732fff,1732fff,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"make signoff in the same clone after the row was removed, with record; SIGNOFF PASS, 29 passed; figures equal to whole-9865fd1; wrote runs/signoff.csv",8
