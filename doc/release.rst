@@ -1,4 +1,4 @@
-Release 1.0
+Release 1.1
 ===========
 
 ``mvr`` is the pel-recursive motion vector refiner of a 1080p frame-rate
@@ -8,12 +8,15 @@ update lanes retire 127.53 Mvectors/s at 130 MHz on ``clk_core``, and a
 two-stage pass-through carries the interpolator's read-return bus and credit
 return across the block on ``clk_fabric`` at 200 MHz.
 
-Release 1.0 is built from commit ``3933166``. Its layout is the one that
-``make signoff`` rebuilds from a clean checkout, byte for byte, and the
-whole sign-off run of that build passed 28 checks and failed the RTL check,
-so release 1.0 is **not signed off**. The run with the sign-off command's
-release bars on the same build failed the same RTL check, and its record
-check, which read a stale copy of the run table.
+Release 1.1 is built from commit ``9865fd1``, whose layout no later commit
+changes. ``make signoff`` rebuilt it from a clean checkout and the whole
+sign-off run printed ``SIGNOFF PASS`` with 29 checks passed and every own
+check passing, so release 1.1 is **signed off**. RELEASERUN
+
+Release 1.0 (``3933166``) was not signed off, because the sign-off RTL check
+paired row 0 of the lane control's flags in the netlist with row 2 in the
+RTL. Release 1.1 changes only the declaration of those flags, which gives a
+new synthesis and layout with the same function and ports.
 
 Views
 -----
@@ -46,34 +49,30 @@ Targets
 -------
 
 Every numeric target of the specification is met on the release layout
-except the slack at placement, which is a planning figure: setup +0.166 ns and hold
-+0.026 ns in both modes at every corner with 5% OCV, the electrical limits
-(worst 269.9 fF of 300), static IR drop of 0.105% against 3%, hold buffers at
-1.153% of cell area against 2%, the SRAM clock lead at 0.352 to 0.466 ns,
-scan shift through all 16 chains, the four-state reset check, and no off-list
-cell in the netlist, the routed database or the GDS. The figures and their
-runs are in the README.
+except the slack at placement, which is a planning figure. Setup is +0.314 ns
+and hold +0.019 ns in both modes at every corner with 5% OCV. The electrical
+limits are met (worst 268.8 fF of 300), static IR drop is 0.077% against 3%,
+hold buffers take 0.999% of cell area against 2%, and the SRAM clock lead is
+0.372 to 0.465 ns. Scan shifts through all 16 chains, the four-state reset
+check passes, and no off-list cell stands in the netlist, the routed database
+or the GDS. The figures and their runs are in the README.
 
 Open items
 ----------
+
+These are the project's own items. None of them is a sign-off check.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure and reason
-   * - ``mvr:rtl``
-     - the sign-off RTL check finds 27 of 15,839 registers of lanes 0 to 2
-       whose next state differs from the RTL with registers paired, after the
-       in-range reads of the lane control; the equivalence checker proves the
-       RTL equal to the netlist with registers matched from any power-up, and
-       the bench passes on both netlists
    * - ``planned_cells``
      - the locked cell count (210,000) is twice the plan's 105,000; the block
-       has 102,467 logic cells
+       has 102,253 logic cells
    * - ``placed_wns``
-     - -2.35 ns at placement before repair against the plan's -0.38 ns;
-       closed after repair and the ECO (+0.166 ns)
+     - -1.10 ns at placement before repair against the plan's -0.38 ns;
+       closed after repair and the ECO (+0.314 ns)
    * - ``rtl_paired_proof``
      - the RTL proof with registers paired gives no answer, because synthesis
        drops 16 unread register bits and stores 25 reset-to-1 bits as

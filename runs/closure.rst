@@ -5,10 +5,11 @@ The whole run of ``a9d317b`` failed ``electrical`` on nine pins: seven SCE
 pins of ``u_lane_1.u_control`` at 2.541 ns of slew (limit 2.507) behind an
 ``sg13g2_buf_1`` of the ``scan_en`` repair chain, and two ``sg13g2_inv_1``
 cells from timing repair at global routing at 322.3 and 303.9 fF (limit 300).
-This record covers the three fixes, the layouts that judged them and the
-closing layout of ``3933166``. Every layout was built at eight threads. Each
-verdict below comes from ``signoff run --only slack,electrical`` with its own
-``--out`` folder, named in the table.
+This record covers the three fixes, the layouts that judged them, the layout
+of ``3933166`` and the closing layout of ``9865fd1``. Every layout was built
+at eight threads. Each verdict in the table of layouts comes from ``signoff
+run --only slack,electrical`` with its own ``--out`` folder, named in the
+table. The closing layout was judged by the whole runs.
 
 A layout rebuilt from ``dd867dc`` (the flow of ``a9d317b`` with the thread
 count pinned) gave the same nine pins to the last digit (run ``el-base``), so
@@ -207,6 +208,55 @@ between the two flops of a hop does not set the count either:
 
 814 of the 852 hold buffers on scan hops sit on hops within 0.05 ns of zero
 skew, so the branches were not balanced further and the skew stands.
+
+Closing layout of 9865fd1
+-------------------------
+
+The RTL of ``9865fd1`` differs from that of ``3933166`` only in how the lane
+control declares its row flags (``runs/rtl_names.rst``), but synthesis and
+the layout came out anew: 107,260 cells, and an ECO whose first round found
+four capacitance misses and one setup path at -0.525 ns, with 1.25 times the
+kit's extraction, and left +0.045 ns after one round. Sign-off then read
+setup +0.314 ns, hold +0.019 ns, worst capacitance 268.8 fF and 2,801 hold
+buffers (0.999% of cell area), against +0.166 ns, +0.026 ns, 269.9 fF and
+3,245 buffers on ``3933166``. The worst paths of both modes at every corner
+are listed in ``runs/signoff_closing.rst``.
+
+At the slow corner ``clk_core`` reaches its 15,324 registers at 1.792 to
+2.377 ns (skew 0.585 ns), and at the fast corner at 0.755 to 1.013 ns
+(0.258 ns), by the flow's clock report on the final extraction.
+``clk_fabric`` spreads over 0.043 and 0.016 ns. As before, the hold margin is
+set by an SRAM data input (``g_lane_3.u_lane_3.u_window.data[56]`` to
+``g_sram[1]`` ``A_DIN[56]``, +0.019 ns at the fast corner), and skew between
+the two flops of a scan hop does not set the hold-buffer count
+(``make scan-hop-skew``):
+
+::
+
+   capture - launch (ns)   hops   with hold buffers   hold buffers
+    -0.10 to -0.05         9                   0              0
+    -0.05 to  0.00      7862                  81            123
+     0.00 to  0.05      7751                 252            502
+     0.05 to  0.10        11                   6             24
+
+625 of the 649 hold buffers on scan hops sit on hops within 0.05 ns of zero
+skew, so the gated and free branches were again left as the tree builder
+balanced them.
+
+The closing layout was built twice from clean clones, once by ``make final``
+and ``make signoff`` in the clone of ``9865fd1``, whose last ``make signoff``
+ran the ECO stage again, and once by ``.ci/run`` in a clone of ``582dea4``.
+Every file of ``build/flow/final`` and the synthesized netlist came out
+byte-identical:
+
+::
+
+   7287abf2dd72e6833966e334ef2b7aa31379bf54e5af33f1c92a441c75271efa  mvr.def
+   c52e1188f05b9016d6eb500be33d45c9f52c18d35d3d29535f7bd1f06f819bd7  mvr.gds
+   6e8096bf55213092f252131ec4ffc59fc7e73caad197637d66432d9d677536c0  mvr.odb
+   d74808ce59826f62165341e3e7565c195d06ae805b833bd2e1f2e9b6d6fe708a  mvr.v
+   11e11852372b614cb7b96c59298ed656db10252aa9e8c96bd12ad7c9b68c9e53  mvr.sdc
+   f196aaad85d427f912a92ed32a1f7bc8e2247603ef0d822a41880da5d0cf1c24  chains.txt
 
 Not checked
 -----------
