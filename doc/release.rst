@@ -11,7 +11,7 @@ return across the block on ``clk_fabric`` at 200 MHz.
 Release 1.1 is built from commit ``9865fd1``, whose layout no later commit
 changes. ``make signoff`` rebuilt it from a clean checkout and the whole
 sign-off run printed ``SIGNOFF PASS`` with 29 checks passed and every own
-check passing, so release 1.1 is **signed off**. RELEASERUN
+check passing, so release 1.1 is **signed off**.
 
 Release 1.0 (``3933166``) was not signed off, because the sign-off RTL check
 paired row 0 of the lane control's flags in the netlist with row 2 in the
