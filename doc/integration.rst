@@ -12,28 +12,32 @@ inside the block. The port list, the stream handshake and the beat formats
 are given in the Interface document.
 
 Every figure below belongs to the closing layout, built from commit
-``3933166`` (Closure of the electrical class, section One layout per commit).
-Each one names the run that made it:
+``1732fff``. Its database, DEF, GDS, netlist, SDC and chain list are
+byte-identical to those of the closing layout of ``9865fd1`` (Closure of the
+electrical class, section Closing layout of 9865fd1). Each figure names the
+run that made it:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Contents
-   * - whole sign-off run of ``3933166``
-     - ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of
-       ``3933166``: the flow to GDS, the project's own checks and the whole
-       sign-off command, on a layout byte-identical to ``build/flow/final``
-   * - ``make flow-reports`` on the layout of ``3933166``
-     - the project's clock report on the flow's own extraction, run within
-       the whole sign-off run
+   * - ``whole-1732fff``
+     - ``make signoff SIGNOFF_ARGS=--record`` at ``1732fff``, in the clean
+       clone that first built the layout at ``9865fd1``: the final layout,
+       the project's own checks and the whole sign-off command
+   * - ``make flow-reports`` in ``whole-1732fff``
+     - the project's clock report on the flow's own extraction
+   * - ``make handoff`` and ``make handoff-check`` on the layout of
+       ``1732fff``
+     - the hand-off views with the parasitics of ``whole-1732fff``, and their
+       readback (Hand-off views, section Readback)
 
-The whole sign-off run passed 28 checks and failed ``rtl``, whose comparison
-of the RTL with the routed netlist finds 27 of 15,839 registers with a
-different next state (``in_flight``, ``all_issued``, ``fetch_valid``,
-``issue_next``, ``request_valid`` and ``write_free`` in lanes 0 to 2). The
-block is therefore not signed off, and the views are those of the best
-routed database.
+``whole-1732fff`` ended in ``SIGNOFF PASS``, with 29 checks passed and five
+that do not apply to this block (``frozen``, ``rebuilt``, ``levels``,
+``faults`` and ``record``). The project's own checks in the same run passed
+as well, so the block is signed off, and the views are those of the
+signed-off database.
 
 Outline
 -------
@@ -44,7 +48,7 @@ west and east edges and 11.34 um from the north and south edges. The fifteen
 SRAMs stand upright in ten columns across the middle of the die, from
 y = 281.61 to 1850.57 um, and the pass-through runs along the bottom 120 um
 of the core. These figures come from the layout and the floorplan check of
-the whole sign-off run of ``3933166``.
+``whole-1732fff``.
 
 Pins
 ----
@@ -52,7 +56,7 @@ Pins
 The block has 788 signal pins and two supply pins. Every signal pin is a
 0.3 x 1.0 um shape at the die edge (1.0 x 0.3 um on the west and east
 edges). Positions are pin centres in um from the block's south-west corner,
-in the layout of the whole sign-off run of ``3933166``:
+in the layout of ``whole-1732fff``:
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +115,8 @@ them. The ready outputs on the north edge take the output budget and
 register them like the data. Every stream port is registered inside the
 block at the port.
 
-Worst slack of each group of ports in the ``func`` mode, whole sign-off run
-of ``3933166``, in ns at the slow, typical and fast corners:
+Worst slack of each group of ports in the ``func`` mode, ``whole-1732fff``,
+in ns at the slow, typical and fast corners:
 
 .. list-table::
    :header-rows: 1
@@ -123,31 +127,31 @@ of ``3933166``, in ns at the slow, typical and fast corners:
      - Hold slack
    * - north inputs
      - input delay 0.0 to 3.8
-     - 1.061, 2.028, 2.602
-     - 0.529, 0.266, 0.140
+     - 1.027, 2.034, 2.603
+     - 0.226, 0.116, 0.041
    * - ``north_ref_ready``, ``north_cur_ready``
      - output delay 0.0 to 3.1
-     - 3.565, 3.911, 4.082
-     - 0.527, 0.316, 0.185
+     - 2.940, 3.496, 3.795
+     - 1.079, 0.633, 0.392
    * - south outputs
      - output delay 0.0 to 3.1
-     - 2.159, 3.078, 3.571
-     - 0.498, 0.315, 0.198
+     - 2.743, 3.357, 3.696
+     - 0.659, 0.383, 0.224
    * - ``south_ready``
      - input delay 0.0 to 3.8
-     - 0.719, 1.784, 2.420
-     - 0.309, 0.146, 0.078
+     - 0.862, 1.961, 2.561
+     - 0.394, 0.215, 0.111
    * - ``pass_w_*`` and ``pass_e_credit`` in
      - input delay 0.0 to 2.75
-     - 0.492, 1.139, 1.513
-     - 0.302, 0.158, 0.066
+     - 0.621, 1.226, 1.559
+     - 0.278, 0.143, 0.059
    * - ``pass_e_*`` and ``pass_w_credit`` out
      - output delay 0.0 to 2.25
-     - 0.679, 1.473, 1.926
-     - 0.688, 0.395, 0.237
+     - 0.404, 1.316, 1.839
+     - 0.684, 0.392, 0.234
    * - ``rst_core_n``
      - at most 3.0 to the synchronizer
-     - 1.874, 2.315, 2.554
+     - 2.332, 2.600, 2.746
      -
 
 Every port meets its budget at every corner. ``rst_core_n`` is bounded from
@@ -180,7 +184,7 @@ Each clock has its own tree inside the block, balanced to its own registers,
 and the SRAM clock pins take a branch of ``clk_core`` that leads the
 registers. The chip supplies each clock at its pin with no phase relation
 between the two. Clock arrival at the flops, midway between early and late,
-in the sign-off timer of the whole sign-off run of ``3933166`` (ns):
+in the sign-off timer of ``whole-1732fff`` (ns):
 
 .. list-table::
    :header-rows: 1
@@ -190,34 +194,34 @@ in the sign-off timer of the whole sign-off run of ``3933166`` (ns):
      - Typical corner
      - Fast corner
    * - ``clk_core``, mean
-     - 2.180
-     - 1.358
-     - 0.889
+     - 2.395
+     - 1.484
+     - 0.970
    * - ``clk_core``, range
-     - 2.053 to 2.360
-     - 1.281 to 1.448
-     - 0.845 to 0.940
+     - 2.268 to 2.549
+     - 1.418 to 1.578
+     - 0.927 to 1.051
    * - ``clk_fabric``, mean
-     - 0.995
-     - 0.632
-     - 0.432
+     - 1.078
+     - 0.685
+     - 0.476
    * - ``clk_fabric``, range
-     - 0.988 to 1.001
-     - 0.625 to 0.638
-     - 0.426 to 0.438
-   * - worst port register off the ``clk_core`` mean, 453 registers
-     - 0.175
-     - 0.083
-     - 0.041
+     - 1.051 to 1.095
+     - 0.668 to 0.695
+     - 0.464 to 0.482
+   * - worst port register off the ``clk_core`` mean, 452 registers
+     - 0.124
+     - 0.076
+     - 0.051
    * - worst port register off the ``clk_fabric`` mean, 536 registers
-     - 0.007
-     - 0.006
-     - 0.006
+     - 0.027
+     - 0.017
+     - 0.012
 
 The means are the references of the port budgets and of the hand-off SDC.
-The worst clock slew at a register is 62 ps at the typical corner.
-``make flow-reports`` on the layout of ``3933166`` measures the same trees on
-the flow's own extraction:
+The worst clock slew at a register is 76 ps at the typical corner.
+``make flow-reports`` in ``whole-1732fff`` measures the same trees on the
+flow's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -226,14 +230,14 @@ the flow's own extraction:
      - Slow corner
      - Fast corner
    * - ``clk_core`` insertion delay, 15,324 registers
-     - 1.570 to 2.193 ns, mean 2.036 ns, skew 0.624 ns
-     - 0.679 to 0.928 ns, mean 0.877 ns, skew 0.249 ns
+     - 1.792 to 2.377 ns, mean 2.256 ns, skew 0.585 ns
+     - 0.755 to 1.013 ns, mean 0.958 ns, skew 0.258 ns
    * - ``clk_fabric`` insertion delay, 536 registers
-     - 0.903 to 0.914 ns, skew 0.011 ns
-     - 0.412 to 0.420 ns, skew 0.008 ns
+     - 0.944 to 0.986 ns, skew 0.043 ns
+     - 0.441 to 0.458 ns, skew 0.016 ns
    * - SRAM clock lead over the ``clk_core`` mean, 15 pins
-     - 0.352 to 0.466 ns (aim 0.40 within 0.10)
-     - 0.155 to 0.199 ns
+     - 0.372 to 0.465 ns (aim 0.40 within 0.10)
+     - 0.165 to 0.204 ns
    * - north and south port registers within their window of the mean
      - 423 of 423
      - 423 of 423
@@ -264,11 +268,11 @@ Reset
        after power-up.
 
 What a core reset does at each port, and which beats are dropped after it,
-is given in the Interface document, section Reset. In the whole sign-off run
-of ``3933166`` the synchronized release meets recovery with 1.169 ns at the
-slow corner and removal with 0.502 ns at the fast corner. In shift mode the
-synchronizer is bypassed, so ``rst_core_n`` drives the clear pins of the core
-flops directly, and the tester must hold it high while shifting.
+is given in the Interface document, section Reset. In ``whole-1732fff`` the
+synchronized release meets recovery with 1.283 ns at the slow corner and
+removal with 0.232 ns at the fast corner. In shift mode the synchronizer is
+bypassed, so ``rst_core_n`` drives the clear pins of the core flops directly,
+and the tester must hold it high while shifting.
 
 Pass-through
 ------------
@@ -284,9 +288,9 @@ in its credit loop.
 The pin order file (``pass_pin_order.txt``) lists one west and east pair per
 line from the south upwards: ``pass_w_valid``, the tag from bit 0, the data
 from bit 0 and the credit from bit 0, each beside its ``pass_e_*`` partner at
-the same height. In the layout of the whole sign-off run of ``3933166`` the
-268 rows lie 0.42 um apart from y = 13.44 um (2.10 um above the core's south
-edge) to y = 125.58 um, alternately on Metal3 and Metal5 from Metal3.
+the same height. In the layout of ``whole-1732fff`` the 268 rows lie 0.42 um
+apart from y = 13.44 um (2.10 um above the core's south edge) to
+y = 125.58 um, alternately on Metal3 and Metal5 from Metal3.
 ``clk_fabric`` enters on the west edge on Metal3 at y = 126.84 um, two free
 tracks above the top row and inside the corridor. The chip's neighbours on
 the west and east should take their pins in the same order to avoid
@@ -302,8 +306,7 @@ must shift chain 15 on ``clk_fabric``. ``scan_en`` is high in shift mode and
 must be low in functional mode. Each core chain serves a strip of the die,
 with its pins on the south edge below the strip, except that chain 7's pins
 stand just east of the south stream pins. Lengths come from the floorplan
-and scan check of the whole sign-off run of ``3933166``, and pin positions
-from its layout:
+and scan check of ``whole-1732fff``, and pin positions from its layout:
 
 .. list-table::
    :header-rows: 1
@@ -315,47 +318,47 @@ from its layout:
      - ``scan_out`` x (um)
    * - 0
      - ``clk_core``
-     - 994
+     - 993
      - 106.56
      - 108.48
    * - 1
      - ``clk_core``
-     - 995
+     - 993
      - 320.64
      - 322.56
    * - 2
      - ``clk_core``
-     - 995
+     - 994
      - 533.76
      - 535.68
    * - 3
      - ``clk_core``
-     - 993
+     - 995
      - 747.84
      - 749.76
    * - 4
      - ``clk_core``
-     - 993
+     - 996
      - 960.96
      - 962.88
    * - 5
      - ``clk_core``
-     - 994
+     - 996
      - 1175.04
      - 1176.96
    * - 6
      - ``clk_core``
-     - 1,111
+     - 1,113
      - 1388.16
      - 1390.08
    * - 7
      - ``clk_core``
-     - 1,111
+     - 1,114
      - 1640.64
      - 1641.60
    * - 8
      - ``clk_core``
-     - 1,112
+     - 1,114
      - 1815.36
      - 1817.28
    * - 9
@@ -375,17 +378,17 @@ from its layout:
      - 2458.56
    * - 12
      - ``clk_core``
-     - 999
+     - 995
      - 2669.76
      - 2671.68
    * - 13
      - ``clk_core``
-     - 999
+     - 996
      - 2883.84
      - 2885.76
    * - 14
      - ``clk_core``
-     - 999
+     - 996
      - 3096.96
      - 3098.88
    * - 15
@@ -394,14 +397,14 @@ from its layout:
      - 1068.48
      - 2136.00
 
-The chains hold 15,845 flops, and a full load takes 1,112 shift cycles
-(44.48 us at 40 ns). ``make scan-shift`` in the same run shifted every chain
+The chains hold 15,845 flops, and a full load takes 1,114 shift cycles
+(44.56 us at 40 ns). ``make scan-shift`` in the same run shifted every chain
 of the routed netlist with no wrong or unknown bit.
 
 In shift mode both clocks run at 40 ns. The input and output delays of the
 scan ports must lie between 0.0 and 10.0 ns from the mean clock arrival of
-their chain's clock (section Clocks). Worst slack in shift mode, whole
-sign-off run of ``3933166``, in ns at the slow, typical and fast corners:
+their chain's clock (section Clocks). Worst slack in shift mode,
+``whole-1732fff``, in ns at the slow, typical and fast corners:
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +415,20 @@ sign-off run of ``3933166``, in ns at the slow, typical and fast corners:
      - Hold slack
    * - ``scan_in[14:0]``
      - ``clk_core``
-     - 27.218, 27.810, 28.158
-     - 0.254, 0.153, 0.072
+     - 27.330, 27.908, 28.231
+     - 0.216, 0.105, 0.042
    * - ``scan_out[14:0]``
      - ``clk_core``
-     - 27.647, 28.123, 28.377
-     - 0.455, 0.287, 0.175
+     - 27.326, 27.896, 28.212
+     - 0.680, 0.398, 0.239
    * - ``scan_in[15]``
      - ``clk_fabric``
-     - 27.992, 28.301, 28.473
-     - 0.293, 0.152, 0.065
+     - 27.759, 28.168, 28.386
+     - 0.455, 0.245, 0.121
    * - ``scan_out[15]``
      - ``clk_fabric``
-     - 28.168, 28.413, 28.552
-     - 0.503, 0.288, 0.167
+     - 27.667, 28.133, 28.393
+     - 0.894, 0.498, 0.291
 
 Every scan port meets its budget at every corner.
 
@@ -439,8 +442,8 @@ straps are 3.0 um wide, with one VDD and VSS pair about every 40 um, and a
 use Metal1 to Metal5, and TopMetal2 is left to the chip.
 
 Power at the testbench's workload (``test=workload``, a 1920 x 256 frame
-with the south port always ready, 3.88 ms at the functional periods), whole
-sign-off run of ``3933166``, ``func`` mode at the typical corner:
+with the south port always ready, 3.88 ms at the functional periods),
+``whole-1732fff``, ``func`` mode at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -448,15 +451,15 @@ sign-off run of ``3933166``, ``func`` mode at the typical corner:
    * - Part
      - Power (mW)
    * - clock network
-     - 26.2
+     - 25.8
    * - sequential cells
-     - 69.8
+     - 70.0
    * - combinational cells
-     - 42.9
+     - 43.1
    * - SRAMs
      - 26.8
-   * - total (internal 110.9, switching 54.7, leakage 0.03)
-     - 165.7
+   * - total (internal 110.9, switching 54.6, leakage 0.03)
+     - 165.6
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -464,12 +467,12 @@ left out.
 The specification allows a static IR drop of 3% per rail for the chip, and
 the drops of the chip's grid and of the block add. At the workload's power
 the block's own drop, from its supply pins with ideal supplies there, is
-0.102% (1.23 mV) on ``VDD`` and 0.105% (1.26 mV) on ``VSS`` (whole sign-off
-run of ``3933166``). The chip's grid may therefore drop up to 2.89% of the
+0.077% (0.92 mV) on ``VDD`` and 0.072% (0.87 mV) on ``VSS``
+(``whole-1732fff``). The chip's grid may therefore drop up to 2.92% of the
 rail between its supply and the block's pins. The flow's own analysis, at a
-toggle rate of 0.2 on every net (256 mW at the slow corner), gives the block
-0.23% on ``VDD`` and 0.19% on ``VSS`` (final report of the same run), which
-leaves 2.77% to the chip for a busier load.
+toggle rate of 0.2 on every net (254 mW at the slow corner), gives the block
+0.24% on ``VDD`` and 0.16% on ``VSS`` (final report of the same run), which
+leaves 2.76% to the chip for a busier load.
 
 Hand-off views
 --------------
@@ -533,8 +536,8 @@ The port delays of each SDC refer to a register whose clock arrival is the
 mean of its clock's registers at that corner, so each SDC is read with the
 netlist and the SPEF of its own corner. Units are ns and pF. The block uses
 only the yield-approved subset of the SG13G2 core library, and the own cell
-check of the whole sign-off run of ``3933166`` finds no other cell in its
-netlist, routed database or GDS.
+check of ``whole-1732fff`` finds no other cell in its netlist, routed
+database or GDS.
 
 What the chip provides
 ----------------------
@@ -553,12 +556,18 @@ Not checked
 -----------
 
 No chip-level route was run over the abstract, and ``mvr.pg.v`` was not run
-through LVS. The shift mode has no timing model. Hold after the ECO stage is
-judged only by sign-off, because the stage reads its own extraction at the
-slow corner alone. ``make handoff`` and ``make handoff-check`` were run on the layout of
-``3933166`` with the parasitics of its whole sign-off run: 84 items passed and
+through LVS. The shift mode has no timing model. The ECO stage reads its own
+extraction at the slow corner alone, so hold after it is judged by sign-off
+and by the routed-layout check (``make flow-route-checks``), which reads the
+flow's final extraction at the slow and fast corners. Sign-off's comparison
+of the RTL with the routed netlist rests on 20,000 random cycles, not on a
+proof, for 473 of its 52,288 compare points.
+
+``make handoff`` and ``make handoff-check`` were run on the layout of
+``1732fff`` with the parasitics of ``whole-1732fff``, and 84 items passed and
 none failed. Through the timing models every port of the three corners lies
-within 3.8 ps of the block's own timing, and the hand-off netlist, SDC and
-SPEF give sign-off's worst slacks within 0.1 ps in both modes. The cell-list
-check finds no off-list instance in ``mvr.v`` and ``mvr.pg.v`` (132,498
-instances each) or in ``mvr.gds`` (667,524).
+within 2.7 ps of the block's own timing, and the hand-off netlist, SDC and
+SPEF give sign-off's worst slacks within 0.01 ps in both modes. The cell-list
+check, run by hand on the hand-off views, finds no off-list instance in
+``mvr.v`` and ``mvr.pg.v`` (130,359 instances each) or in ``mvr.gds``
+(669,333).

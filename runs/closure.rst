@@ -262,6 +262,7 @@ Not checked
 -----------
 
 The ECO's own figures use a scaled copy of the kit's extraction at the slow
-corner only; hold after the ECO is judged only by sign-off. The trunk
+corner only. Hold after the ECO is judged by sign-off and, since
+``78d15be``, by ``make flow-route-checks`` on the flow's final extraction. The trunk
 correction rests on two measurements of one tile and is not a model of the
 router.

@@ -5,8 +5,11 @@ Hand-off views
 from the final database, DEF and GDS in ``build/flow/final`` and from the
 parasitics of the sign-off run that timed that layout (``HANDOFF_PARASITICS``,
 by default ``build/signoff/mvr/parasitics``). ``make handoff-check`` then
-reads them back as the chip would. Both were run on two layouts, each with
-the parasitics of a sign-off timing run on its own DEF:
+reads them back as the chip would. Both were run in the clean clone that
+built the closing layout, at ``1732fff``, on its ``build/flow/final`` and
+with the parasitics of ``whole-1732fff``. That is the whole ``make signoff
+SIGNOFF_ARGS=--record`` run in the same clone, and it ended in
+``SIGNOFF PASS``:
 
 .. list-table::
    :header-rows: 1
@@ -15,18 +18,21 @@ the parasitics of a sign-off timing run on its own DEF:
      - Parasitics
      - ``make handoff``
      - ``make handoff-check``
-   * - final layout built on ``dd867dc`` (a copy kept beside the build)
-     - sign-off run ``el-base``
-     - pass
-     - pass
-   * - final layout after the electrical ECO, ``build/flow/final``
-     - sign-off run ``el-eco``
+   * - closing layout of ``1732fff``, ``build/flow/final``
+     - sign-off run ``whole-1732fff``
+     - pass, 6 minutes
      - pass, 5 minutes
-     - pass, 4 minutes
 
-Neither sign-off run was a whole one, so neither layout is signed off, and
-the views are those of the best routed database. No SPEF of the flow's own
+The views are therefore those of the signed-off database, and the DEF that
+was copied is the one that sign-off read. No SPEF of the flow's own
 extraction is used.
+
+The hand-off steps were first brought up on two earlier layouts that were
+never signed off. The first was the final layout built on ``dd867dc``, with
+the parasitics of sign-off run ``el-base``, and the second was the layout
+after the electrical ECO of that time, with those of ``el-eco``. The fixes
+and the failed checks further down were found on those layouts and keep
+their figures, and "the first layout" below means the one of ``dd867dc``.
 
 Views
 -----
@@ -80,7 +86,7 @@ Each corner's model was read with the abstract under the top in
 count from the clock edge at the clock pin. The same constraints timed the
 block on its routed database with the hand-off SPEF. All 752 ports of the
 north, south and pass-through interfaces were compared for setup and hold.
-Four of them on the layout after the ECO, slack in ns, block then model:
+Four of them on the layout of ``1732fff``, slack in ns, block then model:
 
 .. list-table::
    :header-rows: 1
@@ -93,46 +99,73 @@ Four of them on the layout after the ECO, slack in ns, block then model:
    * - ``north_ref_data[0]`` in
      - ``clk_core``
      - slow
-     - 4.2573, 4.2573
-     - -1.2852, -1.2852
+     - 4.9162, 4.9162
+     - -1.9242, -1.9242
    * - ``south_data[0]`` out
      - ``clk_core``
      - slow
-     - 1.1466, 1.1457
-     - 2.6638, 2.6624
+     - 0.5403, 0.5400
+     - 3.2268, 3.2262
    * - ``pass_w_data[0]`` in
      - ``clk_fabric``
      - slow
-     - 2.1598, 2.1598
-     - -0.4101, -0.4101
+     - 2.5034, 2.5034
+     - -0.7366, -0.7366
    * - ``pass_e_data[0]`` out
      - ``clk_fabric``
      - slow
-     - 0.8316, 0.8313
-     - 1.4675, 1.4671
+     - 0.3873, 0.3873
+     - 1.8156, 1.8154
    * - ``south_data[0]`` out
      - ``clk_core``
      - fast
-     - 3.0387, 3.0383
-     - 1.0499, 1.0490
+     - 2.8559, 2.8558
+     - 1.2334, 1.2321
    * - ``pass_e_data[0]`` out
      - ``clk_fabric``
      - fast
-     - 1.8528, 1.8531
-     - 0.5808, 0.5804
+     - 1.6909, 1.6908
+     - 0.7099, 0.7096
 
-Inputs agree within 1.2 ps at every corner. Outputs differ by up to 5.8 ps,
-mostly on the pessimistic side (``south_row[3]``, slow corner, first layout).
-Each output table starts at the port net's own capacitance (0.336 pF for
-``south_row[3]``) and is interpolated linearly to the next point (0.72 pF),
-so a small outside load is read off a straight line. The check allows 10 ps. The negative hold slack of inputs and the small setup
-slack of some outputs belong to ``boundary.sdc`` alone, whose budgets start
-at the clock pin rather than at the mean arrival (2.19 ns later at the slow
-corner).
+Inputs agree within 0.01 ps at every corner. Outputs differ by up to 2.7 ps,
+mostly on the pessimistic side. The largest gap of each corner is on an
+output's hold, with the model below the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port
+     - Block (ns)
+     - Model (ns)
+     - Gap (ps)
+   * - slow
+     - ``south_data[7]``
+     - 3.2049
+     - 3.2022
+     - -2.7
+   * - typical
+     - ``south_data[52]``
+     - 1.8008
+     - 1.7989
+     - -1.9
+   * - fast
+     - ``south_data[63]``
+     - 1.1185
+     - 1.1171
+     - -1.4
+
+Each output table starts at the port net's own capacitance (0.020 pF for
+``south_data[7]``) and is interpolated linearly to the next point (0.18 pF),
+so a small outside load is read off a straight line. The check allows 10 ps.
+The negative hold slack of inputs and the small setup slack of some outputs
+belong to ``boundary.sdc`` alone, whose budgets start at the clock pin rather
+than at the mean arrival (2.40 ns later at the slow corner).
 
 The routed netlist, each mode's SDC and each corner's SPEF were then read in
 a timer without the sign-off helper, with no warning, and the worst slack
-was held to sign-off's figure in ``report.json`` of the same run:
+was held to sign-off's figure in ``report.json`` of ``whole-1732fff``. They
+agree within 0.01 ps, and the check allows 5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -143,35 +176,35 @@ was held to sign-off's figure in ``report.json`` of the same run:
      - Hold, hand-off views
      - Hold, sign-off
    * - func, slow
-     - 0.2793
-     - 0.27927
-     - 0.1210
-     - 0.121029
+     - 0.3141
+     - 0.314105
+     - 0.1599
+     - 0.159884
    * - func, typical
-     - 1.1357
-     - 1.135657
-     - 0.0385
-     - 0.038487
+     - 1.2256
+     - 1.225617
+     - 0.0757
+     - 0.075731
    * - func, fast
-     - 1.5093
-     - 1.50933
-     - 0.0094
-     - 0.009423
+     - 1.5591
+     - 1.559144
+     - 0.0192
+     - 0.019201
    * - shift, slow
-     - 26.9884
-     - 26.988353
-     - 0.1210
-     - 0.121023
+     - 27.3264
+     - 27.326392
+     - 0.1599
+     - 0.159877
    * - shift, typical
-     - 27.6778
-     - 27.677849
-     - 0.0385
-     - 0.03846
+     - 27.8956
+     - 27.895643
+     - 0.0757
+     - 0.075705
    * - shift, fast
-     - 28.0584
-     - 28.058391
-     - 0.0094
-     - 0.009445
+     - 28.2116
+     - 28.211632
+     - 0.0192
+     - 0.019225
 
 The views check found the LEF outline equal to the DEF's (3204.000 x
 2135.700 um), every netlist port as a pin at one edge with its direction
@@ -180,6 +213,17 @@ obstruction covering its layer but for the pins and their spacing, the 268
 pass-through pairs at equal heights in the file's order, and the GDS with
 one top cell of the outline and 15 SRAMs whose cell holds exactly the kit's
 5,141,239 shapes.
+
+``make handoff-check`` does not run the cell-list check, so
+``scripts/check_cells.py`` was run by hand on the hand-off netlists and GDS
+of the same views::
+
+   build/handoff/mvr.v: 130359 instances, none off the list
+   build/handoff/mvr.pg.v: 130359 instances, none off the list
+   build/handoff/mvr.gds: 669333 instances, none off the list
+
+The netlists count 241 more instances than the flow's ``mvr.v`` (130,118 in
+``whole-1732fff``). These are the antenna cells described below.
 
 What differed, and the fixes
 ----------------------------
@@ -225,19 +269,19 @@ Written at one corner per session, the SDC names no library.
 Capacitance unit. Sign-off writes one extraction and moves each corner by
 its unit (``*C_UNIT 1.12 PF`` slow, ``0.88 PF`` fast). IEEE 1481 allows only
 1, 10 or 100 there, so the hand-off SPEF carries the scaled values under
-``*C_UNIT 1 PF`` (1958.593 pF in all at the slow corner of the first
-layout).
+``*C_UNIT 1 PF`` (1865.709 pF in all at the slow corner of the layout of
+``1732fff``).
 
 Obstructions. The layout program's abstract closes each used layer over the
 whole outline, pin shapes included. Each layer's obstruction is rewritten as
 the outline less every pin shape widened by the layer's spacing (0.21 um on
-Metal2 to Metal5, 1.64 um on TopMetal1), which leaves 99.997% of each signal
-layer and 66.2% of TopMetal1 closed.
+Metal2 to Metal5, 1.64 um on TopMetal1). On the layout of ``1732fff`` this
+leaves at least 99.997% of each signal layer and 66.2% of TopMetal1 closed.
 
 Antenna cells. The flow's ``6_final.v`` leaves out every physical cell,
-antenna diodes included, but the SPEF names their pins. The hand-off netlists
-leave out only cells without a signal pin (``sg13g2_fill_1``,
-``sg13g2_fill_2``).
+antenna diodes included, but the SPEF names their pins (241 antenna cells on
+the layout of ``1732fff``). The hand-off netlists leave out only cells
+without a signal pin (``sg13g2_fill_1``, ``sg13g2_fill_2``).
 
 Model and derates. The model carries the block's 5% derates in its setup and
 hold checks, but its output arcs are written without them. The readback
