@@ -528,9 +528,9 @@ of the die with its ``scan_in`` and ``scan_out`` pins on the south edge below
 it. The chains are stitched after global placement, so that most hops join
 flops on one leaf buffer and their hold can be met with plain buffers. The
 RTL ties ``scan_out`` low, and scan insertion drives it from the chains. On
-the closing layout of ``3933166`` the core chains hold 993 to 1,112 flops
-(15,845 flops in all with chain 15), so a full load takes 1,112 shift cycles,
-44.5 us at 40 ns.
+the closing layout of ``9865fd1`` the core chains hold 993 to 1,114 flops
+(15,845 flops in all with chain 15), so a full load takes 1,114 shift cycles,
+44.6 us at 40 ns.
 
 Ports and budgets
 -----------------
