@@ -11,7 +11,10 @@ return across the block on ``clk_fabric`` at 200 MHz.
 Release 1.1 is built from commit ``9865fd1``, whose layout no later commit
 changes. ``make signoff`` rebuilt it from a clean checkout and the whole
 sign-off run printed ``SIGNOFF PASS`` with 29 checks passed and every own
-check passing, so release 1.1 is **signed off**.
+check passing, so release 1.1 is **signed off**. The run with the sign-off
+command's release bars on the same build passed as well, with 30 checks,
+the comparison with the committed run table among them
+(``runs/release.rst``).
 
 Release 1.0 (``3933166``) was not signed off, because the sign-off RTL check
 paired row 0 of the lane control's flags in the netlist with row 2 in the

@@ -1,30 +1,33 @@
 Release run
 ===========
 
-``signoff run signoff/mvr.toml --release --out build/signoff/release -j 8``
-ran on the build that ``make signoff`` had made in the clean clone of
-``3933166`` (the clone was at ``6e0087c`` by then, which changes no input of
-the layout or of the sign-off configuration). It took 28 minutes, with CI
-running beside it for the first 17.
+``signoff run signoff/mvr.toml --release --out build/signoff/release`` ran
+on the build that ``make signoff`` had made in the clean clone of the
+closing layout, with the clone at ``582dea4``, which holds the
+``runs/signoff.csv`` of ``whole-1732fff`` and changes no input of the layout
+or of the sign-off configuration. It took 26 minutes, with CI running
+beside it for the first 15.
 
 ::
 
-   FAIL  rtl          5 of 6 items passed, 1414 s
-   FAIL  record       17 of 18 items passed, 0 s
-     fail wire_length_um 1.0321e+07, recorded as 1.0696e+07 (within 2.14e+05)
-   PASS  drc          3 of 3 items passed, 1583 s
+   PASS  rtl          7 of 7 items passed, 1242 s
+   PASS  drc          3 of 3 items passed, 1528 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
-   SIGNOFF FAIL mvr (not signed off): 28 passed; failed: rtl, record; not applicable: frozen, rebuilt, levels, faults
+           note: density was not checked
+   PASS  lvs          10 of 10 items passed, 1536 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mvr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The ``rtl`` failure is the one of the closing run (27 registers of lanes 0 to
-2, ``runs/signoff_closing.rst``). The ``record`` failure compares the run with
-the ``runs/signoff.csv`` of the clone, which still held the figures of the
-layout of ``a9d317b``; the committed file holds the closing layout's figures
-(``wire_length_um`` 1.03205e+07), so this item compared against a stale
-file and was not run again against the committed one.
-
-Every figure of the release run equals the closing run's, except the RTL
-simulation time (31.6 s against 28.7 s in the second whole run and 40.1 s in
-the first), so the README's figures stand as they are: setup +0.166 ns, hold
-+0.026 ns, 269.9 fF worst load, IR drop 0.102% and 0.105%, 165.7 mW, 127.53
+The release bars add the ``record`` check, which compared every main figure
+with the committed ``runs/signoff.csv`` and found them within 2% (slacks
+within 2% of the period). Every figure of the release run equals that of
+``whole-1732fff``: setup +0.314 ns, hold +0.019 ns, 165.6 mW, 127.53
 Mvectors/s, die 6.843 mm2 at aspect 1.500.
+
+The earlier release run on the layout of ``3933166`` failed ``rtl`` (27
+registers, ``runs/rtl_names.rst``) and ``record``, which had read a stale
+copy of the run table in its clone.
+
+The kit's extra DRC rules and the density rules were not run, as the command
+leaves them out for a release of over 10,000 cells. The SRAMs are black boxes
+in DRC and LVS.
