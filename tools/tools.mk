@@ -33,7 +33,8 @@ EQUIV_PAIRED ?=
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
 	python3 tools/eqcheck_job/run.py --netlist $(EQUIV_NETLIST) --hints $(EQUIV_HINTS) \
-		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S) $(if $(EQUIV_PAIRED),--paired)
+		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S) $(if $(EQUIV_PAIRED),--paired) \
+		$(if $(EQUIV_SOURCES),--sources $(EQUIV_SOURCES))
 
 # a later netlist of the flow against the synthesized one, register by register;
 # with the proof above it carries the routed netlist back to the RTL
@@ -43,3 +44,20 @@ EQUIV_GOLDEN ?= $(SYNTH_NETLIST)
 equiv-netlist: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
 	python3 tools/eqcheck_job/run.py --netlist $(EQUIV_NETLIST) --golden-netlist $(EQUIV_GOLDEN) \
 		--kit $(KIT_DIR) --work $(EQUIV_DIR) --wall $(EQUIV_WALL_S)
+
+# synthesis of the patched copy of the RTL that the residual ECO follows
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/mvr.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): build/eco/src.stamp $(filter-out rtl/%,$(SYNTH_INPUTS))
+	mkdir -p $(ECO_SYNTH_DIR)
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_RTL="$$(LC_ALL=C ls build/eco/src/rtl/*.sv)" \
+		$(SYNTH_EXE) --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
+include tools/eco_equiv.mk
