@@ -9,9 +9,11 @@ include mk/flow.mk
 include mk/picture.mk
 include mk/units.mk
 include mk/handoff.mk
+include mk/eco.mk
 include tools/bench.mk
 
 SIGNOFF := signoff run signoff/mvr.toml
+SIGNOFF_RESIDUAL := signoff run signoff/mvr_residual.toml
 
 .PHONY: all unit bench
 all: synth
@@ -49,11 +51,18 @@ ci-equiv:
 ci-early:
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early
 
-# sign-off of the whole block from a clean checkout: every stage, the command and the own checks;
-# SIGNOFF_ARGS passes --record or --release to the command
+# sign-off of the whole block from a clean checkout: every stage, the command and the own checks,
+# for the released layout and then for the residual ECO on it; SIGNOFF_ARGS passes --record or
+# --release to the command
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: final
+.PHONY: signoff signoff-released signoff-residual
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-released || status=1; \
+	$(MAKE) --no-print-directory signoff-residual || status=1; \
+	exit $$status
+
+signoff-released: final
 	status=0; \
 	$(MAKE) --no-print-directory flow-reports || status=1; \
 	$(MAKE) --no-print-directory flow-route-checks || status=1; \
@@ -63,4 +72,12 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff-residual: final
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory residual-eco
+	status=0; \
+	$(MAKE) --no-print-directory residual-checks || status=1; \
+	$(SIGNOFF_RESIDUAL) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
