@@ -800,7 +800,14 @@ Budgets
      - the hold-buffer area count after repair
      - 0.90%
 
-The synthesis figure is taken before scan insertion. The timing figures
+The synthesis figure is taken before scan insertion. The sign-off limits
+give a planned size of 210,000 cells, twice the budget above, on purpose.
+That figure is the reference of the sign-off size check, which allows 1.5
+times it, and synthesis settings alone move the count by up to a half. It
+does not restate the budget, which the project measures itself (107,260
+cells in the synthesis of ``9865fd1``).
+
+The timing figures
 come from the sign-off timing of the routed layout with its extracted
 parasitics. The flow's placement report gives the worst slack of all paths
 with ideal clocks, not of the row loop alone, so the loop's placed slack is
