@@ -432,6 +432,104 @@ their chain's clock (section Clocks). Worst slack in shift mode,
 
 Every scan port meets its budget at every corner.
 
+Scan enable
+-----------
+
+Both modes hold ``scan_en`` constant by case analysis (0 in ``func`` and 1 in
+``shift``), so the sign-off timing does not cover the network behind it. That
+network is a tree of 3,358 buffers from the pin to the scan enable of every
+scan flop, the test enable (``SCE``) of every clock gate and the select of the
+reset bypass (section Reset). ``make scan-enable-report`` times it on its own
+at the slow corner. It releases ``scan_en``, gives it an input delay of 0.0 ns
+from the mean arrival of each clock, as the port budgets count, and judges
+every load against its own clock. The figures below come from that target on
+the final DEF of ``9865fd1`` and the flow's extraction of it, the layout that
+``whole-1732fff`` signed off.
+Arrivals count from the change at the pin and include the delay of the
+driving cell that the constraints assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loads
+     - Pins
+     - Latest arrival (ns)
+     - Instance
+   * - scan enable of the scan flops
+     - 15,845
+     - 4.915
+     - ``u_lane_1.u_window.captured[1][9]$_DFF_P_``
+   * - test enable of the clock gates
+     - 89
+     - 4.769
+     - ``u_lane_1.u_control.u_snapshot_gate.u_cell``
+   * - select of the reset bypass
+     - 1
+     - 3.885
+     - ``_1220_``
+
+A capture edge takes the new value of ``scan_en`` only if it has settled at
+every load by the setup time of that pin. Counted back from a capture edge at
+the mean clock arrival, the test controller must therefore settle ``scan_en``
+at its pin ahead of the edge by the arrival, plus the setup time, plus the
+clock offset, plus the setup uncertainty of the ``func`` mode. The clock offset
+is the late clock arrival at the register that the port budgets refer to, less
+the early clock arrival at the capture pin. The worst pin of each group at the
+slow corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loads
+     - Clock
+     - Arrival
+     - Setup
+     - Clock offset
+     - Uncertainty
+     - Settle before the edge
+   * - scan flops
+     - ``clk_core``
+     - 4.759
+     - 0.489
+     - 0.344
+     - 0.231
+     - 5.823
+   * - scan flops
+     - ``clk_fabric``
+     - 4.452
+     - 0.376
+     - 0.140
+     - 0.150
+     - 5.118
+   * - clock gates
+     - ``clk_core``
+     - 4.507
+     - 0.387
+     - 1.537
+     - 0.231
+     - 6.662
+   * - reset pins of the core flops, through the reset bypass
+     - ``clk_core``
+     - 9.189
+     - 0.240 (recovery)
+     - 0.300
+     - 0.231
+     - 9.960
+
+The clock gates take their clock near the root of the tree, 1.537 ns ahead of
+the reference register, so they need ``scan_en`` earliest. At the functional
+periods ``scan_en`` settles within one ``clk_core`` cycle before a capture
+edge (6.662 of 7.692 ns) but not within one ``clk_fabric`` cycle (5.118 of
+5.000 ns), so for a capture of chain 15 at 200 MHz ``scan_en`` must change at
+least two ``clk_fabric`` cycles before the capture edge. When ``scan_en``
+falls, the reset bypass hands the core reset from ``rst_core_n`` to the
+synchronizer. Where the two differ, the reset pins of the core flops change up
+to 9.189 ns later and need 9.960 ns before a ``clk_core`` edge, which is more
+than one functional cycle. With the shift period of 40 ns and its uncertainty
+of 1.200 ns, the same pins need 6.792, 6.168, 7.631 and 10.929 ns, all within
+one cycle. Only the latest arrival is reported, so hold at these pins after a
+change of ``scan_en`` is not judged.
+
 Power
 -----
 
@@ -538,6 +636,48 @@ netlist and the SPEF of its own corner. Units are ns and pF. The block uses
 only the yield-approved subset of the SG13G2 core library, and the own cell
 check of ``whole-1732fff`` finds no other cell in its netlist, routed
 database or GDS.
+
+Spare cells
+-----------
+
+The released layout contains no spare cells. Every instance of its DEF
+either comes from the synthesized netlist or was added by the flow, and every
+instance other than fill cells and antenna diodes drives a net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Count
+   * - from the synthesized netlist, the SRAMs included
+     - 99,154
+   * - logic cells added at the clock tree stage in place of synthesized ones
+       (``remap*``)
+     - 359
+   * - buffers and inverters added by the flow (clock trees, ``scan_en``
+       tree, port buffers, repair and hold buffers)
+     - 25,672
+   * - tie cells
+     - 4,933
+   * - antenna diodes
+     - 241
+   * - fill cells
+     - 538,974
+   * - total
+     - 669,333
+
+No instance name marks a spare cell. The count was made on the final DEF of
+``whole-1732fff`` against the synthesized netlist, by instance name and by
+the connection of every output pin.
+
+A metal-only change can therefore only reconnect pins of cells that are
+already placed, and use nets that already exist, such as a copy of a signal
+behind a buffer of the repair trees or the output of a tie cell. The residual
+ECO is such a change. A change that needs a new gate, an inverter where no
+inverted copy exists, or a hold buffer needs a base-layer change. The new
+cells are then placed in free sites, which the fill cells now hold
+(1.90 mm2), and new masks are made for the front-end layers as well as for the
+metal and via layers that change.
 
 What the chip provides
 ----------------------

@@ -129,7 +129,7 @@ FLOW_SCRIPT = FLOW_PLATFORM=$(PLATFORM_COPY) openroad -exit -no_init -no_splash
 FLOW_CORNERS := slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
 corner_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(2).lib
 
-.PHONY: flow-reports flow-route-checks scan-hop-skew
+.PHONY: flow-reports flow-route-checks scan-hop-skew scan-enable-report
 flow-reports:
 	status=0; \
 	FLOW_START_DEF=$(FLOW_RESULTS)/2_floorplan.def FLOW_DEF=$(ECO_RESULTS)/6_final.def \
@@ -139,6 +139,17 @@ flow-reports:
 		CLOCK_CORNER=$${pair%%:*} CLOCK_LIBS="$(call corner_libs,$${pair%%:*},$${pair##*:})" \
 		FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_SDC=$(FLOW_SDC) \
 			$(FLOW_SCRIPT) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# both modes hold scan_en constant, so its own network is timed here, released, at the slow corner:
+# its arrival at every scan and test enable, and how long before a capture edge it must settle
+scan-enable-report:
+	status=0; \
+	for sdc in constraints/mvr_shift.sdc constraints/mvr_func.sdc; do \
+		SCAN_ENABLE_LIBS="$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)" \
+		FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_SDC=$$sdc \
+			$(FLOW_SCRIPT) scripts/scan_enable_arrival.tcl || status=1; \
 	done; \
 	exit $$status
 
