@@ -57,11 +57,25 @@ proc pin_distance { a b } {
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
 }
 
-# the nearest pin of any copy of the source register's output
+proc load_count { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# The nearest pin of any copy of the source register's output whose driver can take one more
+# load within the library's fanout limit.
 proc nearest_copy { sink source } {
   set best ""
   set best_distance ""
   foreach net [signal_copies [[$source findITerm Q] getNet]] {
+    if { [load_count $net] + [dict get $::added $net] >= $::env(ECO_MAX_FANOUT) } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set distance [pin_distance $sink $iterm]
       if { $best_distance == "" || $distance < $best_distance } {
@@ -75,6 +89,7 @@ proc nearest_copy { sink source } {
 
 # residual registers and their sum bits, by name
 set edits {}
+set ::added [dict create]
 foreach inst [$block getInsts] {
   if { ![regexp {^(.+)\.u_datapath\.out_residual\\\[(\d+)\\\]\$_DFF_P_$} [$inst getName] -> lane bit] } {
     continue
@@ -86,7 +101,16 @@ foreach inst [$block getInsts] {
   }
   set sink [$inst findITerm D]
   set old [$sink getNet]
+  foreach net [signal_copies [[$source findITerm Q] getNet]] {
+    if { ![dict exists $::added $net] } {
+      dict set ::added $net 0
+    }
+  }
   lassign [nearest_copy $sink $source] new distance
+  if { $new == "" } {
+    utl::error FLW 837 "no copy of [$source getName] can drive [$inst getName]"
+  }
+  dict incr ::added $new
   lappend edits [list $inst $sink $old $new $source $distance]
 }
 if { [llength $edits] != $::env(ECO_REGISTERS) } {
@@ -96,12 +120,7 @@ if { [llength $edits] != $::env(ECO_REGISTERS) } {
 # every old input net must feed the register alone, so that nothing else loses its signal
 foreach edit $edits {
   lassign $edit inst sink old
-  set loads 0
-  foreach iterm [$old getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    }
-  }
+  set loads [load_count $old]
   if { $loads != 1 } {
     utl::error FLW 833 "[$old getName] at [$inst getName] has $loads loads"
   }

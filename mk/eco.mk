@@ -35,6 +35,8 @@ RESIDUAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(RESIDUAL_VARIANT)
 RESIDUAL_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(RESIDUAL_VARIANT)
 RESIDUAL_DIR := build/eco/final
 RESIDUAL_REGISTERS := 64
+# the fanout limit of the cell library, which sign-off holds every driver to
+RESIDUAL_MAX_FANOUT := 8
 ORFS_RESIDUAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(RESIDUAL_VARIANT) NUM_CORES=$(FLOW_CORES) \
@@ -47,7 +49,7 @@ residual-eco: $(FINAL_DIR)/mvr.odb
 	mkdir -p $(RESIDUAL_RESULTS) $(RESIDUAL_REPORTS)
 	PLATFORM_DIR=$(abspath $(PLATFORM_COPY)) MVR_ROOT=$(CURDIR) ECO_THREADS=$(FLOW_CORES) \
 	ECO_INPUT_DB=$(FINAL_DIR)/mvr.odb ECO_OUTPUT_DB=$(RESIDUAL_RESULTS)/6_1_fill.odb \
-	ECO_REPORTS=$(RESIDUAL_REPORTS) ECO_REGISTERS=$(RESIDUAL_REGISTERS) \
+	ECO_REPORTS=$(RESIDUAL_REPORTS) ECO_REGISTERS=$(RESIDUAL_REGISTERS) ECO_MAX_FANOUT=$(RESIDUAL_MAX_FANOUT) \
 	MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 		$(OPENROAD_EXE) -exit flow/eco_residual.tcl > $(RESIDUAL_REPORTS)/eco.log 2>&1 \
 		|| { tail -20 $(RESIDUAL_REPORTS)/eco.log; exit 1; }
