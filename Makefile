@@ -27,7 +27,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # continuous integration
-.PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early
+.PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-eco
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
@@ -50,6 +50,17 @@ ci-equiv:
 
 ci-early:
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/ci-early
+
+# the residual ECO: the patched copy's unit tests and bench, its synthesis, the metal-only stage on
+# the released layout, and the proof that nothing but the residual registers' inputs moved
+ci-eco:
+	status=0; \
+	$(MAKE) --no-print-directory eco-unit || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	$(MAKE) --no-print-directory eco-synth || status=1; \
+	$(MAKE) --no-print-directory residual-eco || status=1; \
+	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	exit $$status
 
 # sign-off of the whole block from a clean checkout: every stage, the command and the own checks,
 # for the released layout and then for the residual ECO on it; SIGNOFF_ARGS passes --record or
