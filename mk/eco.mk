@@ -57,14 +57,7 @@ residual-eco: $(FINAL_DIR)/mvr.odb
 	cp $(FINAL_DIR)/mvr.sdc $(RESIDUAL_RESULTS)/6_1_fill.sdc
 	cp $(FINAL_DIR)/mvr.sdc $(RESIDUAL_RESULTS)/6_final.sdc
 	$(ORFS_RESIDUAL) do-6_report do-gds
-	mkdir -p $(RESIDUAL_DIR)
-	cp $(RESIDUAL_RESULTS)/6_final.odb $(RESIDUAL_DIR)/mvr.odb
-	cp $(RESIDUAL_RESULTS)/6_final.sdc $(RESIDUAL_DIR)/mvr.sdc
-	cp $(RESIDUAL_RESULTS)/6_final.def $(RESIDUAL_DIR)/mvr.def
-	cp $(RESIDUAL_RESULTS)/6_final.gds $(RESIDUAL_DIR)/mvr.gds
-	python3 scripts/gds_fixed_dates.py $(RESIDUAL_DIR)/mvr.gds
-	cp $(RESIDUAL_RESULTS)/6_final.v $(RESIDUAL_DIR)/mvr.v
-	cp $(FINAL_DIR)/chains.txt $(RESIDUAL_DIR)/chains.txt
+	$(call copy_final,$(RESIDUAL_RESULTS),$(RESIDUAL_DIR),$(FINAL_DIR)/chains.txt)
 
 # the project's own checks of the ECO layout, as for the released one
 RESIDUAL_CHECK_VARS = ECO_RESULTS=$(RESIDUAL_RESULTS) ECO_REPORTS=$(RESIDUAL_REPORTS)

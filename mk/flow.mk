@@ -89,6 +89,13 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	MVR_CHAINS=$(abspath $(FLOW_CHAINS))
 
 FINAL_DIR := build/flow/final
+
+# a finished variant's database, DEF, stream, netlist, constraints and chain list, copied into
+# one folder for sign-off and the hand-off
+copy_final = mkdir -p $(2) && \
+	for suffix in odb sdc def gds v; do cp $(1)/6_final.$$suffix $(2)/mvr.$$suffix || exit 1; done && \
+	python3 scripts/gds_fixed_dates.py $(2)/mvr.gds && \
+	cp $(3) $(2)/chains.txt
 final: $(FLOW_INPUTS)
 	$(ORFS) finish
 	$(call write_defs,$(FLOW_DEFS_place))
@@ -106,14 +113,7 @@ final: $(FLOW_INPUTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
-	mkdir -p $(FINAL_DIR)
-	cp $(ECO_RESULTS)/6_final.odb $(FINAL_DIR)/mvr.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_DIR)/mvr.sdc
-	cp $(ECO_RESULTS)/6_final.def $(FINAL_DIR)/mvr.def
-	cp $(ECO_RESULTS)/6_final.gds $(FINAL_DIR)/mvr.gds
-	python3 scripts/gds_fixed_dates.py $(FINAL_DIR)/mvr.gds
-	cp $(ECO_RESULTS)/6_final.v $(FINAL_DIR)/mvr.v
-	cp $(FLOW_CHAINS) $(FINAL_DIR)/chains.txt
+	$(call copy_final,$(ECO_RESULTS),$(FINAL_DIR),$(FLOW_CHAINS))
 
 FLOW_CHECK = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_CHAINS=$(FLOW_CHAINS) FLOW_CONFIG=flow/config.mk \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
