@@ -20,9 +20,12 @@ $(ECO_SOURCE).stamp: $(ECO_PATCHES) $(ECO_SOURCE_FILES) scripts/eco_design.py
 .PHONY: eco-source eco-unit eco-bench
 eco-source: $(ECO_SOURCE).stamp
 
-# the model's and units' tests of the patched copy
+# the patched model's tests with its golden cases, and the lane datapath's bench on the patched
+# RTL and vectors; the other unit tests read nothing that the patches change
 eco-unit: $(ECO_SOURCE).stamp
-	cd $(ECO_SOURCE) && python3 -m pytest -q tests
+	cd $(ECO_SOURCE) && python3 -m pytest -q tests/test_model.py
+	cd $(ECO_SOURCE) && $(MAKE) --no-print-directory -f $(CURDIR)/mk/units.mk unit-datapath \
+		UNIT_DIR=$(abspath build/eco/unit)
 
 # lock, design description and the bench's runs on the patched copy
 eco-bench: $(ECO_SOURCE).stamp
