@@ -29,3 +29,4 @@ whole-3461423,3461423,synth of a411022 (107386 cells),final,0.166,0.000,0.026,,0
 whole-9865fd1,9865fd1,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"make signoff in a clean clone with record; the RTL check proves every item and fails only on the stale pending row mvr:rtl; 28 passed; electrical worst 268.8 fF; hold buffers 0.999%; IR 0.077/0.072%; 165.6 mW; placed WNS -1.10 ns",8
 whole-1732fff,1732fff,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"make signoff in the same clone after the row was removed, with record; SIGNOFF PASS, 29 passed; figures equal to whole-9865fd1; wrote runs/signoff.csv",8
 release-582dea4,582dea4,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"signoff run --release on the build of whole-1732fff in the same clone; SIGNOFF PASS, 30 passed with record against the committed runs/signoff.csv",8
+whole-0445953,0445953,synth of 9865fd1 (107260 cells); ECO copy 107191 cells,final,0.314,0.000,0.019,,0,2095148,"make signoff with record in a clean clone, both levels; released layout byte-identical to closure; SIGNOFF PASS mvr 29 passed; residual ECO 64 registers, 128 nets rerouted, 0 cells changed, own checks pass; SIGNOFF PASS mvr_residual 30 passed; 165.5 mW; IR 0.077/0.072%; wrote mvr_residual rows of runs/signoff.csv",8

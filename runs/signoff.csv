@@ -15,3 +15,19 @@ mvr,setup_slack_ns,0.314105
 mvr,synth_cells,107260
 mvr,timed_endpoints,67826
 mvr,wire_length_um,1.03522e+07
+mvr_residual,bench_cycles,501077
+mvr_residual,bench_mvectors_per_s,127.53
+mvr_residual,cell_area_um2,2.09515e+06
+mvr_residual,core_area_um2,6.72752e+06
+mvr_residual,die_area_um2,6.84278e+06
+mvr_residual,die_aspect,1.50021
+mvr_residual,excepted_endpoints,6
+mvr_residual,exceptions,5
+mvr_residual,hold_slack_ns,0.019201
+mvr_residual,max_delays_ns,3
+mvr_residual,period_ns,7.692
+mvr_residual,power_mw,165.534
+mvr_residual,setup_slack_ns,0.314022
+mvr_residual,synth_cells,107191
+mvr_residual,timed_endpoints,67826
+mvr_residual,wire_length_um,1.03542e+07
