@@ -679,6 +679,49 @@ cells are then placed in free sites, which the fill cells now hold
 (1.90 mm2), and new masks are made for the front-end layers as well as for the
 metal and via layers that change.
 
+Residual ECO
+------------
+
+Release 1.2 is release 1.1 with one metal-only change. Bits 31:16 of each
+record now carry the sum of absolute displaced frame differences divided by
+four and rounded down, 0 to 36,720, where release 1.1 carried the sum itself
+limited to 65,535. One unit is 1/16 of a grey level of summed error. The
+interpolator's weighting must use the new scale, and no record reaches
+65,535 any more. Vectors, the record format, ports, clocks and port budgets
+are unchanged (Residual ECO run record).
+
+Every cell keeps its master and place, and only Metal1 to Metal5 and their
+vias change, at 128 nets. The ECO layout was signed off in ``whole-0445953``.
+Its views were built by ``make handoff HANDOFF_FINAL=build/eco/final`` with
+the parasitics of a sign-off timing run on the same layout, which equal those
+of ``whole-0445953`` but for the date line, and read back by
+``make handoff-check`` (no failed item). Compared with the views of
+release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - ``mvr.gds``, ``mvr.def``, ``mvr.odb``
+     - new wiring of the 64 residual register inputs
+   * - ``mvr.v``, ``mvr.pg.v``
+     - 64 register inputs on other nets, no instance added or removed
+   * - ``mvr_<corner>.spef``
+     - the 128 changed nets and the coupling beside them
+   * - ``mvr_<corner>.lib``
+     - arcs of ``scan_out[3]`` up to 6.5 ps at the slow corner, one
+       constraint table of ``clk_core`` 31 ps at the fast corner, every other
+       arc within 2 ps
+   * - ``mvr_<mode>_<corner>.sdc``
+     - at the fast corner another ``clk_core`` register at the same mean
+       arrival (0.970 ns) is the reference pin, the delays are unchanged
+   * - ``mvr.lef``, ``pass_pin_order.txt``
+     - none
+
+The worst slacks of both modes at every corner are those of release 1.1,
+through the models as well as flat.
+
 What the chip provides
 ----------------------
 

@@ -324,3 +324,21 @@ through LVS. The shift mode has no timing model. The SDC's units are those of
 the libraries (ns, pF) and are not stated in the file. The flat timing used
 the platform's SRAM Liberty, whose read-data capacitance limit sign-off
 mends in its own copy, so capacitance limits were not compared.
+
+Residual ECO
+------------
+
+For release 1.2 the same two targets ran on the ECO layout in the working
+tree, whose files equal those of ``whole-0445953`` byte for byte::
+
+   make handoff HANDOFF_FINAL=build/eco/final \
+       HANDOFF_PARASITICS=build/signoff/eco-timing/parasitics HANDOFF_DIR=build/handoff-residual
+   make handoff-check HANDOFF_DIR=build/handoff-residual
+
+The parasitics come from ``signoff run signoff/mvr_residual.toml --only
+timing`` on that layout, and differ from those of ``whole-0445953`` only in
+their date line. Both targets passed with no failed item, models within 2.7 ps of the
+block at every port and corner, and flat timing of the hand-off netlist, SDC
+and SPEF equal to sign-off's worst slacks within 0.1 ps in both modes. The
+Integration notes (section Residual ECO) list what changed against the views
+of release 1.1.
