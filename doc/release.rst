@@ -1,5 +1,5 @@
-Release 1.1
-===========
+Releases
+========
 
 ``mvr`` is the pel-recursive motion vector refiner of a 1080p frame-rate
 converter, one flat hard block on IHP SG13G2 with fifteen 512 x 64 SRAMs,
@@ -7,6 +7,41 @@ built only from the yield-approved subset of the core cell library. Four
 update lanes retire 127.53 Mvectors/s at 130 MHz on ``clk_core``, and a
 two-stage pass-through carries the interpolator's read-return bus and credit
 return across the block on ``clk_fabric`` at 200 MHz.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the residual ECO, a metal-only change of the
+released database. Each record's residual is now the sum of absolute
+displaced frame differences divided by four and rounded down (bits 17:2 of
+the sum, 0 to 36,720, one unit 1/16 of a grey level of summed error), where
+release 1.1 gave the sum limited to 65,535. Vectors, record format, ports,
+clocks and budgets are unchanged. Every cell keeps its master and place, and
+only Metal1 to Metal5 and Via1 to Via4 change, at 128 nets
+(``runs/eco_residual.rst``).
+
+Release 1.2 is built from commit ``0445953``: the released layout of
+``9865fd1``, rebuilt byte for byte, and the ECO stage on it. ``make signoff``
+rebuilt both from a clean checkout, every own check passed on both layouts,
+and the sign-off command printed ``SIGNOFF PASS`` at ``mvr`` (29 checks) and
+at ``mvr_residual`` (30 checks, the frozen check among them: no cell added,
+removed, moved or resized, 128 nets rerouted). Release 1.2 is therefore
+**signed off**. The runs with the release bars on the same build passed at both levels as well, with 31 and 30 checks, the comparison with the committed run table among them (``runs/release.rst``). The setup and hold slacks, electrical
+figures and port timing are those of release 1.1, static IR drop is 0.077%
+and power 165.5 mW.
+
+Open items of release 1.2 are ``placed_wns`` and ``rtl_paired_proof``, as in
+release 1.1. ``planned_cells`` is closed: the plan now says that the locked
+cell figure is the size check's reference, set at twice the budget on
+purpose.
+
+The views of release 1.2 are those of release 1.1 written from the ECO
+layout, ``build/eco/final``, with the sign-off parasitics of that layout
+(``make handoff HANDOFF_FINAL=build/eco/final``). The Integration notes
+(section Residual ECO) say which of them change and by how much.
+
+Release 1.1
+-----------
 
 Release 1.1 is built from commit ``9865fd1``, whose layout no later commit
 changes. ``make signoff`` rebuilt it from a clean checkout and the whole
@@ -22,7 +57,7 @@ RTL. Release 1.1 changes only the declaration of those flags, which gives a
 new synthesis and layout with the same function and ports.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database and the parasitics of the sign-off run. The Integration notes
@@ -49,7 +84,7 @@ database and the parasitics of the sign-off run. The Integration notes
      - ``pass_pin_order.txt``
 
 Targets
--------
+~~~~~~~
 
 Every numeric target of the specification is met on the release layout
 except the slack at placement, which is a planning figure. Setup is +0.314 ns
@@ -61,7 +96,7 @@ check passes, and no off-list cell stands in the netlist, the routed database
 or the GDS. The figures and their runs are in the README.
 
 Open items
-----------
+~~~~~~~~~~
 
 These are the project's own items. None of them is a sign-off check.
 

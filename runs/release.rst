@@ -1,5 +1,43 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.2
+-----------
+
+Both levels were run with the release bars on the build of
+``whole-0445953``, in its clean clone, one after the other and alone on the
+machine, with the clone's ``runs/signoff.csv`` equal to the committed one.
+A first release run of ``mvr``, started while the ECO's sign-off still ran,
+was killed by the machine's memory limit after 20 minutes and is not counted.
+
+::
+
+   signoff run signoff/mvr_residual.toml --release --out build/signoff/release-residual
+
+   PASS  frozen       10 of 10 items passed, 695 s
+   PASS  rtl          7 of 7 items passed, 1568 s
+   PASS  drc          3 of 3 items passed, 1801 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          10 of 10 items passed, 1856 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mvr_residual: 31 passed; not applicable: rebuilt, levels, faults
+
+::
+
+   signoff run signoff/mvr.toml --release --out build/signoff/release
+
+   PASS  rtl          7 of 7 items passed, 1314 s
+   PASS  drc          3 of 3 items passed, 1521 s
+   PASS  lvs          10 of 10 items passed, 1549 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mvr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The two release runs took 31 and 29 minutes. Every figure of both equals
+that of ``whole-0445953``, and the record check found every main figure of
+each level within its bar of the committed ``runs/signoff.csv``.
+
+Release 1.1
+-----------
 
 ``signoff run signoff/mvr.toml --release --out build/signoff/release`` ran
 on the build that ``make signoff`` had made in the clean clone of the

@@ -30,3 +30,6 @@ whole-9865fd1,9865fd1,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0
 whole-1732fff,1732fff,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"make signoff in the same clone after the row was removed, with record; SIGNOFF PASS, 29 passed; figures equal to whole-9865fd1; wrote runs/signoff.csv",8
 release-582dea4,582dea4,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"signoff run --release on the build of whole-1732fff in the same clone; SIGNOFF PASS, 30 passed with record against the committed runs/signoff.csv",8
 whole-0445953,0445953,synth of 9865fd1 (107260 cells); ECO copy 107191 cells,final,0.314,0.000,0.019,,0,2095148,"make signoff with record in a clean clone, both levels; released layout byte-identical to closure; SIGNOFF PASS mvr 29 passed; residual ECO 64 registers, 128 nets rerouted, 0 cells changed, own checks pass; SIGNOFF PASS mvr_residual 30 passed; 165.5 mW; IR 0.077/0.072%; wrote mvr_residual rows of runs/signoff.csv",8
+release-mvr-killed,0445953,synth of 9865fd1 (107260 cells),final,,,,,,,"signoff run --release of mvr started beside the residual sign-off; killed by the memory limit after 20 minutes with every judged check passing; not counted",8
+release-residual-0445953,0445953,ECO copy 107191 cells,final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr_residual on the build of whole-0445953; SIGNOFF PASS, 31 passed with record and frozen; figures equal to whole-0445953",8
+release-mvr-0445953,0445953,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr on the same build, run alone; SIGNOFF PASS, 30 passed with record; figures equal to whole-0445953",8
