@@ -204,6 +204,10 @@ Configuration beat
      - pair number
      - any
      -
+   * - 31:30
+     - pass number, read at ``LANES`` below 4 only
+     - 0 to the frame's last pass
+     - the copy is dropped by the pairing rule
    * - 39:32
      - gain ``g``, unsigned
      - any
@@ -290,9 +294,17 @@ At ``LANES`` below 4, a frame pair is sent ``ceil(ceil(W / 480) / LANES)``
 times, once for each pass, each time with its own configuration beat and a
 new pair number. Pass ``p`` processes stripes ``p * LANES`` to
 ``p * LANES + LANES - 1``, and lane ``l`` takes stripe ``p * LANES + l``.
-The ingest counts passes from the width of the first pass's configuration.
-Only frames that start count as passes, so a frame dropped by the pairing
-rule takes no pass, and a reset starts the count again at pass 0.
+At two lanes this is once up to ``W = 960`` and twice above.
+
+The configuration beat of each copy carries its pass number in bits 31:30,
+and the ingest takes the pass from there. It keeps no count of passes, so a
+core reset between or during passes, or a copy dropped by the pairing rule,
+never shifts the stripes of a later copy. A copy whose pass number is beyond
+the last pass of its width (any pass above 0 up to ``W = 960`` at two lanes,
+or 2 and 3 above it) is treated as a frame out of step. Its configuration
+beat and pixel beats are dropped, and the reference copy of the same pair
+number is then dropped by the next copy's pairing. At ``LANES = 4`` the
+bits are ignored.
 
 Reset
 -----

@@ -122,8 +122,6 @@ module mvr_ingest #(
   assign pair_ready = !ref_in_frame && !cur_in_frame && !frame_busy
                       && ref_head_valid && ref_head_first && cur_head_valid && cur_head_cfg;
   assign pair_distance = ref_head_pair - cur_head_data[29:28];
-  assign start = pair_ready && pair_distance == 2'd0;
-  assign drop_cur = pair_ready && (pair_distance == 2'd1 || pair_distance == 2'd2);
   assign drop_ref = pair_ready && pair_distance == 2'd3;
 
   // last beat of a line and last line of the frame, kept with the shadow copy
@@ -195,30 +193,36 @@ module mvr_ingest #(
   end
 
   // passes at fewer than four lanes
+  // The pass comes with each copy's configuration beat, since a counted pass
+  // would slip for good after a core reset or a dropped copy. A copy whose
+  // pass is beyond the frame's last is dropped like a frame out of step.
   if (LANES < 4) begin : g_passes
     logic [1:0] pass;
-    logic [1:0] passes;
-    logic [1:0] passes_now;
     logic [2:0] stripes;
+    logic [1:0] last_pass;
+    logic       pass_in_range;
 
+    assign pass = cur_head_data[31:30];
     assign stripes = (decoded_width > 11'd1440) ? 3'd4
                    : (decoded_width > 11'd960) ? 3'd3
                    : (decoded_width > 11'd480) ? 3'd2 : 3'd1;
-    assign passes_now = (pass != 2'd0) ? passes
-                      : (stripes > 3'(LANES)) ? 2'd2 : 2'd1;
+    assign last_pass = (stripes > 3'(LANES)) ? 2'd1 : 2'd0;
+    assign pass_in_range = pass <= last_pass;
+
+    assign start = pair_ready && pair_distance == 2'd0 && pass_in_range;
+    assign drop_cur = pair_ready && (pair_distance == 2'd1 || pair_distance == 2'd2
+                                     || (pair_distance == 2'd0 && !pass_in_range));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pass <= 2'd0;
-        passes <= 2'd1;
         frame_pass <= 2'd0;
       end else if (start) begin
         frame_pass <= pass;
-        passes <= passes_now;
-        pass <= (pass + 2'd1 >= passes_now) ? 2'd0 : pass + 2'd1;
       end
     end
   end else begin : g_one_pass
+    assign start = pair_ready && pair_distance == 2'd0;
+    assign drop_cur = pair_ready && (pair_distance == 2'd1 || pair_distance == 2'd2);
     assign frame_pass = 2'd0;
   end
 
