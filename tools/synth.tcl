@@ -38,7 +38,10 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across -min_size 200
 set_reset_inputs rst_core_n
-read_rtl -top mvr -parameter LANES=4 [setting SYNTH_RTL [lsort [glob rtl/*.sv]]]
+set top [setting SYNTH_TOP mvr]
+set parameters {}
+foreach parameter [setting SYNTH_PARAMETERS [expr {$top eq "mvr" ? "LANES=4" : ""}]] { lappend parameters -parameter $parameter }
+read_rtl -top $top {*}$parameters [setting SYNTH_RTL [lsort [glob rtl/*.sv]]]
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC constraints/mvr_func.sdc]
 
 # instantiated clock gates stay even where an enable is constant
@@ -54,7 +57,7 @@ synthesize -effort [setting SYNTH_EFFORT medium] -stages $out_dir/stages
 set_clock_uncertainty -setup 0.231 [get_clocks clk_core]
 
 # netlist and reports
-write_netlist -flat -paths $out_dir/mvr.v
+write_netlist -flat -paths $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
@@ -74,8 +77,9 @@ foreach clock [get_clocks *] {
 # cells by unit, named by the first level of the instance path
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
-    set slash [string first / $name]
-    set unit [expr {$slash < 0 ? "top" : [string range $name 0 $slash-1]}]
+    set unit_path [expr {[string match u_mvr.* $name] ? [string range $name 6 end] : $name}]
+    set slash [string first / $unit_path]
+    set unit [expr {$slash < 0 ? "top" : [string range $unit_path 0 $slash-1]}]
     if {![info exists cells($unit)]} {
         set cells($unit) 0
         set macros($unit) 0

@@ -61,3 +61,19 @@ $(ECO_SYNTH_NETLIST): build/eco/src.stamp $(filter-out rtl/%,$(SYNTH_INPUTS))
 	cat $(ECO_SYNTH_DIR)/summary.txt
 
 include tools/eco_equiv.mk
+
+# synthesis of the two-lane part, from the same patched copy as the residual ECO
+LANE2_SYNTH_DIR ?= build/mvr_2lane/synth
+LANE2_SYNTH_NETLIST := $(LANE2_SYNTH_DIR)/mvr_2lane.v
+
+.PHONY: synth-2lane
+synth-2lane: $(LANE2_SYNTH_NETLIST)
+
+$(LANE2_SYNTH_NETLIST): build/eco/src.stamp $(filter-out rtl/%,$(SYNTH_INPUTS))
+	mkdir -p $(LANE2_SYNTH_DIR)
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(LANE2_SYNTH_DIR) SYNTH_TOP=mvr_2lane \
+		SYNTH_RTL="$$(LC_ALL=C ls build/eco/src/rtl/*.sv)" \
+		$(SYNTH_EXE) --run-record $(LANE2_SYNTH_DIR)/run.json tools/synth.tcl > $(LANE2_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(LANE2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(LANE2_SYNTH_DIR)/synth.log
+	cat $(LANE2_SYNTH_DIR)/summary.txt
