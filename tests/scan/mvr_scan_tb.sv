@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef MVR_TOP
+`define MVR_TOP mvr
+`endif
+
 module mvr_scan_tb;
   `include "mvr_scan_chains.svh"
 
@@ -24,7 +28,7 @@ module mvr_scan_tb;
   wire [3:0] pass_w_credit;
 
   // functional inputs held still, the core reset inactive
-  mvr dut (
+  `MVR_TOP dut (
     .clk_core        (clk_core),
     .rst_core_n      (1'b1),
     .clk_fabric      (clk_fabric),
