@@ -47,6 +47,7 @@ python3 tests/scan/scan_chains.py --chains "$chains" --netlist "$netlist" \
   --out "$work/mvr_scan_chains.svh" || exit 1
 cat > "$work/scan.f" <<LIST
 +define+FUNCTIONAL
++define+MVR_TOP=${SCAN_TOP:-mvr}
 -nospecify
 --timescale 1ns/1ps
 +incdir+$work

@@ -11,6 +11,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--bench", nargs="*", help="bench files instead of design.json's")
     parser.add_argument("--rtl", help="folder holding a copy of the RTL files")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -23,6 +24,7 @@ def main():
     bench = args.bench if args.bench is not None else design["bench"]["files"]
 
     lines = ["+define+FUNCTIONAL", "-nospecify", "--timescale", "1ns/1ps"]
+    lines += [f"+define+{define}" for define in args.define]
     lines += [f"+incdir+{folder}" for folder in design.get("inc") or []]
     lines += rtl
     lines += [

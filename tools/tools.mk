@@ -77,3 +77,18 @@ $(LANE2_SYNTH_NETLIST): build/eco/src.stamp $(filter-out rtl/%,$(SYNTH_INPUTS))
 		|| { tail -30 $(LANE2_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(LANE2_SYNTH_DIR)/synth.log
 	cat $(LANE2_SYNTH_DIR)/summary.txt
+
+# the two-lane netlist against its RTL, then a later netlist of its flow against the synthesized one
+LANE2_SOURCES = $(sort $(wildcard build/eco/src/rtl/*.sv))
+
+.PHONY: equiv-2lane equiv-netlist-2lane
+equiv-2lane: $(LANE2_SYNTH_NETLIST)
+	python3 tools/eqcheck_job/run.py --top mvr_2lane --netlist $(LANE2_SYNTH_NETLIST) \
+		--hints $(LANE2_SYNTH_DIR)/stages --kit $(KIT_DIR) --work build/mvr_2lane/equiv \
+		--wall $(EQUIV_WALL_S) --sources $(LANE2_SOURCES)
+
+LANE2_EQUIV_NETLIST ?= build/mvr_2lane/final/mvr_2lane.v
+equiv-netlist-2lane: $(LANE2_SYNTH_NETLIST)
+	python3 tools/eqcheck_job/run.py --top mvr_2lane --netlist $(LANE2_EQUIV_NETLIST) \
+		--golden-netlist $(LANE2_SYNTH_NETLIST) --kit $(KIT_DIR) --work build/mvr_2lane/equiv-routed \
+		--wall $(EQUIV_WALL_S)

@@ -9,7 +9,9 @@ rtl=${2:-}
 design=${DESIGN_JSON:-design.json}
 mkdir -p "$work"
 
-python3 tools/sim_files.py --design "$design" ${rtl:+--rtl "$rtl"} --bench tb/mvr_xcheck_tb.sv \
+top=${XCHECK_TOP:-}
+python3 tools/sim_files.py --design "$design" ${rtl:+--rtl "$rtl"} ${top:+--define MVR_TOP=$top} \
+  --bench tb/mvr_xcheck_tb.sv \
   --out "$work/xcheck.f" || exit 1
 ${SIM:-poppy} sim -f "$work/xcheck.f" --top mvr_xcheck_tb --seed 1 > "$work/xcheck.log" 2>&1
 status=$?

@@ -29,19 +29,19 @@ REGISTER_TAG = re.compile(r"\$_[A-Z]*DFF[A-Z]*_[A-Z0-9]+_$")
 EXCEPTED_PORT = "excepted_d"
 
 
-def drop_output(text, port):
+def drop_output(text, port, top):
     """Turn an output port of the top into an inner wire, keeping its drivers."""
     declaration = re.compile(rf"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?{re.escape(port)}\s*;)", re.M)
     if len(declaration.findall(text)) != 1:
         raise SystemExit(f"the netlist does not declare output {port} exactly once")
     text = declaration.sub(r"\1wire\2", text)
-    header = re.compile(r"(module\s+mvr\s*\()(.*?)(\)\s*;)", re.S)
+    header = re.compile(rf"(module\s+{top}\s*\()(.*?)(\)\s*;)", re.S)
     match = header.search(text)
     if not match:
-        raise SystemExit("the netlist has no module mvr")
+        raise SystemExit(f"the netlist has no module {top}")
     ports = [name.strip() for name in match.group(2).split(",")]
     if port not in ports:
-        raise SystemExit(f"{port} is not in the port list of mvr")
+        raise SystemExit(f"{port} is not in the port list of {top}")
     kept = ", ".join(name for name in ports if name != port)
     return text[:match.start(2)] + kept + text[match.end(2):]
 
@@ -58,7 +58,7 @@ def flip_flops(libraries):
     return cells
 
 
-def cut_excepted(text, patterns, flops):
+def cut_excepted(text, patterns, flops, top):
     # eqcheck cannot leave out a compare point, so the D pin of each matched register is
     # moved to a new input in both netlists, and the register stays paired
     matchers = [re.compile(".*".join(map(re.escape, pattern.split("*")))) for pattern in patterns]
@@ -82,7 +82,7 @@ def cut_excepted(text, patterns, flops):
         text = text[:start] + net + text[end:]
 
     if registers:
-        header = re.compile(r"module\s+mvr\s*\((.*?)\)\s*;", re.S).search(text)
+        header = re.compile(rf"module\s+{top}\s*\((.*?)\)\s*;", re.S).search(text)
         declaration = f"\n input [{len(registers) - 1}:0] {EXCEPTED_PORT};"
         text = (text[:header.start(1)] + f"{EXCEPTED_PORT},\n    " + text[header.start(1):header.end()]
                 + declaration + text[header.end():])
@@ -92,6 +92,7 @@ def cut_excepted(text, patterns, flops):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--top", default="mvr")
     parser.add_argument("--golden-netlist", type=Path,
                         help="prove the netlist equal to this netlist, register by register, instead of to the RTL")
     parser.add_argument("--hints", type=Path, help="the --stages folder of the synthesis run")
@@ -130,7 +131,7 @@ def main():
         (work / stale).unlink(missing_ok=True)
     for library in libraries:
         shutil.copy(library.resolve(), inputs / library.name)
-    (inputs / "net.v").write_text(drop_output(options.netlist.read_text(), "scan_out"))
+    (inputs / "net.v").write_text(drop_output(options.netlist.read_text(), "scan_out", options.top))
     if options.hints:
         shutil.copytree(options.hints.resolve(), inputs / "stages")
     else:
@@ -139,16 +140,17 @@ def main():
     # a later netlist against an earlier one: both lose the scan outputs, and
     # registers keep their names, so they are paired one to one
     if options.golden_netlist:
-        (inputs / "ref.v").write_text(drop_output(options.golden_netlist.read_text(), "scan_out"))
+        (inputs / "ref.v").write_text(drop_output(options.golden_netlist.read_text(), "scan_out", options.top))
         note = except_registers(inputs, options, flip_flops(libraries)) if options.excepted else ""
-        job = (HERE / "netlist_job.yaml.in").read_text()
+        job = (HERE / "netlist_job.yaml.in").read_text().replace("'mvr'", f"'{options.top}'")
         job = job.replace("@LIBERTY@", ", ".join(f"'in/{library.name}'" for library in libraries))
         job = job.replace("@WALL@", str(options.wall)).replace("@THREADS@", str(options.threads))
         (work / "job.yaml").write_text(job)
         return prove(work, note)
 
     # reference from the RTL, without the scan outputs
-    reference = ["gatesyn", "ref", "--top", "mvr", "-G", "LANES=4", "--remove-port", "scan_out",
+    parameters = ["-G", "LANES=4"] if options.top == "mvr" else []
+    reference = ["gatesyn", "ref", "--top", options.top, *parameters, "--remove-port", "scan_out",
                  "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.found")]
     for library in libraries:
         reference += ["--lib", str(inputs / library.name)]
@@ -166,7 +168,7 @@ def main():
         print(f"the reference holds unknown values ({', '.join(sorted(findings & UNKNOWN_FINDINGS))}); "
               "the netlist must agree whatever they hold (see in/ref.found)")
 
-    job = (HERE / "job.yaml.in").read_text()
+    job = (HERE / "job.yaml.in").read_text().replace("'mvr'", f"'{options.top}'")
     job = job.replace("@LIBERTY@", ", ".join(f"'in/{library.name}'" for library in libraries))
     job = job.replace("@REGISTERS@", "registers: paired" if options.paired else "mode: settled")
     job = job.replace("@WALL@", str(options.wall)).replace("@THREADS@", str(options.threads))
@@ -177,7 +179,7 @@ def main():
 def except_registers(inputs, options, flops):
     found = {}
     for design in ("ref.v", "net.v"):
-        text, found[design] = cut_excepted((inputs / design).read_text(), options.excepted, flops)
+        text, found[design] = cut_excepted((inputs / design).read_text(), options.excepted, flops, options.top)
         if len(found[design]) != options.except_count:
             raise SystemExit(f"{' '.join(options.excepted)} matches {len(found[design])} registers in "
                              f"{design}, not {options.except_count}")
