@@ -81,3 +81,45 @@ residual-checks:
 		SCAN_CHAINS=$(RESIDUAL_DIR)/chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/tb/xcheck-eco DESIGN_JSON=$(ECO_DESIGN) || status=1; \
 	exit $$status
+
+# Setup and hold slack of the residual registers' inputs on the ECO layout and on the released one,
+# each with the parasitics of its own sign-off run, in every mode and at every corner
+RESIDUAL_SLACK_DIR ?= build/residual_slack
+RESIDUAL_SLACK_ECO ?= $(RESIDUAL_DIR)
+RESIDUAL_SLACK_ECO_PARASITICS ?= build/signoff/mvr_residual/parasitics
+RESIDUAL_SLACK_RELEASED ?= $(FINAL_DIR)
+RESIDUAL_SLACK_RELEASED_PARASITICS ?= build/signoff/mvr/parasitics
+RESIDUAL_SLACK_THREADS ?= 2
+# cell corner and SRAM corner, as sign-off pairs them (the SRAM's fast view is the kit's -55 C one)
+RESIDUAL_SLACK_CORNERS := slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
+RESIDUAL_SLACK_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+RESIDUAL_SLACK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_LEF) \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(RESIDUAL_SLACK_SRAM).lef
+
+# One corner to a session, because a session that holds several can time a fast view with slow delays.
+.PHONY: residual-slack
+residual-slack:
+	rm -rf $(RESIDUAL_SLACK_DIR)
+	mkdir -p $(RESIDUAL_SLACK_DIR)
+	status=0; \
+	for layout in eco released; do \
+		if [ $$layout = eco ]; then \
+			final=$(RESIDUAL_SLACK_ECO); parasitics=$(RESIDUAL_SLACK_ECO_PARASITICS); \
+		else \
+			final=$(RESIDUAL_SLACK_RELEASED); parasitics=$(RESIDUAL_SLACK_RELEASED_PARASITICS); \
+		fi; \
+		for pair in $(RESIDUAL_SLACK_CORNERS); do \
+			corner=$${pair%%:*}; \
+			for mode in func shift; do \
+				log=$(RESIDUAL_SLACK_DIR)/$${layout}_$${mode}_$$corner.log; \
+				RESIDUAL_LEFS="$(RESIDUAL_SLACK_LEFS)" RESIDUAL_DEF=$$final/mvr.def \
+				RESIDUAL_LIBS="$(KIT_DIR)/lib/sg13g2_stdcell_$$corner.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(RESIDUAL_SLACK_SRAM)_$${pair##*:}.lib" \
+				RESIDUAL_SPEF=$$parasitics/$$corner.spef RESIDUAL_SDC=constraints/mvr_$$mode.sdc \
+				RESIDUAL_REGISTERS=$(RESIDUAL_REGISTERS) \
+					$(OPEN_EXE) -exit -no_init -no_splash -threads $(RESIDUAL_SLACK_THREADS) scripts/residual_slack.tcl \
+					> $$log 2>&1 || { tail -3 $$log; echo "FAIL $$log"; status=1; continue; }; \
+				echo "$$layout $$mode $$corner $$(grep '^SLACK' $$log)"; \
+			done; \
+		done; \
+	done; \
+	exit $$status

@@ -135,22 +135,174 @@ them.
      - +0.019
      - +0.019
    * - shift, slow
-     - +27.330
-     - +27.330
+     - +27.326
+     - +27.326
      - +0.160
      - +0.160
+   * - shift, typical
+     - +27.896
+     - +27.896
+     - +0.076
+     - +0.076
    * - shift, fast
-     - +28.231
-     - +28.224
+     - +28.212
+     - +28.219
      - +0.019
      - +0.019
 
-Slacks are in ns, from ``whole-1732fff`` for the released layout and from
-``whole-0445953`` for the ECO layout (section Sign-off). Worst capacitance
+Slacks are in ns, from the sign-off of both layouts in ``whole-0445953``
+(section Sign-off). Worst capacitance
 stays at 268.8 fF of 300 and fanout at 8 of 8. Static drop moves from 0.0767%
 to 0.0770% on ``VDD`` and from 0.0723% to 0.0721% on ``VSS``, and power on
 the workload from 165.6 to 165.5 mW. Wire grows by 1,969 um (0.02%) and vias
 by 5.
+
+Slack of the new connections
+----------------------------
+
+The sign-off slack check reports only the worst paths, so the 64 residual
+register inputs were timed on their own with ``make residual-slack``. The
+target runs ``scripts/residual_slack.tcl`` once for each layout, mode and
+corner, with the layout's DEF, the restricted cell libraries, the SRAM view
+that sign-off pairs with the corner, the mode's constraints, 5% OCV and the
+recovery, removal and clock gating checks enabled. The parasitics are the
+sign-off extraction of run ``whole-0445953``, from its ``mvr`` level for the
+released layout and from its ``mvr_residual`` level for the ECO layout. The
+target was pointed at the build folder that run kept (``BUILD`` below)::
+
+   make residual-slack KIT_DIR=BUILD/kit \
+       RESIDUAL_SLACK_ECO=BUILD/eco/final RESIDUAL_SLACK_RELEASED=BUILD/flow/final \
+       RESIDUAL_SLACK_ECO_PARASITICS=BUILD/signoff/mvr_residual/parasitics \
+       RESIDUAL_SLACK_RELEASED_PARASITICS=BUILD/signoff/mvr/parasitics
+
+Without the variables it reads the build's own layouts and sign-off output.
+The 12 sessions took 9 min 44 s at two threads, about 1.7 GB each. The
+script fails unless it finds exactly 64 inputs (``D`` of every
+``u_datapath.out_residual[*]``), each with a constrained setup and hold path.
+It was seen to fail on the ECO DEF with the registers renamed (found 0 of
+64), on a constraint file without clocks (128 checks unconstrained) and on a
+missing SPEF.
+
+Every session gave the same overall worst setup and hold slack as sign-off
+reported for that level, mode and corner, to the 0.1 ps printed (for example
++0.3140 against +0.314022 ns setup at func, slow, and +0.0192 against
++0.019201 ns hold at func, fast). Each of the 1,536 endpoint slacks (64
+inputs, setup and hold, 12 sessions) also matches the slack that sign-off's
+timing check recorded for that endpoint within 0.05 ps, with the same
+startpoint. That comparison was made once by hand and is not kept as a
+script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, released
+     - Setup, ECO
+     - Hold, released
+     - Hold, ECO
+   * - func, slow
+     - +4.035
+     - +5.022
+     - +0.978
+     - +0.649
+   * - func, typical
+     - +5.355
+     - +5.901
+     - +0.568
+     - +0.380
+   * - func, fast
+     - +6.089
+     - +6.405
+     - +0.347
+     - +0.225
+   * - shift, slow
+     - +35.374
+     - +36.361
+     - +0.978
+     - +0.649
+   * - shift, typical
+     - +36.694
+     - +37.240
+     - +0.568
+     - +0.380
+   * - shift, fast
+     - +37.428
+     - +37.744
+     - +0.347
+     - +0.225
+
+Slacks are in ns, the worst over the 64 inputs. Shift mode differs only by
+its 40 ns period and 1.2 ns setup uncertainty, since the data inputs see the
+same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (func, ECO)
+     - Register
+     - Startpoint
+     - Slack
+   * - setup, slow
+     - ``u_lane_0.u_datapath.out_residual[11]``
+     - ``u_lane_0.u_datapath.u_dot.sum[13]``
+     - +5.022
+   * - setup, slow
+     - ``g_lane_2.u_lane_2.u_datapath.out_residual[7]``
+     - ``g_lane_2.u_lane_2.u_datapath.u_dot.sum[9]``
+     - +5.042
+   * - setup, slow
+     - ``u_lane_1.u_datapath.out_residual[13]``
+     - ``u_lane_1.u_datapath.u_dot.sum[15]``
+     - +5.054
+   * - setup, slow
+     - ``u_lane_1.u_datapath.out_residual[15]``
+     - ``u_lane_1.u_datapath.u_dot.sum[17]``
+     - +5.145
+   * - setup, slow
+     - ``u_lane_0.u_datapath.out_residual[5]``
+     - ``u_lane_0.u_datapath.u_dot.sum[7]``
+     - +5.154
+   * - hold, fast
+     - ``u_lane_0.u_datapath.out_residual[0]``
+     - ``u_lane_0.u_datapath.u_dot.sum[2]``
+     - +0.225
+   * - hold, fast
+     - ``g_lane_3.u_lane_3.u_datapath.out_residual[1]``
+     - ``g_lane_3.u_lane_3.u_datapath.u_dot.sum[3]``
+     - +0.316
+   * - hold, fast
+     - ``g_lane_2.u_lane_2.u_datapath.out_residual[1]``
+     - ``g_lane_2.u_lane_2.u_datapath.u_dot.sum[3]``
+     - +0.320
+   * - hold, fast
+     - ``g_lane_3.u_lane_3.u_datapath.out_residual[2]``
+     - ``g_lane_3.u_lane_3.u_datapath.u_dot.sum[4]``
+     - +0.328
+   * - hold, fast
+     - ``g_lane_3.u_lane_3.u_datapath.out_residual[7]``
+     - ``g_lane_3.u_lane_3.u_datapath.u_dot.sum[9]``
+     - +0.332
+
+Setup is set by the buffers that timing repair put on each sum bit's way to
+the step logic, which the new branch leaves from. On the worst input three of
+them take 1.58 ns of the 1.95 ns from the clock pin of ``sum[13]``, and the
+bridge adds 3 ps::
+
+   0.369    2.816 ^ u_lane_0.u_datapath.u_dot.sum[13]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   0.325    3.142 ^ load_slew37675/X (sg13g2_buf_4)
+   0.698    3.840 ^ load_slew42662/X (sg13g2_buf_2)
+   0.554    4.394 ^ rebuffer24166/X (sg13g2_buf_1)
+   0.003    4.397 ^ u_lane_0.u_datapath.out_residual[11]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+Every corner gains 0.3 to 1.0 ns of setup, because the released worst paths
+ran from ``sum[17]`` through the limit gates. Hold is set by the one register
+that takes a ``sum`` register's own output (lane 0, bit 0, 4.3 um from
+``sum[2]``), with no cell between the two flops. Its +0.225 ns at the fast
+corner is 0.123 ns below the released worst of these inputs and still
+0.205 ns above the block's worst hold (+0.019 ns).
+
+The scan inputs of these registers and the paths from their outputs were
+not listed, since the ECO leaves them as they were.
 
 Tests
 -----
@@ -260,7 +412,6 @@ Not checked
 -----------
 
 The frozen check compares the layouts and the rerouted nets, not the timing
-of each new connection. Those paths are judged only by the slack check, whose
-worst paths lie elsewhere, so their own margin is not reported. The bench
-does not reach a sum of 2^17 in any golden case. The stage's choice of the
+of each new connection, which the section above reports from the sign-off
+extraction. The bench does not reach a sum of 2^17 in any golden case. The stage's choice of the
 nearest copy is by pin distance, not by routed length.
