@@ -1,5 +1,5 @@
 diff --git a/model/mvr_model.py b/model/mvr_model.py
-index 67ea7e1..c825bce 100755
+index c2f232d..d5c1f0b 100755
 --- a/model/mvr_model.py
 +++ b/model/mvr_model.py
 @@ -12,7 +12,6 @@ MAX_WIDTH = 1920
@@ -10,7 +10,7 @@ index 67ea7e1..c825bce 100755
  PAIR_COUNT = 4
  
  
-@@ -115,7 +114,7 @@ def update_vector(patch, neighbourhood, vx, vy, gain, shift, clamp_x, clamp_y):
+@@ -131,7 +130,7 @@ def update_vector(patch, neighbourhood, vx, vy, gain, shift, clamp_x, clamp_y):
      step_y = round_shift(gain * sum_y, shift)
      final_x = limit(vx + step_x, -clamp_x, clamp_x)
      final_y = limit(vy + step_y, -clamp_y, clamp_y)
@@ -19,17 +19,20 @@ index 67ea7e1..c825bce 100755
  
  
  def pixel_inputs(cfg, reference, current, x, y, vx, vy):
-@@ -351,6 +350,8 @@ GOLDEN_CASES = [
+@@ -379,6 +378,11 @@ GOLDEN_CASES = [
      CaseSettings("golden_limits", width=1003, height=6, seed=3, move_x=-35, move_y=-30,
                   noise=3, gain=5, shift=17, clamp_x=120, clamp_y=127, pair=3,
                   ignored_bits=0x8080_E000_C800_F800),
 +    CaseSettings("golden_large_errors", width=1920, height=4, seed=4, move_x=11, move_y=5,
 +                 noise=255, gain=3, shift=19, clamp_x=96, clamp_y=64, pair=0),
++    CaseSettings("golden_largest_sums", width=720, height=4, seed=5, move_x=13, move_y=-7,
++                 noise=2, gain=3, shift=19, clamp_x=96, clamp_y=64, pair=1, contrast=4,
++                 invert=True),
  ]
  
  
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 0fd7ed4..3dc7db5 100644
+index 978881e..8b00391 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -84,11 +84,47 @@ def test_vectors_stay_within_clamps(clamp_x, clamp_y):
@@ -99,7 +102,7 @@ index 0fd7ed4..3dc7db5 100644
  
  
  def test_negative_vector_addresses_patch_below_and_left():
-@@ -311,3 +347,12 @@ def test_golden_cases_reach_clamps_and_move():
+@@ -394,3 +430,22 @@ def test_golden_cases_reach_clamps_and_move():
      word, reference, current = model.build_case(model.GOLDEN_CASES[1])
      cfg = model.decode_config(word)
      assert any(abs(vx) == cfg.clamp_x for vx, _, _ in all_records(cfg, reference, current))
@@ -112,3 +115,13 @@ index 0fd7ed4..3dc7db5 100644
 +    records = all_records(cfg, reference, current)
 +    # a residual of 16384 or more comes from a sum of 65536 or more
 +    assert sum(1 for _, _, residual in records if residual >= 16384) > 0.1 * len(records)
++
++
++def test_largest_sums_case_reaches_bit_17_of_the_sum():
++    settings = next(case for case in model.GOLDEN_CASES if case.name == "golden_largest_sums")
++    word, reference, current = model.build_case(settings)
++    cfg = model.decode_config(word)
++    records = all_records(cfg, reference, current)
++    # a residual of 32768 or more comes from a sum of 131072 or more
++    assert sum(1 for _, _, residual in records if residual >= 32768) > 0.1 * len(records)
++    assert max(residual for _, _, residual in records) == 9 * 64 * 255 // 4

@@ -57,15 +57,31 @@ def decode_config(word):
     )
 
 
-def encode_config(width, height, pair, gain, shift, clamp_x, clamp_y):
+def encode_config(width, height, pair, gain, shift, clamp_x, clamp_y, pass_number=0):
     # raw field values, so out-of-range settings can be encoded too
     return ((width & 0x7FF)
             | (height & 0x7FF) << 16
             | (pair & 0x3) << 28
+            | (pass_number & 0x3) << 30
             | (gain & 0xFF) << 32
             | (shift & 0x1F) << 40
             | (clamp_x & 0x7F) << 48
             | (clamp_y & 0x7F) << 56)
+
+
+# bits 31:30 are read only below four lanes, so the pass is kept out of Config
+def config_pass(word):
+    return field(word, 31, 30)
+
+
+def pass_count(cfg, lanes):
+    return -(-cfg.stripes // lanes)
+
+
+def with_pass(word, pair, pass_number):
+    """The configuration beat of one copy of a frame pair."""
+    word &= ~(0xF << 28)
+    return word | (pair & 0x3) << 28 | (pass_number & 0x3) << 30
 
 
 # vector update
@@ -245,13 +261,14 @@ class Frame:
 def pair_frames(reference_beats, current_beats, lanes=4):
     """Frames that start, from the beats offered after a reset.
 
-    A frame whose beats run past the end of either list is left out.
+    A frame whose beats run past the end of either list is left out. Below
+    four lanes each copy runs the pass that its configuration beat names, and
+    a copy whose pass is beyond the last of its width is dropped like a
+    current frame out of step.
     """
     frames = []
     ref_index = 0
     cur_index = 0
-    pass_number = 0
-    pass_count = 1
     while True:
         # discard up to the next frame start on each stream
         while ref_index < len(reference_beats) and not reference_beats[ref_index].first:
@@ -261,9 +278,11 @@ def pair_frames(reference_beats, current_beats, lanes=4):
         if ref_index >= len(reference_beats) or cur_index >= len(current_beats):
             return frames
 
-        config = decode_config(current_beats[cur_index].data)
+        word = current_beats[cur_index].data
+        config = decode_config(word)
+        pass_number = config_pass(word) if lanes < 4 else 0
         distance = (reference_beats[ref_index].pair - config.pair) % PAIR_COUNT
-        if distance in (1, 2):
+        if distance in (1, 2) or (distance == 0 and pass_number >= pass_count(config, lanes)):
             cur_index += 1
             continue
         if distance == 3:
@@ -281,13 +300,9 @@ def pair_frames(reference_beats, current_beats, lanes=4):
         ref_index = ref_end
         cur_index = cur_end
 
-        # passes at fewer than four lanes
-        if pass_number == 0:
-            pass_count = -(-config.stripes // lanes)
         first_stripe = pass_number * lanes
         stripes = range(first_stripe, min(first_stripe + lanes, config.stripes))
         frames.append(Frame(config, reference, current, stripes))
-        pass_number = (pass_number + 1) % pass_count
 
 
 # test frames
@@ -311,17 +326,28 @@ def value_noise(rng, width, height, spacing, amplitude):
     return sample
 
 
-def make_frames(width, height, seed, move_x, move_y, noise):
-    """Reference texture and the current frame moved by (move_x, move_y) eighth pixels."""
+def make_frames(width, height, seed, move_x, move_y, noise, contrast=1, invert=False):
+    """Reference texture and the current frame moved by (move_x, move_y) eighth pixels.
+
+    A contrast above 1 stretches the texture about grey 128 and clips it, and
+    invert turns the current frame into its negative.
+    """
     rng = random.Random(seed)
     coarse = value_noise(rng, width, height, 11, 150)
     fine = value_noise(rng, width, height, 4, 80)
 
     def texture(y8, x8):
-        return 12 + coarse(y8, x8) + fine(y8, x8)
+        value = 12 + coarse(y8, x8) + fine(y8, x8)
+        if contrast == 1:
+            return value
+        return limit(128 + contrast * (value - 128), 0, 255)
+
+    def moved(y, x):
+        value = texture(8 * y + move_y, 8 * x + move_x)
+        return 255 - value if invert else value
 
     reference = [[texture(8 * y, 8 * x) for x in range(width)] for y in range(height)]
-    current = [[limit(texture(8 * y + move_y, 8 * x + move_x) + rng.randint(-noise, noise), 0, 255)
+    current = [[limit(moved(y, x) + rng.randint(-noise, noise), 0, 255)
                 for x in range(width)] for y in range(height)]
     return reference, current
 
@@ -341,6 +367,8 @@ class CaseSettings:
     clamp_y: int
     pair: int = 0
     ignored_bits: int = 0
+    contrast: int = 1
+    invert: bool = False
 
 
 GOLDEN_CASES = [
@@ -385,7 +413,8 @@ def build_case(settings):
     config_word |= settings.ignored_bits
     config = decode_config(config_word)
     reference, current = make_frames(config.width, config.height, settings.seed,
-                                     settings.move_x, settings.move_y, settings.noise)
+                                     settings.move_x, settings.move_y, settings.noise,
+                                     settings.contrast, settings.invert)
     return config_word, reference, current
 
 
@@ -439,7 +468,8 @@ def command_golden(arguments):
 def command_case(arguments):
     settings = CaseSettings(arguments.name, arguments.width, arguments.height, arguments.seed,
                             arguments.move_x, arguments.move_y, arguments.noise, arguments.gain,
-                            arguments.shift, arguments.clamp_x, arguments.clamp_y, arguments.pair)
+                            arguments.shift, arguments.clamp_x, arguments.clamp_y, arguments.pair,
+                            contrast=arguments.contrast, invert=arguments.invert)
     config_word, reference, current = build_case(settings)
     config, beats = write_case(pathlib.Path(arguments.out), settings.name, config_word,
                                reference, current)
@@ -490,6 +520,8 @@ def main(argv=None):
     case.add_argument("--clamp-x", type=int, default=96)
     case.add_argument("--clamp-y", type=int, default=64)
     case.add_argument("--pair", type=int, default=0)
+    case.add_argument("--contrast", type=int, default=1, help="texture stretched about grey 128")
+    case.add_argument("--invert", action="store_true", help="current frame as a negative")
     case.set_defaults(handler=command_case)
 
     run = commands.add_parser("run", help="expected south beats of one frame from hex files")

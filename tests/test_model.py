@@ -223,9 +223,9 @@ def reference_frame(cfg, pair, fill=1):
     return beats
 
 
-def current_frame(cfg, pair, fill=2):
+def current_frame(cfg, pair, fill=2, pass_number=0):
     word = model.encode_config(cfg.width, cfg.height, pair, cfg.gain, cfg.shift,
-                               cfg.clamp_x, cfg.clamp_y)
+                               cfg.clamp_x, cfg.clamp_y, pass_number)
     return [model.CurrentBeat(word, cfg=True)] + [model.CurrentBeat(fill) for _ in range(cfg.beats)]
 
 
@@ -282,12 +282,95 @@ def test_incomplete_frame_is_left_out():
     assert frames == []
 
 
+# passes below four lanes
+
+def copies(widths, lanes=2, first_pair=0):
+    """Both streams of frame pairs sent once per pass, each copy with the next pair number."""
+    reference = []
+    current = []
+    pair = first_pair
+    for width in widths:
+        cfg = config(width=width, height=1)
+        for pass_number in range(model.pass_count(cfg, lanes)):
+            reference += reference_frame(cfg, pair % 4)
+            current += current_frame(cfg, pair % 4, pass_number=pass_number)
+            pair += 1
+    return reference, current
+
+
+def stripes_of(frames):
+    return [list(frame.stripes) for frame in frames]
+
+
+@pytest.mark.parametrize("width, passes", [(8, 1), (480, 1), (488, 1), (960, 1), (968, 2),
+                                           (1440, 2), (1920, 2)])
+def test_passes_at_two_lanes(width, passes):
+    assert model.pass_count(config(width=width), 2) == passes
+    assert model.pass_count(config(width=width), 4) == 1
+
+
 def test_two_lanes_take_two_passes():
-    cfg = config(width=1920, height=1)
-    reference = reference_frame(cfg, 0) + reference_frame(cfg, 1) + reference_frame(cfg, 2)
-    current = current_frame(cfg, 0) + current_frame(cfg, 1) + current_frame(cfg, 2)
+    reference, current = copies([1920, 1920])
     frames = model.pair_frames(reference, current, lanes=2)
-    assert [list(frame.stripes) for frame in frames] == [[0, 1], [2, 3], [0, 1]]
+    assert stripes_of(frames) == [[0, 1], [2, 3], [0, 1], [2, 3]]
+
+
+def test_width_sequence_at_two_lanes():
+    reference, current = copies([960, 968, 1920, 960, 1920])
+    frames = model.pair_frames(reference, current, lanes=2)
+    assert stripes_of(frames) == [[0, 1], [0, 1], [2], [0, 1], [2, 3], [0, 1], [0, 1], [2, 3]]
+
+
+def test_three_lanes_take_the_fourth_stripe_in_a_second_pass():
+    reference, current = copies([1920, 1440], lanes=3)
+    frames = model.pair_frames(reference, current, lanes=3)
+    assert stripes_of(frames) == [[0, 1, 2], [3], [0, 1, 2]]
+
+
+def test_pass_comes_from_the_configuration_after_a_reset():
+    # the beats offered after a reset between the copies start with the pass-1 copy
+    reference, current = copies([1920, 1920])
+    cfg = config(width=1920, height=1)
+    frames = model.pair_frames(reference[cfg.beats:], current[cfg.beats + 1:], lanes=2)
+    assert stripes_of(frames) == [[2, 3], [0, 1], [2, 3]]
+
+
+def test_dropped_pass_zero_copy_leaves_the_pass_one_copy():
+    reference, current = copies([1920, 1920])
+    cfg = config(width=1920, height=1)
+    frames = model.pair_frames(reference[cfg.beats:], current, lanes=2)
+    assert stripes_of(frames) == [[2, 3], [0, 1], [2, 3]]
+    assert [frame.config.pair for frame in frames] == [1, 2, 3]
+
+
+@pytest.mark.parametrize("width, bad_pass", [(960, 1), (960, 3), (1920, 2), (1920, 3)])
+def test_copy_beyond_the_last_pass_is_dropped_with_its_reference(width, bad_pass):
+    cfg = config(width=width, height=1)
+    next_cfg = config(width=1920, height=1)
+    reference = reference_frame(cfg, 0, fill=4) + reference_frame(next_cfg, 1, fill=5)
+    current = (current_frame(cfg, 0, fill=6, pass_number=bad_pass)
+               + current_frame(next_cfg, 1, fill=7))
+    frames = model.pair_frames(reference, current, lanes=2)
+    assert stripes_of(frames) == [[0, 1]]
+    assert frames[0].reference[0][0] == 5
+    assert frames[0].current[0][0] == 7
+
+
+def test_pass_bits_are_ignored_at_four_lanes():
+    cfg = config(width=1920, height=1)
+    reference = reference_frame(cfg, 0)
+    current = current_frame(cfg, 0, pass_number=3)
+    assert stripes_of(model.pair_frames(reference, current)) == [[0, 1, 2, 3]]
+    assert model.config_pass(current[0].data) == 3
+    assert model.decode_config(current[0].data) == cfg
+
+
+def test_copy_sets_pair_and_pass_only():
+    word = model.encode_config(1003, 6, 3, 5, 17, 120, 127) | 0x8080_E000_C800_F800
+    copy = model.with_pass(word, 1, 1)
+    assert model.config_pass(copy) == 1
+    assert model.decode_config(copy).pair == 1
+    assert copy ^ word == (0x3 << 28 | 0x3 << 30) & ~(1 << 28 | 1 << 30)
 
 
 # golden cases
