@@ -112,17 +112,28 @@ dict for {tile srams} $tiles {
   }
   set hub_x [expr { ($left + $right) / 2 }]
   set room {}
+  set short {}
   foreach tap $taps {
     lassign $tap net x y arrival
     set distance [expr { abs($x - $hub_x) + abs($y - $middle_y) }]
     set tap_target [expr { $target - $::env(MVR_SRAM_TRUNK_LATE) * $distance }]
     if { [llength [$net getITerms]] < 8 && $arrival + 0.0006 * $distance + 0.4 <= $tap_target } {
       lappend room [list {*}$tap $distance]
+    } elseif { [llength [$net getITerms]] < 8 } {
+      lappend short [list {*}$tap $distance [expr { $arrival + 0.0006 * $distance + 0.4 - $tap_target }]]
     }
   }
-  set deepest [lindex [lsort -real -decreasing -index 3 $room] 0 3]
-  set near [lmap tap $room { expr { [lindex $tap 3] >= $deepest - 0.15 ? $tap : [continue] } }]
-  lassign [lindex [lsort -real -index 4 $near] 0] net x y arrival distance
+  if { [llength $room] } {
+    set deepest [lindex [lsort -real -decreasing -index 3 $room] 0 3]
+    set near [lmap tap $room { expr { [lindex $tap 3] >= $deepest - 0.15 ? $tap : [continue] } }]
+    lassign [lindex [lsort -real -index 4 $near] 0] net x y arrival distance
+  } else {
+    # A tile far from the clock port may find no net with the whole allowance when the register
+    # tree is fast. It takes the net that misses the allowance least, and the padding then tells
+    # how much of the lead is left.
+    lassign [lindex [lsort -real -index 5 $short] 0] net x y arrival distance shortfall
+    puts [format "clock: %s finds no net with room for its branch, and takes one %.3f ns short" $tile $shortfall]
+  }
   set tile_target [expr { $target - $::env(MVR_SRAM_TRUNK_LATE) * $distance }]
   puts [format "clock: %s branches from %s at %.3f ns, %.0f um from the tile's middle, aimed at %.3f ns" $tile \
     [$net getName] $arrival $distance $tile_target]
@@ -131,7 +142,12 @@ dict for {tile srams} $tiles {
     set box [[$sram findITerm A_CLK] getBBox]
     set x [expr { double([$box xMin]) / $dbu }]
     set y [expr { double([$box yMin]) / $dbu }]
-    set x [expr { [$sram getOrient] == "R90" ? $x + 6 : $x - 12 }]
+    switch [$sram getOrient] {
+      R90 { set x [expr { $x + 6 }] }
+      MX - R180 { set y [expr { $y + 6 }] }
+      R0 - MY { set y [expr { $y - 12 }] }
+      default { set x [expr { $x - 12 }] }
+    }
     lappend chains [list $sram "sram_clock_leaf_$index" $hub $x $y $tile_target]
     incr index
   }

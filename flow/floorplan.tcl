@@ -1,6 +1,9 @@
 # the outline counts live cells only, and the scan flops in place of the plain ones
 eliminate_dead_logic
 source $::env(MVR_ROOT)/flow/scan_swap.tcl
+if { [info exists ::env(MVR_SPARE_SHARE)] } {
+  source $::env(MVR_ROOT)/flow/spares.tcl
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,7 +29,7 @@ foreach {master output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set pins 0
   set ties 0
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] == $master } {
+    if { [[$inst getMaster] getName] == $master && ![$inst isDoNotTouch] } {
       incr ties
       set net [[$inst findITerm $output] getNet]
       foreach iterm [expr { $net == "NULL" ? {} : [$net getITerms] }] {

@@ -1,4 +1,7 @@
 source $::env(MVR_ROOT)/flow/scan_stitch.tcl
+if { [info exists ::env(MVR_SPARE_SHARE)] } {
+  source $::env(MVR_ROOT)/flow/spares_place.tcl
+}
 source $::env(MVR_ROOT)/flow/ties_place.tcl
 source $::env(MVR_ROOT)/flow/scan_enable_tree.tcl
 

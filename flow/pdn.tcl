@@ -36,7 +36,35 @@ add_pdn_stripe -grid block -layer Metal5 -width $metal5_width -pitch $metal5_pit
   -spacing [expr { $metal5_pitch / 2 - $metal5_width }] -number_of_straps [expr { 2 * $metal5_pairs }]
 add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 
+# Over a flat sram the Metal4 supply bars run north to south like the straps, so a strap that
+# crosses one is moved onto its nearest bar of the same net. It is at most 3 um wide there, which
+# keeps its spacing to a strap on the neighbouring bar of the other net, 5.62 um away.
+set ::flat_srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst getOrient] ni {R90 R270 MXR90 MYR90} } {
+    set bars [dict create VDD {} VSS {}]
+    foreach {pin net} {VDD! VDD VDDARRAY! VDD VSS! VSS} {
+      foreach {layer rect} [concat {*}[[$inst findITerm $pin] getGeometries]] {
+        if { [$layer getName] == "Metal4" } {
+          dict lappend bars $net [expr { ([$rect xMin] + [$rect xMax]) / 2.0 / $dbu }]
+        }
+      }
+    }
+    set box [$inst getBBox]
+    lappend ::flat_srams [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box xMax]) / $dbu }] $bars]
+  }
+}
+
 proc strap { net centre width } {
+  foreach flat $::flat_srams {
+    lassign $flat left right bars
+    if { $centre + $width / 2 > $left && $centre - $width / 2 < $right } {
+      set nearest [lindex [lsort -real -index 1 [lmap bar [dict get $bars $net] { list $bar [expr { abs($bar - $centre) }] }]] 0 0]
+      set centre $nearest
+      set width [expr { min($width, 3.0) }]
+      break
+    }
+  }
   set core [[ord::get_db_block] getCoreArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set offset [expr { round(($centre - $width / 2 - [$core xMin] / double($dbu)) * 100) / 100.0 }]
@@ -47,7 +75,7 @@ proc strap { net centre width } {
 # sram columns, found by query with the side their pins face
 set columns [dict create]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] isBlock] && [$inst getOrient] in {R90 R270 MXR90 MYR90} } {
     set box [$inst getBBox]
     dict set columns [expr { double([$box xMin]) / $dbu }] \
       [list [expr { double([$box xMax]) / $dbu }] [$inst getOrient]]
@@ -89,6 +117,18 @@ foreach {from to} $edges {
 }
 
 # sram pins to the straps above them
+# A strap over a flat sram lies along its bar, and a via stack over their whole overlap would wall
+# off the Metal5 tracks across the sram, which are the only signal tracks there. Each overlap takes
+# a short stack of four rows instead.
+set upright_only {}
+if { [llength $::flat_srams] } {
+  set upright_only {-orient {R90 R270 MXR90 MYR90}}
+  define_pdn_grid -name sram_flat -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -orient {R0 MX R180 MY} \
+    -grid_over_boundary -voltage_domains CORE
+  add_pdn_connect -grid sram_flat -layers {Metal4 TopMetal1} -max_rows 4
+}
+
 # The Metal4 pins run east to west once the sram is turned, so every strap crosses them.
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist {*}$upright_only -grid_over_boundary \
+  -voltage_domains CORE
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}

@@ -1,11 +1,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= build/kit
 FLOW_VARIANT ?= base
+# the level built: mvr by default, and the two-lane part through the targets of mk/flow_2lane.mk
+FLOW_LEVEL ?= mvr
+FLOW_CONFIG ?= flow/config.mk
 # one thread count for every build of the layout, since the placer and router give a different
 # layout for another count
 override FLOW_CORES := 8
 FLOW_WORK := $(abspath build/flow)
-FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(FLOW_VARIANT)
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_LEVEL)/$(FLOW_VARIANT)
 FLOW_NETLIST ?= build/synth/mvr.v
 FLOW_SDC ?= constraints/mvr_func.sdc
 PLATFORM_COPY := build/platform/ihp-sg13g2
@@ -15,7 +18,7 @@ FLOW_CHAINS ?= $(FLOW_WORK)/$(if $(filter base,$(FLOW_VARIANT)),chains.txt,chain
 include tools/flow.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	MVR_CHAINS=$(abspath $(FLOW_CHAINS)) \
@@ -70,8 +73,8 @@ floorplan place cts route: $(FLOW_INPUTS)
 # stream is written beside the final DEF, since the layer file finds the LEF views from the DEF's
 # folder. Its dates are fixed, so that two builds of one commit give the same file.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
-ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(ECO_VARIANT)
-ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(ECO_VARIANT)
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_LEVEL)/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_LEVEL)/$(ECO_VARIANT)
 ECO_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # sign-off scales the slow corner's wire capacitance by 1.12; 1.25 leaves a tenth more. On a path
 # that misses setup, a cell whose output edge takes over 0.5 ns is upsized. One round only: every
@@ -83,18 +86,18 @@ ECO_BUFFER := sg13g2_buf_4
 ECO_ROUNDS := 1
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
 	MVR_CHAINS=$(abspath $(FLOW_CHAINS))
 
-FINAL_DIR := build/flow/final
+FINAL_DIR ?= build/flow/final
 
 # a finished variant's database, DEF, stream, netlist, constraints and chain list, copied into
 # one folder for sign-off and the hand-off
 copy_final = mkdir -p $(2) && \
-	for suffix in odb sdc def gds v; do cp $(1)/6_final.$$suffix $(2)/mvr.$$suffix || exit 1; done && \
-	python3 scripts/gds_fixed_dates.py $(2)/mvr.gds && \
+	for suffix in odb sdc def gds v; do cp $(1)/6_final.$$suffix $(2)/$(FLOW_LEVEL).$$suffix || exit 1; done && \
+	python3 scripts/gds_fixed_dates.py $(2)/$(FLOW_LEVEL).gds && \
 	cp $(3) $(2)/chains.txt
 final: $(FLOW_INPUTS)
 	$(ORFS) finish
@@ -115,7 +118,10 @@ final: $(FLOW_INPUTS)
 	$(ORFS_ECO) do-6_report do-gds
 	$(call copy_final,$(ECO_RESULTS),$(FINAL_DIR),$(FLOW_CHAINS))
 
+FLOW_SRAMS ?= 15
+FLOW_FLAT_SRAMS ?= 0
 FLOW_CHECK = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_CHAINS=$(FLOW_CHAINS) FLOW_CONFIG=flow/config.mk \
+	FLOW_SRAMS=$(FLOW_SRAMS) FLOW_FLAT_SRAMS=$(FLOW_FLAT_SRAMS) \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # the floorplan and the placed design held to the floorplan and scan targets
@@ -124,7 +130,7 @@ flow-check:
 	FLOW_STAGE=place FLOW_DEF=$(FLOW_RESULTS)/3_place.def $(FLOW_CHECK)
 
 # the flow's own measures of the finished layout, after the ECO: utilization, clocks at both corners, hold buffers
-FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_LEVEL)/$(FLOW_VARIANT)
 FLOW_SCRIPT = FLOW_PLATFORM=$(PLATFORM_COPY) openroad -exit -no_init -no_splash
 FLOW_CORNERS := slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
 corner_libs = $(PLATFORM_COPY)/lib/sg13g2_stdcell_$(1).lib $(PLATFORM_COPY)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(2).lib
@@ -174,6 +180,15 @@ flow-route-checks:
 	done; \
 	exit $$status
 
+# each lane at placement: density of its region, overflow of global routing there, and the wires of
+# the row loop at the slow corner
+.PHONY: lane-report
+lane-report:
+	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_DEF=$(FLOW_RESULTS)/3_place.def FLOW_SDC=$(FLOW_SDC) \
+	MVR_CORRIDOR_HEIGHT=$(call flow_setting,MVR_CORRIDOR_HEIGHT) \
+	$(if $(wildcard $(FLOW_REPORTS)/congestion.rpt),FLOW_CONGESTION=$(FLOW_REPORTS)/congestion.rpt) \
+		openroad -exit -no_init -no_splash flow/lane_report.tcl
+
 FLOW_IMAGE_DEF ?= $(FLOW_RESULTS)/3_place.def
 FLOW_IMAGE_WIDTH ?= 1500
 flow-image:
@@ -182,5 +197,5 @@ flow-image:
 		FLOW_IMAGE=runs/$(FLOW_IMAGE_NAME).png openroad -exit -no_splash flow/layout_image.tcl
 
 flow-clean:
-	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/mvr/$(FLOW_VARIANT) $(FLOW_WORK)/logs/ihp-sg13g2/mvr/$(FLOW_VARIANT) \
-		$(FLOW_WORK)/reports/ihp-sg13g2/mvr/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/mvr/$(FLOW_VARIANT)
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_LEVEL)/$(FLOW_VARIANT) $(FLOW_WORK)/logs/ihp-sg13g2/$(FLOW_LEVEL)/$(FLOW_VARIANT) \
+		$(FLOW_WORK)/reports/ihp-sg13g2/$(FLOW_LEVEL)/$(FLOW_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/$(FLOW_LEVEL)/$(FLOW_VARIANT)

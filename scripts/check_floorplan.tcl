@@ -70,11 +70,15 @@ proc check_design { } {
     puts [format "NOTE utilization: %.1f%% after %s" $utilization $::env(FLOW_STAGE)]
   }
 
-  # macros: fifteen upright srams on the manufacturing grid, pins towards free core area
+  # macros: the level's srams on the manufacturing grid, upright strips and flat ones, pins towards
+  # free core area
+  set expected [expr { [info exists ::env(FLOW_SRAMS)] ? $::env(FLOW_SRAMS) : 15 }]
+  set expected_flat [expr { [info exists ::env(FLOW_FLAT_SRAMS)] ? $::env(FLOW_FLAT_SRAMS) : 0 }]
   set srams [lmap inst [$block getInsts] { expr { [is_sram $inst] ? $inst : [continue] } }]
   set keepouts {}
-  result [expr { [llength $srams] == 15 }] macro_count "[llength $srams] srams"
+  result [expr { [llength $srams] == $expected }] macro_count "[llength $srams] srams, $expected expected"
   set grid [expr { round(0.005 * [$block getDbUnitsPerMicron]) }]
+  set flat 0
   foreach sram $srams {
     set name [$sram getName]
     set box [$sram getBBox]
@@ -82,28 +86,53 @@ proc check_design { } {
     lassign [$sram getLocation] x y
     result [expr { $x % $grid == 0 && $y % $grid == 0 && [$sram getPlacementStatus] in {FIRM LOCKED COVER FIXED} }] \
       macro_placed "$name at [um $x] [um $y], [$sram getPlacementStatus]"
-    result [expr { $orient in {R90 R270 MXR90 MYR90} }] macro_upright "$name $orient"
+    set upright [expr { $orient in {R90 R270 MXR90 MYR90} }]
+    if { $upright } {
+      result 1 macro_upright "$name $orient"
+    } else {
+      incr flat
+    }
 
     # the pin edge is the one nearest A_CLK, and a point just beyond it must be free core area
     set pin [[$sram findITerm A_CLK] getBBox]
     set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-    set east [expr { abs([$box xMax] - $pin_x) < abs($pin_x - [$box xMin]) }]
-    set probe_x [expr { $east ? [$box xMax] + 2000 : [$box xMin] - 2000 }]
+    set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set distances [list east [expr { abs([$box xMax] - $pin_x) }] west [expr { abs($pin_x - [$box xMin]) }] \
+      north [expr { abs([$box yMax] - $pin_y) }] south [expr { abs($pin_y - [$box yMin]) }]]
+    set facing [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    set probe_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set probe_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set free [expr { $probe_x > [$core xMin] && $probe_x < [$core xMax] }]
+    switch $facing {
+      east { set probe_x [expr { [$box xMax] + 2000 }] }
+      west { set probe_x [expr { [$box xMin] - 2000 }] }
+      north { set probe_y [expr { [$box yMax] + 2000 }] }
+      south { set probe_y [expr { [$box yMin] - 2000 }] }
+    }
+    set free [expr { $probe_x > [$core xMin] && $probe_x < [$core xMax] && $probe_y > [$core yMin] && $probe_y < [$core yMax] }]
     foreach other $srams {
       set obox [$other getBBox]
       if { $probe_x >= [$obox xMin] && $probe_x <= [$obox xMax] && $probe_y >= [$obox yMin] && $probe_y <= [$obox yMax] } {
         set free 0
       }
     }
-    result $free macro_pins_face_band "$name pins face [expr { $east ? "east" : "west" }]"
+    result [expr { $free && ($upright == ($facing in {east west})) }] macro_pins_face_band "$name pins face $facing"
 
     # keep-outs: hard blockages along the pin edge and at both ends, and no cell in them
-    set zones [list \
-      [list [expr { $east ? [$box xMax] : [$box xMin] - 4000 }] [$box yMin] [expr { $east ? [$box xMax] + 4000 : [$box xMin] }] [$box yMax]] \
-      [list [$box xMin] [expr { [$box yMin] - 10000 }] [$box xMax] [$box yMin]] \
-      [list [$box xMin] [$box yMax] [$box xMax] [expr { [$box yMax] + 10000 }]]]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    switch $facing {
+      east { set zones [list [list $x1 $y0 [expr { $x1 + 4000 }] $y1]] }
+      west { set zones [list [list [expr { $x0 - 4000 }] $y0 $x0 $y1]] }
+      north { set zones [list [list $x0 $y1 $x1 [expr { $y1 + 4000 }]]] }
+      south { set zones [list [list $x0 [expr { $y0 - 4000 }] $x1 $y0]] }
+    }
+    if { $upright } {
+      lappend zones [list $x0 [expr { $y0 - 10000 }] $x1 $y0] [list $x0 $y1 $x1 [expr { $y1 + 10000 }]]
+    } else {
+      lappend zones [list [expr { $x0 - 10000 }] $y0 $x0 $y1] [list $x1 $y0 [expr { $x1 + 10000 }] $y1]
+    }
     foreach zone $zones {
       lassign $zone x0 y0 x1 y1
       set covered 0
@@ -118,6 +147,21 @@ proc check_design { } {
       result $covered keepout_blockage "$name keep-out [um $x0] [um $y0] [um $x1] [um $y1]"
     }
   }
+  result [expr { $flat == $expected_flat }] macro_flat "$flat flat srams, $expected_flat expected"
+
+  # srams whose sides meet must stand level, since their supply bars reach the edge and short
+  set offset {}
+  foreach west $srams {
+    foreach east $srams {
+      set a [$west getBBox]
+      set b [$east getBBox]
+      if { [$a xMax] == [$b xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]
+           && ([$a yMin] != [$b yMin] || [$a yMax] != [$b yMax]) } {
+        lappend offset "[$west getName] [$east getName]"
+      }
+    }
+  }
+  result [expr { [llength $offset] == 0 }] macro_abutment "[llength $offset] pairs of srams meet out of level [lrange $offset 0 1]"
   set intruders 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] == "UNPLACED" } {

@@ -4,15 +4,16 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
+# a unit's instances may carry the prefix of a wrapper or a generate block
 UNITS = (
-    ("stream ingest", r"u_ingest\.", 0xf28e2b),
-    ("current line store", r"u_line_store\.", 0x6b4423),
-    ("lane 0", r"(g_lane_0\.)?u_lane_0\.", 0x4e79a7),
-    ("lane 1", r"(g_lane_1\.)?u_lane_1\.", 0x59a14f),
-    ("lane 2", r"(g_lane_2\.)?u_lane_2\.", 0xb07aa1),
-    ("lane 3", r"(g_lane_3\.)?u_lane_3\.", 0x2ca6a4),
-    ("output packer", r"u_packer\.", 0xe15759),
-    ("pass-through", r"u_pass_through\.", 0xd4a017),
+    ("stream ingest", r"(^|\.)u_ingest\.", 0xf28e2b),
+    ("current line store", r"(^|\.)u_line_store\.", 0x6b4423),
+    ("lane 0", r"(^|\.)u_lane_0\.", 0x4e79a7),
+    ("lane 1", r"(^|\.)u_lane_1\.", 0x59a14f),
+    ("lane 2", r"(^|\.)u_lane_2\.", 0xb07aa1),
+    ("lane 3", r"(^|\.)u_lane_3\.", 0x2ca6a4),
+    ("output packer", r"(^|\.)u_packer\.", 0xe15759),
+    ("pass-through", r"(^|\.)u_pass_through\.", 0xd4a017),
 )
 OTHER_COLOR = 0xa8a8a8
 INK = 0x202020
@@ -90,7 +91,7 @@ def read_def(path):
 
 def unit_of(name):
     for index, (_, pattern, _) in enumerate(UNITS):
-        if re.match(pattern, name):
+        if re.search(pattern, name):
             return index
     return None
 
@@ -122,6 +123,7 @@ micron = round(1.0 / layout.dbu)
 pass_color = UNITS[-1][2]
 styles = [("corridor", tint(pass_color, 0.4), pass_color, 7, 1), ("other", OTHER_COLOR, OTHER_COLOR, 0, 0)]
 styles += [(("cells", index), color, color, 0, 0) for index, (_, _, color) in enumerate(UNITS)]
+styles += [("spare", INK, INK, 0, 0)]
 styles += [(("sram", index), tint(color, 0.7), color, 0, 2) for index, (_, _, color) in enumerate(UNITS)]
 styles += [(("sram", None), tint(OTHER_COLOR, 0.5), INK, 0, 2), ("die", 0, INK, 1, 1)]
 styles += [("pins", INK, INK, 0, 0), ("text", INK, INK, 0, 0)]
@@ -144,6 +146,7 @@ text = db.TextGenerator.default_generator()
 label_height = 36.0
 sram_labels = []
 skipped = 0
+spares = 0
 for name, macro, x, y, orient in design["components"]:
     width, height, kind, inputs = macros[macro]
     if kind.startswith("CORE SPACER"):
@@ -157,6 +160,9 @@ for name, macro, x, y, orient in design["components"]:
     if kind.startswith("BLOCK"):
         shapes(("sram", unit)).insert(box)
         sram_labels.append((box, unit))
+    elif re.match(r"(tielo_)?spare_", name):
+        shapes("spare").insert(box)
+        spares += 1
     elif unit is None:
         shapes("other").insert(box)
     else:
@@ -166,7 +172,8 @@ for name, macro, x, y, orient in design["components"]:
 for box, unit in sram_labels:
     caption = "unowned" if unit is None else UNITS[unit][0]
     glyphs = text.text(caption, layout.dbu, label_height / text.dheight())
-    glyphs.transform(db.Trans(db.Trans.R90))
+    if box.height() > box.width():
+        glyphs.transform(db.Trans(db.Trans.R90))
     glyphs.move(box.center() - glyphs.bbox().center())
     shapes("text").insert(glyphs)
 
@@ -186,8 +193,11 @@ shapes("die").insert(die)
 
 # legend below the die, wrapped at its width
 margin = round(60 * micron)
-entries = [(("cells", index), name) for index, (name, _, _) in enumerate(UNITS)]
+present = {unit for unit in map(unit_of, (component[0] for component in design["components"])) if unit is not None}
+entries = [(("cells", index), name) for index, (name, _, _) in enumerate(UNITS) if index in present]
 entries += [("other", "clock, repair, scan enable, ties"), ("corridor", "pass-through corridor")]
+if spares:
+    entries.append(("spare", "spare gates"))
 swatch = round(label_height * micron)
 left = die.left
 bottom = die.bottom - margin - swatch

@@ -1,0 +1,19 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export DESIGN_NAME = mvr_2lane
+export DESIGN_NICKNAME = mvr_2lane
+export SYNTH_NETLIST_FILES = $(MVR_ROOT)/build/mvr_2lane/synth/mvr_2lane.v
+export MVR_CHAINS = $(MVR_ROOT)/build/mvr_2lane/flow/chains.txt
+
+# floorplan
+export MVR_OUTLINE = $(MVR_ROOT)/flow/outline_2lane.txt
+# tiles from west to east, each with its share of the width left over; every tile has two upright
+# strips and one flat sram at its south or north end
+export MVR_TILE_STYLE = end
+export MVR_TILES = lane_0 south 1 line_store north 1 lane_1 south 1
+export MVR_END_CHANNEL = 20
+
+# spare gates, as a share of cell area
+export MVR_SPARE_SHARE = 0.01
+export MVR_SPARE_CLUSTER = sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 \
+                           sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1
