@@ -11,9 +11,11 @@ include mk/units.mk
 include mk/handoff.mk
 include mk/eco.mk
 include tools/bench.mk
+include mk/flow_2lane.mk
 
 SIGNOFF := signoff run signoff/mvr.toml
 SIGNOFF_RESIDUAL := signoff run signoff/mvr_residual.toml
+SIGNOFF_2LANE := signoff run signoff/mvr_2lane.toml
 
 .PHONY: all unit bench
 all: synth
@@ -63,14 +65,15 @@ ci-eco:
 	exit $$status
 
 # sign-off of the whole block from a clean checkout: every stage, the command and the own checks,
-# for the released layout and then for the residual ECO on it; SIGNOFF_ARGS passes --record or
-# --release to the command
+# for the released layout, the residual ECO on it and the two-lane part; SIGNOFF_ARGS passes
+# --record or --release to the command
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-released signoff-residual
+.PHONY: signoff signoff-released signoff-residual signoff-2lane
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	$(MAKE) --no-print-directory signoff-residual || status=1; \
+	$(MAKE) --no-print-directory signoff-2lane || status=1; \
 	exit $$status
 
 signoff-released: final
@@ -91,4 +94,21 @@ signoff-residual: final
 	status=0; \
 	$(MAKE) --no-print-directory residual-checks || status=1; \
 	$(SIGNOFF_RESIDUAL) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# the two-lane part from its own synthesis: layout, own checks and the command
+signoff-2lane:
+	$(MAKE) --no-print-directory synth-2lane
+	$(MAKE) --no-print-directory final-2lane
+	status=0; \
+	$(MAKE) --no-print-directory flow-reports-2lane || status=1; \
+	$(MAKE) --no-print-directory flow-route-checks-2lane || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) build/mvr_2lane/final/mvr_2lane.v \
+		build/mvr_2lane/final/mvr_2lane.def build/mvr_2lane/final/mvr_2lane.gds || status=1; \
+	$(MAKE) --no-print-directory equiv-2lane || status=1; \
+	$(MAKE) --no-print-directory equiv-netlist-2lane || status=1; \
+	$(MAKE) --no-print-directory scan-shift-2lane || status=1; \
+	$(MAKE) --no-print-directory xcheck-2lane || status=1; \
+	$(MAKE) --no-print-directory scan-enable-report-2lane || status=1; \
+	$(SIGNOFF_2LANE) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -90,7 +90,3 @@ reason = "asynchronous assertion, release through the two-stage reset synchroniz
 [decks]
 extra_rules = false
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare gates for later metal-only changes, inputs tied and outputs unloaded until an ECO connects them"
