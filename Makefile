@@ -29,7 +29,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # continuous integration
-.PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-eco
+.PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-eco ci-2lane
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
@@ -62,6 +62,21 @@ ci-eco:
 	$(MAKE) --no-print-directory eco-synth || status=1; \
 	$(MAKE) --no-print-directory residual-eco || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	exit $$status
+
+# the two-lane part: its bench with coverage and mutants on the patched copy, its synthesis and
+# proof, the reset check, and its layout with the cell-list check; only make signoff runs its
+# sign-off on the layout
+ci-2lane:
+	status=0; \
+	$(MAKE) --no-print-directory eco-source || status=1; \
+	$(SIGNOFF_2LANE) --only lock,design,bench,coverage,mutants --out build/signoff/ci-2lane || status=1; \
+	$(MAKE) --no-print-directory synth-2lane || status=1; \
+	$(MAKE) --no-print-directory equiv-2lane || status=1; \
+	$(MAKE) --no-print-directory xcheck-2lane || status=1; \
+	$(MAKE) --no-print-directory final-2lane || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) build/mvr_2lane/synth/mvr_2lane.v build/mvr_2lane/final/mvr_2lane.v \
+		build/mvr_2lane/final/mvr_2lane.def build/mvr_2lane/final/mvr_2lane.gds || status=1; \
 	exit $$status
 
 # sign-off of the whole block from a clean checkout: every stage, the command and the own checks,
