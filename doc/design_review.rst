@@ -203,3 +203,65 @@ the three sums and the two steps of a vector. That change has had no such
 review. Its timing is covered
 by the sign-off slack check, whose worst ``clk_core`` setup slack on run
 ``freeze`` is +0.19 ns, in cycle 8 of the tree.
+
+Two-lane part
+-------------
+
+A later review read the two-lane part of the plan against the interface and
+the ingest of the released design, for ordinary operation, limits and mode
+changes, and budgets. Its three faults are below, with their fixes in the
+specification. The bench results are those of the two-lane part's bench on
+commit ``8ef1654``, and the floorplan results those of
+``runs/mvr_2lane_outline.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 23 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - A frame pair sent twice at ``W = 960``, where the ingest runs one pass
+       with two stripes, is taken as two frames, and the south port carries
+       every record of the pair twice.
+     - medium
+     - A pair is sent once per pass, ``ceil(ceil(W / 480) / 2)`` times: once
+       up to ``W = 960``, twice above.
+     - Bench run ``widths`` of the two-lane part: ``W = 960``, ``W = 968``
+       (the second pass with one stripe of 8 pixels) and the sequence 1920,
+       960, 1920, with every record counted exactly once.
+     - ``widths`` passes.
+   * - D2
+     - The ingest counts passes. A core reset during pass 0 or between the
+       copies, or a pass-0 copy dropped by the pairing rule, makes it take the
+       pass-1 copy as pass 0, and every later frame then joins stripes of two
+       different pairs with no port showing it.
+     - high
+     - The pass number travels in bits 31:30 of the configuration beat, which
+       the four-lane part ignores, and the ingest takes it from there below
+       four lanes. A copy whose pass is out of range is dropped.
+     - Bench runs ``passes_reset`` (a core reset during pass 0, then one
+       between the copies) and ``passes_drop`` (a pass-0 reference copy left
+       out, then a second copy at ``W = 960``), each case followed by three
+       frames, with every stripe matched to its pair, and the released layout
+       rebuilt byte for byte.
+     - Both pass. With the counted-pass ingest both fail at the first stripe
+       of the next copy (stripe 0 where stripe 2 was due).
+   * - D3
+     - With the middle tile level with the lane tiles, a die narrower than
+       the three tiles (below about 0.94 mm2 of cells) lays the middle tile's
+       flat SRAM over the top of each lane's inner strip.
+     - medium
+     - The lane tiles stand on the corridor with their flat SRAM at the south
+       end, and the middle tile is raised by about 215 um with its flat SRAM
+       at the north end, clear of the lane strips.
+     - The floorplan and its check on a trial outline for 0.90 mm2 of cells
+       and on the fixed outline.
+     - On the trial outline the line-store tile is narrowed and its flat
+       SRAM overhangs the lane columns 17 um above the lane strips, with no
+       overlap. The fixed outline is 59 um wider than the tiles, and its
+       check passes every item.

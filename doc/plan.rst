@@ -812,3 +812,97 @@ come from the sign-off timing of the routed layout with its extracted
 parasitics. The flow's placement report gives the worst slack of all paths
 with ideal clocks, not of the row loop alone, so the loop's placed slack is
 not recorded.
+
+Two-lane part
+-------------
+
+The two-lane part ``mvr_2lane`` is a derivative for 30 Hz sources. It is the
+same block at ``LANES = 2``, with nine SRAMs (three per lane and the three of
+the current line store) and an outline of its own. Its ports, clocks, modes,
+port budgets and pass-through are those of ``mvr``, and its scan has the same
+16 chains and ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mvr_2lane``
+   * - top
+     - module ``mvr_2lane``, with every port of ``mvr`` by name and width,
+       which instantiates ``mvr`` at ``LANES = 2`` as ``u_mvr``
+   * - function
+     - that of release 1.2, with the residual at ``floor(sum |e| / 4)``
+   * - stripes
+     - lane 0 takes stripes 0 and 2, lane 1 stripes 1 and 3
+   * - passes
+     - one up to ``W = 960``, two above
+   * - peak rate
+     - 65 Mvectors/s, 62.2 Mvectors/s required (1920 x 1080 x 30)
+
+Sources
+~~~~~~~
+
+The derivative is built from the residual ECO's sources. The checkout holds
+the RTL, model, bench, cases and documents of release 1.1, from which the
+released layout rebuilds byte for byte, and the residual change stays in the
+patches of the ECO, which the build applies to a copy of those files. The
+two-lane part is synthesized and simulated from that patched copy, with the
+wrapper, so each file has one source and the derivative follows every later
+change to it. The wrapper and the pass number below are the only RTL that
+the derivative adds. Both lie in code that the four-lane part does not
+elaborate, and ``mvr`` synthesizes to the same netlist with them.
+
+Passes
+~~~~~~
+
+A frame pair is sent once for each pass, ``ceil(ceil(W / 480) / 2)`` times,
+each copy with its own configuration beat and pair number. Pass ``p`` runs
+stripes ``2p`` and ``2p + 1``. The configuration beat carries the pass number
+in bits 31:30, which the four-lane part ignores, and the ingest takes it from
+there. A counted pass would slip for good after a core reset between or
+during passes, or after a pass-0 copy that the pairing rule drops, and every
+later frame would then join stripes of two different pairs with no port
+showing it. A copy whose pass number is beyond its width's last pass is
+dropped like a frame out of step.
+
+Two passes of a 1080-line frame take about 2,083,200 cycles each, 32.0 ms of
+the 33.3 ms of a 30 Hz frame, or 64.7 Mvectors/s. The bench's workload
+(1920 x 256 in two passes) reaches 62.2 Mvectors/s while the overhead of each
+pass stays below about 22,000 cycles.
+
+The bench runs the two-lane top with ``MVR_TOP`` set to ``mvr_2lane`` and
+``MVR_LANES`` to 2. Its scoreboard and arbitration model follow the lane
+count and the pass of each accepted configuration beat.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline was derived at the first synthesis as that of ``mvr``: with every
+flop as its scan flop, shared ties and the spare gates, 1.033 mm2 of cells
+and 1.351 mm2 of SRAM fill 62% of the core. It is fixed at 2432.64 x
+1621.62 um (3.945 mm2, core 2412.48 x 1598.94 um).
+
+Three tiles stand from west to east: lane 0, the current line store and
+lane 1. Each has two upright strips with their pins facing the tile's band and
+one flat SRAM (784.48 x 191.34 um) across one end, its pin edge towards the
+band and 20 um from the strips. The lane tiles stand on the pass-through
+corridor with their flat SRAM at the south end. The line-store tile is raised
+with its flat SRAM at the north end, above the lane strips, and the packer
+lies below it at the centre of the south band. The ingest and the north pins
+are over the middle tile. The flat SRAMs take 2,353.44 um of the core width,
+and the rest is shared among the three bands (about 421 um each), so the
+bands follow from the fixed die. Below about 0.94 mm2 of cells the die would
+be narrower than the tiles, and the middle tile is then narrowed, with its
+raised flat SRAM overhanging the lane columns. The corridor, pass-through
+stages, pin order and grid are those of ``mvr``.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the cell area is spare gates for later metal-only changes: 116
+clusters of eight (two ``inv_2``, ``buf_2``, ``nand2_2``, ``nor2_2``,
+``xor2_1``, ``mux2_1`` and ``a21oi_1``), shared among the units by cell area
+and placed among each unit's cells. Their inputs are tied low and their
+outputs unloaded, and they are fixed after detailed placement. Spare flops are
+left out, because a spare flop without a clock does not help a metal-only
+change and one with a clock loads the tree.
