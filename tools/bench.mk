@@ -20,10 +20,13 @@ scan-shift:
 	SIM=$(SIM) tools/scan_shift.sh $(SCAN_DIR)
 
 # the same checks on the two-lane part: its RTL from its design file, its routed netlist and chains
-.PHONY: xcheck-2lane scan-shift-2lane
+.PHONY: xcheck-2lane scan-shift-2lane bench-sim-2lane
 xcheck-2lane: build/eco/src.stamp
 	DESIGN_JSON=designs/mvr_2lane.json XCHECK_TOP=mvr_2lane SIM=$(SIM) tools/xcheck.sh build/mvr_2lane/xcheck
 
 scan-shift-2lane:
 	SCAN_TOP=mvr_2lane SCAN_NETLIST=build/mvr_2lane/final/mvr_2lane.v SCAN_CHAINS=build/mvr_2lane/final/chains.txt \
 		SIM=$(SIM) tools/scan_shift.sh build/mvr_2lane/scan
+
+bench-sim-2lane: build/eco/src.stamp
+	DESIGN_JSON=designs/mvr_2lane.json SIM=$(SIM) BENCH_CHECKS="$(BENCH_CHECKS)" tools/bench_sim.sh build/mvr_2lane/sim

@@ -24,7 +24,7 @@ count=0
 while read -r plusargs; do
   [ -n "$plusargs" ] || continue
   count=$((count + 1))
-  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/[/]/_/g')
   log="$work/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086

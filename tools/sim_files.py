@@ -24,7 +24,10 @@ def main():
     bench = args.bench if args.bench is not None else design["bench"]["files"]
 
     lines = ["+define+FUNCTIONAL", "-nospecify", "--timescale", "1ns/1ps"]
-    lines += [f"+define+{define}" for define in args.define]
+    defines = list(args.define)
+    if args.bench is None:
+        defines += [f"{name}={value}" for name, value in (design["bench"].get("defines") or {}).items()]
+    lines += [f"+define+{define}" for define in defines]
     lines += [f"+incdir+{folder}" for folder in design.get("inc") or []]
     lines += rtl
     lines += [
