@@ -33,3 +33,4 @@ whole-0445953,0445953,synth of 9865fd1 (107260 cells); ECO copy 107191 cells,fin
 release-mvr-killed,0445953,synth of 9865fd1 (107260 cells),final,,,,,,,"signoff run --release of mvr started beside the residual sign-off; killed by the memory limit after 20 minutes with every judged check passing; not counted",8
 release-residual-0445953,0445953,ECO copy 107191 cells,final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr_residual on the build of whole-0445953; SIGNOFF PASS, 31 passed with record and frozen; figures equal to whole-0445953",8
 release-mvr-0445953,0445953,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr on the same build, run alone; SIGNOFF PASS, 30 passed with record; figures equal to whole-0445953",8
+whole-8ef1654,8ef1654,synth of 8ef1654 (mvr 107260; mvr_2lane 55701 cells),final,-0.062,-0.156,0.003,,0,1147521,"make signoff with record in a clean clone, three levels, 29 min 41 s; released layout and ECO layout byte-identical to closure and whole-0445953; SIGNOFF PASS mvr 28 passed; SIGNOFF PASS mvr_residual 29 passed; SIGNOFF OPEN mvr_2lane 26 passed, open slack (-0.062 ns) and electrical (6 BIST pins 2.4 ps over); slack figures are those of mvr_2lane",8
