@@ -11,9 +11,17 @@ export MVR_OUTLINE = $(MVR_ROOT)/flow/outline_2lane.txt
 # strips and one flat sram at its south or north end
 export MVR_TILE_STYLE = end
 export MVR_TILES = lane_0 south 1 line_store north 1 lane_1 south 1
-export MVR_END_CHANNEL = 20
+export MVR_END_CHANNEL = 24
 
 # spare gates, as a share of cell area
 export MVR_SPARE_SHARE = 0.01
 export MVR_SPARE_CLUSTER = sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 \
                            sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1
+
+# Each end channel holds one row, where the ties of the pins under the strips sit, and every tie
+# is placed by its pins. The line store's read captures sit at its flat sram's pin edge, the
+# placer's stray buffers return to their cells, and the packer keeps to the pocket by the south pins.
+export MVR_TIES_AT_PINS = 1
+export MVR_CAPTURE_SRAMS = u_mvr.u_line_store.g_sram[2].u_sram.u_macro
+export MVR_PULL_BUFFERS = 1
+export MVR_PACKER_POCKET = 1

@@ -1,3 +1,9 @@
+if { [info exists ::env(MVR_CAPTURE_SRAMS)] } {
+  source $::env(MVR_ROOT)/flow/capture_place.tcl
+}
+if { [info exists ::env(MVR_PULL_BUFFERS)] } {
+  source $::env(MVR_ROOT)/flow/buffer_pull.tcl
+}
 source $::env(MVR_ROOT)/flow/scan_stitch.tcl
 if { [info exists ::env(MVR_SPARE_SHARE)] } {
   source $::env(MVR_ROOT)/flow/spares_place.tcl

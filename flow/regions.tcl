@@ -64,3 +64,24 @@ foreach stage {west_stage east_stage} third {1 2} {
   fence "pass_$stage" [list [expr { $centre - $window / 2 }] [$core yMin] [expr { $centre + $window / 2 }] $corridor_top] \
     [lsort -unique [set $stage]]
 }
+
+# the packer in the pocket below the middle tile's strips, between the lanes' flat srams and next to
+# the south pins
+if { [info exists ::env(MVR_PACKER_POCKET)] } {
+  set pocket_left [$core xMax]
+  set pocket_right [$core xMin]
+  set pocket_top [$core yMax]
+  set packer {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isBlock] && [regexp {(?:^|[./])u_line_store[./]} $name] && [$inst getOrient] in {R90 R270} } {
+      set box [$inst getBBox]
+      set pocket_left [expr { min($pocket_left, [$box xMin]) }]
+      set pocket_right [expr { max($pocket_right, [$box xMax]) }]
+      set pocket_top [expr { min($pocket_top, [$box yMin] - round(10.0 * $dbu)) }]
+    } elseif { [regexp {(?:^|[./])u_packer[./]} $name] } {
+      lappend packer $inst
+    }
+  }
+  fence packer [list $pocket_left $corridor_top $pocket_right $pocket_top] $packer
+}

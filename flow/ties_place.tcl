@@ -17,7 +17,12 @@ dict for {master loads} $::mvr_tie_loads {
   }
   set keyed {}
   foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
+    # an sram's tied pins spread over its whole pin edge, so they go by the pin's own place
+    if { [info exists ::env(MVR_TIES_AT_PINS)] } {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+    }
     set row [expr { $y / $band }]
     lappend keyed [list [expr { $row * 1e9 + ($row % 2 ? -$x : $x) }] $iterm $x $y]
   }
