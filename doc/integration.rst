@@ -635,7 +635,10 @@ mean of its clock's registers at that corner, so each SDC is read with the
 netlist and the SPEF of its own corner. Units are ns and pF. The block uses
 only the yield-approved subset of the SG13G2 core library, and the own cell
 check of ``whole-1732fff`` finds no other cell in its netlist, routed
-database or GDS.
+database or GDS. ``make handoff-check`` reads the views back and runs the
+same cell check on the hand-off netlists, DEF and GDS. Both targets take
+``HANDOFF_LEVEL`` (``mvr`` by default) to build the views of another level,
+such as those of the two-lane part (section Two-lane part).
 
 Spare cells
 -----------
@@ -754,3 +757,565 @@ SPEF give sign-off's worst slacks within 0.01 ps in both modes. The cell-list
 check, run by hand on the hand-off views, finds no off-list instance in
 ``mvr.v`` and ``mvr.pg.v`` (130,359 instances each) or in ``mvr.gds``
 (669,333).
+
+Two-lane part
+-------------
+
+``mvr_2lane`` is the derivative of the block for 30 Hz sources. It is the
+same design at ``LANES = 2``, with nine SRAMs and an outline of its own, and
+it has the function of release 1.2, so bits 31:16 of each record carry the
+residual divided by four (section Residual ECO). Its ports, clocks, modes,
+port budgets, reset, pass-through and scan ports are those of ``mvr``, name
+for name and width for width (Specification, section Two-lane part).
+Everything in the sections above that this section does not restate holds
+for the two-lane part as well.
+
+The figures of this section come from the layout of ``whole-8ef1654``,
+which is not signed off. That run ended in ``SIGNOFF OPEN mvr_2lane`` with
+26 checks passed, setup at -0.062 ns on 3 internal ``clk_core`` endpoints
+at the slow corner, and six SRAM BIST pins 2.4 ps over their slew limit
+(Two-lane part: first full pass). The figures will change when the part is
+laid out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``whole-8ef1654``
+     - ``make signoff SIGNOFF_ARGS=--record`` at ``8ef1654`` in a clean
+       clone: the two-lane layout, the project's own checks on it and the
+       sign-off command
+   * - ``make handoff HANDOFF_LEVEL=mvr_2lane`` and ``make handoff-check
+       HANDOFF_LEVEL=mvr_2lane`` on the layout of ``whole-8ef1654``
+     - the two-lane views with the parasitics of ``whole-8ef1654``, and
+       their readback (Hand-off views of the two-lane part)
+
+Rate and passes
+~~~~~~~~~~~~~~~
+
+Two lanes retire at most 65 Mvectors/s, half the rate of ``mvr``. A
+1920 x 1080 frame takes two passes of about 16 ms, so the part serves
+sources of up to 30 Hz only (62.2 Mvectors/s at full size). The bench's
+workload, a 1920 x 256 frame in two passes, measured 63.76 Mvectors/s in
+``whole-8ef1654``.
+
+Each pass runs two stripes of 480 columns, and the frame-memory fetch sends
+every frame pair once for each pass, ``ceil(ceil(W / 480) / 2)`` times
+(Design review, section Two-lane part, finding D1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width ``W``
+     - Stripes
+     - Copies sent
+     - Stripes of pass 0
+     - Stripes of pass 1
+   * - 8 to 960
+     - 1 or 2
+     - 1
+     - 0 and 1
+     -
+   * - 968 to 1920
+     - 3 or 4
+     - 2
+     - 0 and 1
+     - 2, or 2 and 3
+
+Each copy is a whole frame pair as ``mvr`` takes it (Interface, section
+Frames and pairs): a configuration beat and all ``W * H / 8`` current beats
+on the current stream, and all reference beats with ``north_ref_first`` on
+the first. Every copy takes a new pair number, counted modulo 4 as for any
+frame pair, on ``north_ref_pair`` and in bits 29:28 of the configuration
+beat. Bits 31:30 of the configuration beat carry the pass number, 0 or 1.
+The records of a copy carry the stripe numbers of its pass on
+``south_stripe``, so the interpolator finds stripes 0 and 1 of a 1920-pixel
+pair in the first copy and stripes 2 and 3 in the second. ``mvr`` ignores
+bits 31:30 and takes every pair once.
+
+A copy whose pass number lies beyond the last pass of its width, such as a
+second copy of a 960-pixel pair, is treated as a frame out of step. Its
+configuration beat and current beats are accepted and discarded, and its
+reference copy is discarded by the next pairing, so it costs the time of a
+frame and sends no record.
+
+The block counts no passes. A core reset during a copy loses that copy as
+it loses any frame in flight (Interface, section Reset), and the stripes of
+that pass stay incomplete for its pair. The next copy runs the stripes of
+the pass number that it carries, and every later pair is whole (Design
+review, section Two-lane part, finding D2). A reset after the last record of
+a copy has left the south port, and before the next copy starts, loses no
+record of the pair. The block never repeats a pass, so the fetch must send
+a cut pass again, with a new pair number, if the interpolator needs its
+stripes.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The part is a rectangle of 2432.64 x 1621.62 um (3.945 mm2), with its long
+side east to west. Its core is 2412.48 x 1598.94 um, inset 10.08 um from
+the west and east edges and 11.34 um from the north and south edges. The
+nine SRAMs stand in three tiles from west to east (lane 0, the current line
+store, lane 1). The six upright strips span y = 345.87 to 1130.35 um. The
+flat SRAMs of the lanes lie along the south side from y = 134.19 to
+325.53 um, and that of the line store along the north side from
+y = 1151.01 to 1342.35 um. These figures come from the layout of
+``whole-8ef1654``, where pin positions are pin centres in um from the
+south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position
+   * - north
+     - ``north_ref_*``, ``clk_core``, ``rst_core_n``, ``north_cur_*``
+     - 138
+     - Metal2 69, Metal4 69
+     - x = 1150.08 to 1281.60
+   * - south
+     - ``south_*``, ``scan_en``
+     - 81
+     - Metal2 40, Metal4 41
+     - x = 1177.92 to 1254.72
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 32
+     - Metal2 17, Metal4 15
+     - section Scan of the two-lane part
+   * - west
+     - ``pass_w_*`` in and ``pass_w_credit`` out, ``clk_fabric``
+     - 269
+     - Metal3 135, Metal5 134
+     - y = 13.44 to 126.84
+   * - east
+     - ``pass_e_*`` out and ``pass_e_credit`` in
+     - 268
+     - Metal3 134, Metal5 134
+     - y = 13.44 to 125.58
+   * - top
+     - ``VDD``, ``VSS``
+     - 2
+     - TopMetal1
+     - section Power of the two-lane part
+
+The pin shapes, the order of the north and south pins and their pitch of
+0.96 um are those of ``mvr``, with ``clk_core`` at x = 1216.32 um. The north
+pins also keep their layers, but every south stream pin and ``scan_en`` lies
+on the other layer of the pair (``south_data[0]`` on Metal4, where ``mvr``
+has it on Metal2). On the west and east
+edges, the shorter ones, every pass-through pin and ``clk_fabric`` stand at
+exactly the height and on the layer that they have in ``mvr``: the 268
+pairs of ``flow/pass_pin_order.txt`` from y = 13.44 um upwards, 0.42 um
+apart, alternately on Metal3 and Metal5 from Metal3, and ``clk_fabric`` on
+Metal3 at y = 126.84 um (section Pass-through). Both parts use the same pin
+order file. Only the x coordinate of the east pins changes with the width
+(pin centres at x = 2432.14 um), so the chip's west and east neighbours
+need no change of pin order between the parts.
+
+Clocks of the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` clocks 8,226 flops and the nine SRAMs, and ``clk_fabric`` the
+536 flops of the pass-through. The port budgets count from the mean clock
+arrival at the part's own registers, which is earlier than in ``mvr``
+(1.986 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
+at the flops in the sign-off timer of ``whole-8ef1654`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk_core``, mean
+     - 1.986
+     - 1.251
+     - 0.833
+   * - ``clk_fabric``, mean
+     - 1.088
+     - 0.688
+     - 0.459
+   * - worst port register off the ``clk_core`` mean, 436 registers
+     - 0.384
+     - 0.255
+     - 0.181
+   * - worst port register off the ``clk_fabric`` mean, 536 registers
+     - 0.019
+     - 0.009
+     - 0.008
+
+The worst clock slew at a register is 63 ps at the typical corner. The
+hand-off SDC of each corner refers the port delays to a register at these
+means.
+
+Scan of the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part has the 16 chains of ``mvr`` on the same ports. Chains 0 to 14
+are clocked by ``clk_core`` and chain 15, which holds the pass-through's
+flops, by ``clk_fabric``. Each core chain serves a strip of the die with its
+pins on the south edge below it. Chain 7's pins stand just east of the
+south stream pins, and chain 15's near a third and two thirds of the
+width, beside the two pass-through stages. Lengths come from the floorplan
+and scan check of ``whole-8ef1654``, and pin positions from its layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - ``clk_core``
+     - 496
+     - 80.64
+     - 82.56
+   * - 1
+     - ``clk_core``
+     - 497
+     - 242.88
+     - 244.80
+   * - 2
+     - ``clk_core``
+     - 497
+     - 405.12
+     - 407.04
+   * - 3
+     - ``clk_core``
+     - 496
+     - 567.36
+     - 569.28
+   * - 4
+     - ``clk_core``
+     - 497
+     - 729.60
+     - 731.52
+   * - 5
+     - ``clk_core``
+     - 497
+     - 891.84
+     - 893.76
+   * - 6
+     - ``clk_core``
+     - 566
+     - 1054.08
+     - 1056.00
+   * - 7
+     - ``clk_core``
+     - 567
+     - 1255.68
+     - 1256.64
+   * - 8
+     - ``clk_core``
+     - 566
+     - 1378.56
+     - 1380.48
+   * - 9
+     - ``clk_core``
+     - 567
+     - 1540.80
+     - 1542.72
+   * - 10
+     - ``clk_core``
+     - 596
+     - 1703.04
+     - 1704.96
+   * - 11
+     - ``clk_core``
+     - 596
+     - 1865.28
+     - 1867.20
+   * - 12
+     - ``clk_core``
+     - 596
+     - 2027.52
+     - 2029.44
+   * - 13
+     - ``clk_core``
+     - 596
+     - 2189.76
+     - 2191.68
+   * - 14
+     - ``clk_core``
+     - 596
+     - 2352.00
+     - 2353.92
+   * - 15
+     - ``clk_fabric``
+     - 536
+     - 811.20
+     - 1621.44
+
+The chains hold 8,762 flops, and a full load takes 596 shift cycles
+(23.84 us at 40 ns). ``make scan-shift-2lane`` in ``whole-8ef1654``
+shifted every chain of the routed netlist with no wrong or unknown bit.
+The scan port budgets are those of ``mvr``, and every scan port meets them
+at every corner. Worst slack in shift mode, from the hand-off views of
+``whole-8ef1654`` (``mvr_2lane_shift_ports.txt``), in ns at the slow,
+typical and fast corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack
+     - Hold slack
+   * - ``scan_in[14:0]``
+     - ``clk_core``
+     - 26.845, 27.642, 28.052
+     - 0.262, 0.138, 0.045
+   * - ``scan_out[14:0]``
+     - ``clk_core``
+     - 26.355, 27.309, 27.847
+     - 0.660, 0.361, 0.220
+   * - ``scan_in[15]``
+     - ``clk_fabric``
+     - 27.903, 28.242, 28.436
+     - 0.347, 0.185, 0.088
+   * - ``scan_out[15]``
+     - ``clk_fabric``
+     - 28.027, 28.337, 28.510
+     - 0.614, 0.347, 0.200
+
+Before a ``clk_core`` capture, scan enable must settle earlier than in
+``mvr``. ``make scan-enable-report-2lane`` in ``whole-8ef1654`` timed the
+``scan_en`` tree released at the slow corner, on the flow's own extraction
+of the final layout, in the same way as section Scan enable. The worst pin
+of each group in the ``func`` mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loads
+     - Clock
+     - Arrival
+     - Setup
+     - Clock offset
+     - Uncertainty
+     - Settle before the edge
+   * - scan flops
+     - ``clk_core``
+     - 7.740
+     - 0.339
+     - 0.218
+     - 0.231
+     - 8.528
+   * - scan flops
+     - ``clk_fabric``
+     - 4.011
+     - 0.356
+     - 0.156
+     - 0.150
+     - 4.673
+   * - clock gates
+     - ``clk_core``
+     - 3.298
+     - 0.286
+     - 1.391
+     - 0.231
+     - 5.206
+   * - reset pins of the core flops, through the reset bypass
+     - ``clk_core``
+     - 9.587
+     - 0.251 (recovery)
+     - 0.267
+     - 0.231
+     - 10.335
+
+The latest scan flop is ``u_mvr.u_line_store.read_data[169]``, 7.740 ns
+after the change at the pin, against 4.915 ns in ``mvr``. At the functional
+periods ``scan_en`` therefore settles within one ``clk_fabric`` cycle
+(4.673 of 5.000 ns) but not within one ``clk_core`` cycle (8.528 of
+7.692 ns). The test controller must change ``scan_en`` at least two
+``clk_core`` cycles before a capture edge of chains 0 to 14, and the reset
+pins need 10.335 ns, also within two cycles. At the shift period of 40 ns,
+with its uncertainty of 1.200 ns, the groups need 9.497, 5.723, 6.175 and
+11.304 ns, all within one cycle.
+
+Spare cells of the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Unlike ``mvr``, the two-lane part carries spare gates for later metal-only
+changes, about 1% of its cell area (Specification, section Spare cells).
+There are 116 clusters, each of two ``sg13g2_inv_2``, one
+``sg13g2_buf_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1`` and ``sg13g2_a21oi_1``, and two ``sg13g2_tielo`` cells
+that tie every input of the cluster low. Every output is unconnected, and
+every spare and tie cell is fixed. A gate is named
+``spare_<unit>_<cluster>_<cell>_<index>`` and a tie cell
+``tielo_spare_<unit>_<cluster>_<index>``, for example
+``spare_lane_0_12_nand2_2_3`` and ``tielo_spare_lane_0_12_0``. The DEF of
+the views gives every one with its place, and the netlists with its
+connections. By unit, in the layout of ``whole-8ef1654``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Gates
+     - Placed within x (um)
+     - Placed within y (um)
+   * - ``lane_0``
+     - 46
+     - 368
+     - 13.4 to 815.5
+     - 381.8 to 1606.5
+   * - ``line_store``
+     - 4
+     - 32
+     - 1239.4 to 1345.4
+     - 756.0 to 1428.8
+   * - ``ingest``
+     - 7
+     - 56
+     - 1088.6 to 1257.6
+     - 680.4 to 1519.6
+   * - ``packer``
+     - 10
+     - 80
+     - 1036.3 to 1323.4
+     - 245.7 to 842.9
+   * - ``pass_through``
+     - 4
+     - 32
+     - 831.8 to 1501.0
+     - 11.3 to 128.5
+   * - ``lane_1``
+     - 45
+     - 360
+     - 1619.5 to 2342.4
+     - 374.2 to 1602.7
+
+The cells of a cluster lie within 38 um of each other, among the cells of
+their unit. A metal-only change takes a gate of the nearest cluster, moves
+its inputs from the tie net to the signals it needs and connects its
+output. The hand-off netlists hold 928 spare gates and 232 tie
+cells, with no spare output connected and every spare input on a tie net of
+its own cluster.
+
+Power of the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are TopMetal1 pins, 63 straps of ``VDD`` and 36 of
+``VSS``, each 3.0 um wide, running north to south over the whole height
+(189 and 108 pin shapes). The three flat SRAMs span nearly the whole width,
+and over them each strap lies on one of the SRAM's own Metal4 supply bars of
+its net, so the straps are not evenly spaced. As in ``mvr``, signals use
+Metal1 to Metal5 and TopMetal2 is left to the chip.
+
+Power at the testbench's workload (``test=workload``, a 1920 x 256 frame in
+two passes, 7.73 ms at the functional periods), ``whole-8ef1654``, ``func``
+mode at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - clock network
+     - 14.8
+   * - sequential cells
+     - 41.0
+   * - combinational cells
+     - 20.7
+   * - SRAMs
+     - 13.3
+   * - total (internal 61.1, switching 28.5, leakage 0.02)
+     - 89.6
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. At the workload's power the part's own static drop, from its
+supply pins with ideal supplies there, is 0.155% (1.86 mV) on ``VDD`` and
+0.155% (1.86 mV) on ``VSS`` (``whole-8ef1654``), which leaves the chip's
+grid up to 2.84% of the rail. The flow's own analysis at a toggle rate of
+0.2 on every net (143 mW at the slow corner) gives 0.24% on ``VDD`` and
+1.47% on ``VSS`` (final report of the same run), which would leave 1.53%
+to the chip for a busier load. The same analysis warns that the metal of
+six ``VDD!`` and three ``VSS!`` pins of SRAMs, most of all those of lane 0's
+flat SRAM, is joined to no source by a wire or via. In the same run the
+grid check of sign-off passed, and the project's route check found every
+shape and pin of both nets connected. The two analyses have not been
+reconciled, so the chip should keep within 1.53% until the part's final
+layout has been judged again.
+
+Views of the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_LEVEL=mvr_2lane`` builds the views into
+``build/mvr_2lane/handoff`` from ``build/mvr_2lane/final`` and the
+parasitics of the sign-off run in ``build/signoff/mvr_2lane``, with the
+same steps, corners and checks as for ``mvr``. Every file takes the name
+``mvr_2lane`` where those of ``mvr`` take ``mvr``. Compared with the views
+of ``mvr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+   * - ``mvr_2lane.lef``
+     - ``MACRO mvr_2lane``, size 2432.64 x 1621.62 um. The same 788 signal
+       pins with the same shapes, the north and south pins at other x and
+       the south pins on the other layer, the west and east pins at the same
+       heights. ``VDD`` 189 and ``VSS`` 108
+       shapes. TopMetal1 74.4% obstructed, against 66.2%
+   * - ``mvr_2lane.gds``, ``mvr_2lane.def``, ``mvr_2lane.odb``
+     - top cell ``mvr_2lane``, nine SRAMs, the spare clusters
+   * - ``mvr_2lane.v``, ``mvr_2lane.pg.v``
+     - module ``mvr_2lane``, 70,974 instances (172 antenna diodes and 1,160
+       spare and tie cells among them), instance names under ``u_mvr.``,
+       the wrapper's instance of the block
+   * - ``mvr_2lane_<corner>.lib``
+     - library ``mvr_2lane_<corner>``, cell ``mvr_2lane``, the same pins and
+       kinds of arc with the part's own values
+   * - ``mvr_2lane_<corner>.spef``
+     - design ``mvr_2lane``, 70,848 nets
+   * - ``mvr_2lane_<mode>_<corner>.sdc``
+     - the same constraints, with the port delays referred to registers of
+       the part at its own mean arrivals
+   * - ``mvr_2lane_shift_ports.txt``
+     - the part's scan port slack in shift mode
+   * - ``pass_pin_order.txt``
+     - none
+
+``make handoff-check HANDOFF_LEVEL=mvr_2lane`` read the views of
+``whole-8ef1654`` back with no failed item. Through the timing models
+every port of the three corners lies within 3.3 ps of the part's own
+timing. The hand-off netlist, SDC and SPEF give the worst slacks of
+sign-off within 0.1 ps in both modes, the setup miss of -0.062 ns
+included, and the cell-list check finds no off-list instance in the
+netlists, the DEF or the GDS (Hand-off views of the two-lane part).
+
+What the chip provides to the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip provides what section What the chip provides lists for ``mvr``,
+with three changes:
+
+- A frame-memory fetch that sends each frame pair once for each pass, with
+  the pass number in bits 31:30 of each copy's configuration beat, and
+  sources of at most 30 Hz.
+- A test controller that changes ``scan_en`` at least two ``clk_core``
+  cycles before a functional capture edge.
+- Port timing against the mean arrivals of section Clocks of the two-lane
+  part, with the views of its own corner.
+
+Not checked in the two-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part is not signed off, and its setup and slew misses stand open in the
+sign-off configuration. No chip-level route was run over its abstract,
+``mvr_2lane.pg.v`` was not run through LVS, and the shift mode has no
+timing model. The scan enable figures rest on the flow's extraction, and
+the two IR drop analyses disagree as described above. No metal-only change
+has been made with the spare cells.

@@ -1,9 +1,10 @@
 set platform $::env(PLATFORM_DIR)
+set design $::env(HANDOFF_DESIGN)
 set corner $::env(HANDOFF_CORNER)
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$::env(HANDOFF_SRAM_CORNER).lib
 read_db $::env(HANDOFF_DB)
-read_spef $::env(HANDOFF_DIR)/mvr_$corner.spef
+read_spef $::env(HANDOFF_DIR)/${design}_$corner.spef
 
 # constraints with the port budgets' clock references resolved
 set ::clock_tree_built 1

@@ -1,4 +1,5 @@
 set out $::env(HANDOFF_DIR)
+set design $::env(HANDOFF_DESIGN)
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 
@@ -13,7 +14,7 @@ dict for {section count} $counts {
 }
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $out/work/mvr_abstract.lef
+write_abstract_lef -bloat_occupied_layers $out/work/${design}_abstract.lef
 
 # netlists
 # Cells without a signal pin (fill, taps) are left out, as in the netlists that
@@ -35,5 +36,5 @@ dict for {name master} $used {
   }
 }
 puts "NOTE views: netlists without [join [lsort $physical] {, }]"
-write_verilog -remove_cells $physical $out/mvr.v
-write_verilog -include_pwr_gnd -remove_cells $physical $out/mvr.pg.v
+write_verilog -remove_cells $physical $out/$design.v
+write_verilog -include_pwr_gnd -remove_cells $physical $out/$design.pg.v

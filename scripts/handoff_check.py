@@ -9,7 +9,6 @@ import sys
 
 DBU = 1000
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-SRAM_COUNT = 15
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 OBSTRUCTED = ROUTING_LAYERS + ["TopMetal1"]
 SUPPLY_LAYER = "TopMetal1"
@@ -35,12 +34,13 @@ class Report:
         print(f"NOTE {name}: {text}")
 
 
-def expected_views(corners):
-    names = ["mvr.odb", "mvr.def", "mvr.gds", "mvr.lef", "mvr.v", "mvr.pg.v", "pass_pin_order.txt"]
-    names += [f"mvr_{mode}_{corner}.sdc" for mode in MODES for corner in corners]
-    names += [f"mvr_{corner}.lib" for corner in corners]
-    names += [f"mvr_{corner}.spef" for corner in corners]
-    return names + ["mvr_shift_ports.txt"]
+def expected_views(design, corners):
+    names = [f"{design}{suffix}" for suffix in (".odb", ".def", ".gds", ".lef", ".v", ".pg.v")]
+    names += ["pass_pin_order.txt"]
+    names += [f"{design}_{mode}_{corner}.sdc" for mode in MODES for corner in corners]
+    names += [f"{design}_{corner}.lib" for corner in corners]
+    names += [f"{design}_{corner}.spef" for corner in corners]
+    return names + [f"{design}_shift_ports.txt"]
 
 
 def netlist_ports(path):
@@ -115,22 +115,22 @@ def edge(shape, size):
     return sides[0] if len(sides) == 1 else None
 
 
-def check_lef(report, folder, tech):
+def check_lef(report, folder, design, tech):
     import klayout.db as kdb
 
     sys.path.insert(0, str(pathlib.Path(__file__).parent))
     from handoff_lef import layer_spacing
 
-    macro = read_lef(folder / "mvr.lef")
-    outline = def_outline(folder / "mvr.def")
-    report.check("lef_macro", macro.get("name") == "mvr" and macro.get("class") == "BLOCK",
+    macro = read_lef(folder / f"{design}.lef")
+    outline = def_outline(folder / f"{design}.def")
+    report.check("lef_macro", macro.get("name") == design and macro.get("class") == "BLOCK",
                  f"MACRO {macro.get('name')}, CLASS {macro.get('class')}")
     report.check("lef_outline", outline is not None and macro.get("size") == outline,
                  f"SIZE {macro.get('size')}, DEF outline {outline}")
     if outline is None or macro.get("size") != outline:
         return
 
-    ports = netlist_ports(folder / "mvr.v")
+    ports = netlist_ports(folder / f"{design}.v")
     signal = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     missing = sorted(set(ports) - set(signal))
     extra = sorted(set(signal) - set(ports))
@@ -218,19 +218,22 @@ def shape_count(layout, cell):
     return count
 
 
-def check_gds(report, folder, sram_gds):
+def check_gds(report, folder, design, srams, sram_gds):
     import klayout.db as kdb
 
     layout = kdb.Layout()
-    layout.read(str(folder / "mvr.gds"))
+    layout.read(str(folder / f"{design}.gds"))
     tops = [cell.name for cell in layout.top_cells()]
-    outline = def_outline(folder / "mvr.def")
-    report.check("gds_top", tops == ["mvr"], f"top cells {tops}")
-    if tops != ["mvr"]:
+    outline = def_outline(folder / f"{design}.def")
+    report.check("gds_top", tops == [design], f"top cells {tops}")
+    if tops != [design]:
         return
     top = layout.top_cell()
     box = top.dbbox()
-    report.check("gds_outline", (box.left, box.bottom, box.width(), box.height()) == (0, 0) + outline,
+    # compared in database units, since a width taken in um can be off in its last digit
+    placed = [round(value * DBU) for value in (box.left, box.bottom, box.width(), box.height())]
+    drawn = [0, 0] + [round(value * DBU) for value in outline] if outline else None
+    report.check("gds_outline", placed == drawn,
                  f"bounding box {box}, DEF outline {outline}")
 
     used = {}
@@ -243,36 +246,38 @@ def check_gds(report, folder, sram_gds):
     kit.read(str(sram_gds))
     expected = shape_count(kit, kit.cell(SRAM))
     merged = shape_count(layout, layout.cell(SRAM)) if layout.cell(SRAM) else 0
-    report.check("gds_sram", used.get(SRAM) == SRAM_COUNT and merged == expected,
-                 f"{used.get(SRAM, 0)} {SRAM} placed, {merged} shapes in the cell against {expected} in the kit's")
+    report.check("gds_sram", used.get(SRAM) == srams and merged == expected,
+                 f"{used.get(SRAM, 0)} {SRAM} placed of {srams}, "
+                 f"{merged} shapes in the cell against {expected} in the kit's")
 
 
-def check_files(report, folder, corners, pin_order):
-    missing = [name for name in expected_views(corners)
+def check_files(report, folder, design, corners, pin_order):
+    missing = [name for name in expected_views(design, corners)
                if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
-    report.check("views", not missing, f"{len(expected_views(corners))} views in {folder}, missing {missing}")
+    report.check("views", not missing, f"{len(expected_views(design, corners))} views in {folder}, missing {missing}")
     if (folder / "pass_pin_order.txt").is_file():
         report.check("pass_pin_order", (folder / "pass_pin_order.txt").read_text() == pin_order.read_text(),
                      f"copy of {pin_order}")
     for corner in corners:
-        path = folder / f"mvr_{corner}.lib"
+        path = folder / f"{design}_{corner}.lib"
         if not path.is_file():
             continue
         text = path.read_text()
         voltage = re.search(r"nom_voltage\s*:\s*([-0-9.]+)", text)
         temperature = re.search(r"nom_temperature\s*:\s*([-0-9.]+)", text)
         found = (float(voltage.group(1)), float(temperature.group(1))) if voltage and temperature else None
-        report.check(f"liberty_{corner}", found == CORNER_CONDITIONS.get(corner) and f'cell ("mvr")' in text,
-                     f"cell mvr at {found}, corner {CORNER_CONDITIONS.get(corner)}")
-        spef = folder / f"mvr_{corner}.spef"
+        cells = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)
+        report.check(f"liberty_{corner}", found == CORNER_CONDITIONS.get(corner) and cells == [design],
+                     f"cells {cells} at {found}, expected {design} at {CORNER_CONDITIONS.get(corner)}")
+        spef = folder / f"{design}_{corner}.spef"
         if spef.is_file():
             with open(spef) as parasitics:
                 head = "".join(next(parasitics) for _ in range(14))
-            report.check(f"spef_{corner}", '*DESIGN "mvr"' in head and "*C_UNIT 1 PF" in head,
-                         "design mvr, capacitance in whole pF")
+            report.check(f"spef_{corner}", f'*DESIGN "{design}"' in head and "*C_UNIT 1 PF" in head,
+                         f"design {design}, capacitance in whole pF")
     for mode in MODES:
         for corner in corners:
-            path = folder / f"mvr_{mode}_{corner}.sdc"
+            path = folder / f"{design}_{mode}_{corner}.sdc"
             if not path.is_file():
                 continue
             text = path.read_text()
@@ -358,10 +363,10 @@ def check_timing(report, folder, work, corners, signoff_report, tolerance, flat_
                              f"{float(slack[side]):.4f} ns, sign-off {figure} ns, tolerance {flat_tolerance * 1000:.0f} ps")
 
 
-def write_shift_report(report, folder, work, corners, target):
+def write_shift_report(report, folder, work, design, corners, target):
     references = {}
     for corner in corners:
-        for line in open(work / f"mvr_shift_{corner}.references"):
+        for line in open(work / f"{design}_shift_{corner}.references"):
             words = line.split()
             if words[:1] == ["REFERENCE"]:
                 clock, _, pin, early, late, mean = words[1:]
@@ -405,7 +410,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=["views", "timing", "shift"])
     parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--design", required=True, help="the block's design name, which names its views")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--srams", type=int, help="SRAMs placed in the block")
     parser.add_argument("--tech", help="technology LEF")
     parser.add_argument("--sram-gds", help="the kit's GDS of the SRAM")
     parser.add_argument("--pin-order", type=pathlib.Path, help="committed pass-through pin order")
@@ -413,20 +420,22 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns between model and block")
     parser.add_argument("--flat-tolerance", type=float, default=0.005, help="ns between flat timing and sign-off")
     args = parser.parse_args()
+    if args.step == "views" and args.srams is None:
+        parser.error("the views step needs --srams")
 
     report = Report()
     work = args.folder / "work" / "check"
     try:
         if args.step == "views":
-            check_files(report, args.folder, args.corners, args.pin_order)
-            check_lef(report, args.folder, args.tech)
-            check_gds(report, args.folder, args.sram_gds)
+            check_files(report, args.folder, args.design, args.corners, args.pin_order)
+            check_lef(report, args.folder, args.design, args.tech)
+            check_gds(report, args.folder, args.design, args.srams, args.sram_gds)
         elif args.step == "timing":
             check_timing(report, args.folder, work, args.corners, args.signoff_report,
                          args.tolerance, args.flat_tolerance)
         else:
-            write_shift_report(report, args.folder, args.folder / "work", args.corners,
-                               args.folder / "mvr_shift_ports.txt")
+            write_shift_report(report, args.folder, args.folder / "work", args.design, args.corners,
+                               args.folder / f"{args.design}_shift_ports.txt")
     except (OSError, ValueError, AttributeError, StopIteration) as error:
         report.check("check", False, f"{type(error).__name__}: {error}")
     print(f"{'FAIL' if report.failures else 'PASS'} handoff {args.step}: {report.failures} failures")
