@@ -885,11 +885,23 @@ and 1.351 mm2 of SRAM fill 62% of the core. It is fixed at 2432.64 x
 Three tiles stand from west to east: lane 0, the current line store and
 lane 1. Each has two upright strips with their pins facing the tile's band and
 one flat SRAM (784.48 x 191.34 um) across one end, its pin edge towards the
-band and 20 um from the strips. The lane tiles stand on the pass-through
-corridor with their flat SRAM at the south end. The line-store tile is raised
-with its flat SRAM at the north end, above the lane strips, and the packer
-lies below it at the centre of the south band. The ingest and the north pins
-are over the middle tile. The flat SRAMs take 2,353.44 um of the core width,
+band and 24 um from the strips. Every strip stands at the same height, since
+the backs of neighbouring strips meet and their Metal4 supply bars would
+short where strips are offset. The lane tiles stand on the pass-through
+corridor with their flat SRAM at the south end. The line-store tile has its
+flat SRAM at the north end, above the tops of all strips. Below its strips,
+between the lanes' flat SRAMs, lies a pocket of about 805 x 208 um, and the
+packer is held there, next to the south pins that it drives. The ingest and
+the north pins are over the middle tile.
+
+The channel between a flat SRAM and the ends of the strips carries the 85
+pins that lie under each strip to the band, and it holds one row of cells
+between the keep-outs. The tie cells of the SRAM's tied inputs are placed by
+the position of the pins they drive, so those under the strips are tied from
+that row. The registers that capture the line store's read data are placed
+in the rows along its flat SRAM's pin edge, under their pins as far as the
+band reaches, since their loads in the lanes would otherwise draw them north
+of the SRAM, behind a wire round it. The flat SRAMs take 2,353.44 um of the core width,
 and the rest is shared among the three bands (about 421 um each), so the
 bands follow from the fixed die. Below about 0.94 mm2 of cells the die would
 be narrower than the tiles, and the middle tile is then narrowed, with its
