@@ -25,3 +25,8 @@ export MVR_TIES_AT_PINS = 1
 export MVR_CAPTURE_SRAMS = u_mvr.u_line_store.g_sram[2].u_sram.u_macro
 export MVR_PULL_BUFFERS = 1
 export MVR_PACKER_POCKET = 1
+
+# scan enable tree
+# The flat srams block north to south wiring over 784 um. The tree measures its wires round the
+# macros, cuts its groups at them and keeps its buffers off them.
+export MVR_SCAN_ENABLE_AVOID_MACROS = 1

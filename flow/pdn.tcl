@@ -37,8 +37,7 @@ add_pdn_stripe -grid block -layer Metal5 -width $metal5_width -pitch $metal5_pit
 add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 
 # Over a flat sram the Metal4 supply bars run north to south like the straps, so a strap that
-# crosses one is moved onto its nearest bar of the same net. It is at most 3 um wide there, which
-# keeps its spacing to a strap on the neighbouring bar of the other net, 5.62 um away.
+# crosses one is moved onto the nearest free bar of the same net, at most 3 um wide.
 set ::flat_srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [$inst getOrient] ni {R90 R270 MXR90 MYR90} } {
@@ -55,16 +54,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc strap { net centre width } {
+# The grid builder drops without a message a strap that lies one bar (5.62 um) from a strap of the
+# other net, although their gap of 2.62 um meets the spacing rule. Gaps of 3.2 um were dropped too
+# and gaps of 3.4 um kept, so a strap on a bar keeps 8 um between centres from the other net. A
+# band's Metal5 straps end where its rows end, so a strap moved there also stays over the rows, or
+# it meets their ends with too little overlap for a via. Note that a stripe's centre line lands at
+# its offset, which puts every strap half its width west of the centre asked for.
+set ::straps {}
+
+proc bar_taken { net centre } {
+  foreach {other other_centre} $::straps {
+    set distance [expr { abs($other_centre - $centre) }]
+    if { ($other != $net && $distance < 8.0) || ($other == $net && $distance < 0.01) } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc strap { net centre width {rows {}} } {
   foreach flat $::flat_srams {
     lassign $flat left right bars
     if { $centre + $width / 2 > $left && $centre - $width / 2 < $right } {
-      set nearest [lindex [lsort -real -index 1 [lmap bar [dict get $bars $net] { list $bar [expr { abs($bar - $centre) }] }]] 0 0]
-      set centre $nearest
       set width [expr { min($width, 3.0) }]
+      set choices {}
+      foreach bar [dict get $bars $net] {
+        if { [llength $rows] && ($bar - $width < [lindex $rows 0] || $bar > [lindex $rows 1]) } {
+          continue
+        }
+        if { ![bar_taken $net $bar] } {
+          lappend choices [list $bar [expr { abs($bar - $centre) }]]
+        }
+      }
+      if { ![llength $choices] } {
+        utl::warn FLW 842 "no $net bar of a flat sram is free near [format %.2f $centre] um"
+        return
+      }
+      set centre [lindex [lsort -real -index 1 $choices] 0 0]
       break
     }
   }
+  lappend ::straps $net $centre
   set core [[ord::get_db_block] getCoreArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set offset [expr { round(($centre - $width / 2 - [$core xMin] / double($dbu)) * 100) / 100.0 }]
@@ -102,17 +132,35 @@ dict for {left column} $columns {
 }
 
 # strap pairs about 40 um apart across the bands between the columns
+proc rows_between { from to } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set low inf
+  set high -inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_left [expr { double([$box xMin]) / $dbu }]
+    set row_right [expr { double([$box xMax]) / $dbu }]
+    if { $row_left >= $from && $row_right <= $to } {
+      set low [expr { min($low, $row_left) }]
+      set high [expr { max($high, $row_right) }]
+    }
+  }
+  return [expr { $low < $high ? [list $low $high] : {} }]
+}
+
 set edges [list $core_left]
 foreach left [lsort -real [dict keys $columns]] {
   lappend edges $left [lindex [dict get $columns $left] 0]
 }
 lappend edges $core_right
 foreach {from to} $edges {
+  set rows [rows_between $from $to]
   set pairs [expr { int(round(($to - $from) / 40.0)) }]
   for { set pair 0 } { $pair < $pairs } { incr pair } {
     set centre [expr { $from + ($pair + 0.5) * ($to - $from) / $pairs }]
-    strap VDD [expr { $centre - 4.5 }] 3.0
-    strap VSS [expr { $centre + 4.5 }] 3.0
+    strap VDD [expr { $centre - 4.5 }] 3.0 $rows
+    strap VSS [expr { $centre + 4.5 }] 3.0 $rows
   }
 }
 

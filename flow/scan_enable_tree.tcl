@@ -19,6 +19,52 @@ set small_master [$db findMaster $::env(MVR_SCAN_ENABLE_SMALL_BUFFER)]
 set ::large_master [$db findMaster $::env(MVR_SCAN_ENABLE_LARGE_BUFFER)]
 set ::tree_count 0
 set ::tree_buffers {}
+set ::moved_count 0
+
+# Over a macro only Metal5 is free for signals, and it runs east to west, so a wire between loads
+# north and south of a macro goes round one of its ends. Where the floorplan asks for it, the tree
+# measures its wires with that detour, cuts its groups at such a macro and keeps its buffers off
+# the macros and their halos. Macros that touch count as one.
+set ::obstructions {}
+if { [info exists ::env(MVR_SCAN_ENABLE_AVOID_MACROS)] && $::env(MVR_SCAN_ENABLE_AVOID_MACROS) } {
+  foreach inst [$::block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if { $halo == "NULL" } {
+      lappend ::obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend ::obstructions [list [expr { [$box xMin] - [$halo xMin] }] [expr { [$box yMin] - [$halo yMin] }] \
+        [expr { [$box xMax] + [$halo xMax] }] [expr { [$box yMax] + [$halo yMax] }]]
+    }
+  }
+  set joined 1
+  while { $joined } {
+    set joined 0
+    set merged {}
+    foreach box $::obstructions {
+      lassign $box left bottom right top
+      set index 0
+      foreach other $merged {
+        lassign $other other_left other_bottom other_right other_top
+        if { $left <= $other_right && $right >= $other_left && $bottom <= $other_top && $top >= $other_bottom } {
+          lset merged $index [list [expr { min($left, $other_left) }] [expr { min($bottom, $other_bottom) }] \
+            [expr { max($right, $other_right) }] [expr { max($top, $other_top) }]]
+          set joined 1
+          break
+        }
+        incr index
+      }
+      if { $index == [llength $merged] } {
+        lappend merged $box
+      }
+    }
+    set ::obstructions $merged
+  }
+}
+set ::core [$::block getCoreArea]
 
 proc item_center { item } {
   lassign $item kind object
@@ -50,13 +96,110 @@ proc centroid { items } {
   return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
 }
 
+# the obstruction that walls off the north to south run between two points, and the extra wire
+# round its nearer end
+proc blocking { x1 y1 x2 y2 } {
+  set low_x [expr { min($x1, $x2) }]
+  set high_x [expr { max($x1, $x2) }]
+  set low_y [expr { min($y1, $y2) }]
+  set high_y [expr { max($y1, $y2) }]
+  set worst {}
+  set worst_extra 0
+  foreach box $::obstructions {
+    lassign $box left bottom right top
+    if { $low_y < $bottom && $high_y > $top && $low_x > $left && $high_x < $right } {
+      set extra [expr { 2 * min($low_x - $left, $right - $high_x) }]
+      if { $extra > $worst_extra } {
+        set worst $box
+        set worst_extra $extra
+      }
+    }
+  }
+  return [list $worst $worst_extra]
+}
+
+proc distance { x1 y1 x2 y2 } {
+  return [expr { abs($x2 - $x1) + abs($y2 - $y1) + [lindex [blocking $x1 $y1 $x2 $y2] 1] }]
+}
+
 proc star_length { x y items } {
   set length 0
   foreach item $items {
     lassign [item_center $item] item_x item_y
-    set length [expr { $length + abs($item_x - $x) + abs($item_y - $y) }]
+    set length [expr { $length + [distance $item_x $item_y $x $y] }]
   }
   return $length
+}
+
+# corner points of the wire from a driver to a sink, round the nearer end of a blocking macro and
+# back along its far edge
+proc route { x1 y1 x2 y2 } {
+  lassign [blocking $x1 $y1 $x2 $y2] box extra
+  if { $extra == 0 } {
+    return [list $x1 $y1 $x2 $y2]
+  }
+  lassign $box left bottom right top
+  set width [$::large_master getWidth]
+  set height [$::large_master getHeight]
+  set side [expr { min($x1, $x2) - $left <= $right - max($x1, $x2) ? $left - $width : $right + $width }]
+  set far [expr { $y2 < $y1 ? $bottom - $height : $top + $height }]
+  return [list $x1 $y1 $side $y1 $side $far $x2 $far $x2 $y2]
+}
+
+proc point_along { points length } {
+  foreach {x1 y1} [lrange $points 0 end-2] {x2 y2} [lrange $points 2 end] {
+    set segment [expr { abs($x2 - $x1) + abs($y2 - $y1) }]
+    if { $length <= $segment } {
+      set fraction [expr { double($length) / $segment }]
+      return [list [expr { $x1 + ($x2 - $x1) * $fraction }] [expr { $y1 + ($y2 - $y1) * $fraction }]]
+    }
+    set length [expr { $length - $segment }]
+  }
+  return [lrange $points end-1 end]
+}
+
+# A point on a macro moves just outside the side that costs the least wire to the given points.
+proc free_point { x y points } {
+  set width [$::large_master getWidth]
+  set height [$::large_master getHeight]
+  foreach box $::obstructions {
+    lassign $box left bottom right top
+    if { $x <= $left || $x >= $right || $y <= $bottom || $y >= $top } {
+      continue
+    }
+    set candidates {}
+    foreach {candidate_x candidate_y} [list [expr { $left - $width }] $y [expr { $right + $width }] $y \
+      $x [expr { $bottom - $height }] $x [expr { $top + $height }]] {
+      if { $candidate_x < [$::core xMin] || $candidate_x > [$::core xMax] ||
+           $candidate_y < [$::core yMin] || $candidate_y > [$::core yMax] || [on_obstruction $candidate_x $candidate_y] } {
+        continue
+      }
+      set cost 0
+      foreach {point_x point_y} $points {
+        set cost [expr { $cost + [distance $candidate_x $candidate_y $point_x $point_y] }]
+      }
+      lappend candidates [list $cost $candidate_x $candidate_y]
+    }
+    if { [llength $candidates] } {
+      incr ::moved_count
+      return [lrange [lindex [lsort -real -index 0 $candidates] 0] 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
+proc on_obstruction { x y } {
+  foreach box $::obstructions {
+    lassign $box left bottom right top
+    if { $x > $left && $x < $right && $y > $bottom && $y < $top } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc item_points { items } {
+  return [concat {*}[lmap item $items { item_center $item }]]
 }
 
 # groups of at most the fanout whose wire from their centre stays within the budget, split at the
@@ -66,6 +209,28 @@ proc split_items { items wire } {
   lassign [centroid $items] x y
   if { $count == 1 || ($count <= $::tree_fanout && [star_length $x $y $items] <= $wire) } {
     return [list $items]
+  }
+
+  # a group with loads north and south of a macro is cut at that macro first
+  foreach box $::obstructions {
+    lassign $box left bottom right top
+    set north {}
+    set south {}
+    set beside 0
+    foreach item $items {
+      lassign [item_center $item] item_x item_y
+      if { $item_y >= ($bottom + $top) / 2 } {
+        lappend north $item
+      } else {
+        lappend south $item
+      }
+      if { $item_x > $left && $item_x < $right && ($item_y > $top || $item_y < $bottom) } {
+        set beside [expr { $beside | ($item_y > $top ? 1 : 2) }]
+      }
+    }
+    if { $beside == 3 } {
+      return [concat [split_items $north $wire] [split_items $south $wire]]
+    }
   }
   set min_x inf
   set max_x -inf
@@ -108,15 +273,16 @@ proc connect_sinks { driver_net x y items } {
   set share [expr { $::tree_wire / [llength $items] }]
   foreach item $items {
     lassign [item_center $item] sink_x sink_y
-    set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+    set distance [distance $x $y $sink_x $sink_y]
+    set points [route $x $y $sink_x $sink_y]
     set net $driver_net
     set step [expr { 0.9 * $share }]
     set travelled 0
     while { $distance - $travelled > $step } {
       set travelled [expr { $travelled + $step }]
-      set fraction [expr { double($travelled) / $distance }]
-      set repeater [new_buffer $::large_master [expr { $x + ($sink_x - $x) * $fraction }] \
-        [expr { $y + ($sink_y - $y) * $fraction }]]
+      lassign [point_along $points $travelled] repeater_x repeater_y
+      lassign [free_point $repeater_x $repeater_y [list $x $y $sink_x $sink_y]] repeater_x repeater_y
+      set repeater [new_buffer $::large_master $repeater_x $repeater_y]
       [$repeater findITerm A] connect $net
       set net [[$repeater findITerm X] getNet]
       set step [expr { 0.9 * $::tree_wire }]
@@ -159,6 +325,7 @@ while { [llength $items] > 1 } {
       continue
     }
     lassign [centroid $group] x y
+    lassign [free_point $x $y [item_points $group]] x y
     set load [expr { [star_length $x $y $group] / $dbu * $wire_fF_per_um + [llength $group] * $pin_fF }]
     set master [expr { $load <= $tree_small_load ? $small_master : $::large_master }]
     set buffer [new_buffer $master $x $y]
@@ -181,3 +348,6 @@ foreach name $::tree_buffers {
   [[$inst findITerm X] getNet] setDoNotTouch 1
 }
 puts "scan enable tree: $load_count loads, [llength $buffers] synthesis buffers removed, $level levels, $::tree_count buffers"
+if { [llength $::obstructions] } {
+  puts "scan enable tree: [llength $::obstructions] macro obstructions, $::moved_count buffers moved off them"
+}
