@@ -8,6 +8,39 @@ update lanes retire 127.53 Mvectors/s at 130 MHz on ``clk_core``, and a
 two-stage pass-through carries the interpolator's read-return bus and credit
 return across the block on ``clk_fabric`` at 200 MHz.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 at ``mvr`` and ``mvr_residual``, unchanged, with
+the two-lane part ``mvr_2lane`` added: the same block at ``LANES = 2`` with
+nine SRAMs, for 30 Hz sources, on its own outline of 2432.64 x 1621.62 um
+(Specification, section Two-lane part). Its RTL is that of ``8ef1654``, the
+residual ECO's sources with the pass number taken from the configuration
+beat below four lanes. Its layout differs from the first pass in the
+placement of the line store's read captures and the packer, tie cells placed
+by their pins, stray placer buffers pulled back, a scan-enable tree that
+routes round the SRAMs and a power grid with every strap built
+(``runs/mvr_2lane_closure.rst``).
+
+Release 1.3 is prepared from commit ``4e7db41`` and is **not yet
+released**. ``make signoff`` from a clean checkout of that commit (run
+``whole-4e7db41``) rebuilt the released layout byte for byte and printed
+``SIGNOFF PASS mvr: 28 passed``, but its residual and two-lane stages had not
+finished when this note was written. The closing two-lane layout passes the
+sign-off command's slack, electrical, grid, macros and drop checks and every
+own check (``runs/mvr_2lane_closure.rst``), and the layout before its last
+two changes passed a whole sign-off run.
+
+The views of ``mvr_2lane`` are written by ``make handoff
+HANDOFF_LEVEL=mvr_2lane`` into ``build/mvr_2lane/handoff`` with the same
+names as those of ``mvr`` under the part's own cell name. The Integration
+notes (section Two-lane part) say how they differ from those of ``mvr``.
+
+Open for release 1.3: the whole run's verdicts at ``mvr_residual`` and
+``mvr_2lane``, the release runs at the three levels, the derivative's views
+from the signed-off layout, and the rows ``placed_wns``,
+``placed_wns_2lane`` and ``rtl_paired_proof`` of ``signoff/pending``.
+
 Release 1.2
 -----------
 
