@@ -770,22 +770,32 @@ for name and width for width (Specification, section Two-lane part).
 Everything in the sections above that this section does not restate holds
 for the two-lane part as well.
 
-The figures of this section come from the layout of ``whole-8ef1654``,
-which is not signed off. That run ended in ``SIGNOFF OPEN mvr_2lane`` with
-26 checks passed, setup at -0.062 ns on 3 internal ``clk_core`` endpoints
-at the slow corner, and six SRAM BIST pins 2.4 ps over their slew limit
-(Two-lane part: first full pass). The figures will change when the part is
-laid out again.
+The figures of this section come from the closing layout, built at
+``4e7db41`` as run ``layout-ac7acfc`` (DEF checksum beginning ``5dc40389``),
+unless they name ``whole-8ef1654``, the first full pass. Figures that need
+the hand-off views or a run that was not repeated on the closing layout are
+still those of ``whole-8ef1654`` and say so. The first pass ended in
+``SIGNOFF OPEN mvr_2lane``, with setup at -0.062 ns and six SRAM BIST pins
+over their slew limit (Two-lane part: first full pass). On the closing
+layout, sign-off's slack, electrical, grid, macros and IR checks pass, with
+setup at +0.036 ns and hold at +0.030 ns (Two-lane part: closure). The
+whole sign-off command has not been run on it for these notes.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Contents
+   * - ``layout-ac7acfc``
+     - ``make final-2lane`` at ``4e7db41`` in the working tree: the closing
+       layout and the project's own checks on it
+   * - ``so-ac7acfc``
+     - the sign-off command on the closing layout with its slack,
+       electrical, grid, macros and IR checks only
    * - ``whole-8ef1654``
      - ``make signoff SIGNOFF_ARGS=--record`` at ``8ef1654`` in a clean
-       clone: the two-lane layout, the project's own checks on it and the
-       sign-off command
+       clone: the first two-lane layout, the project's own checks on it and
+       the sign-off command
    * - ``make handoff HANDOFF_LEVEL=mvr_2lane`` and ``make handoff-check
        HANDOFF_LEVEL=mvr_2lane`` on the layout of ``whole-8ef1654``
      - the two-lane views with the parasitics of ``whole-8ef1654``, and
@@ -857,12 +867,13 @@ The part is a rectangle of 2432.64 x 1621.62 um (3.945 mm2), with its long
 side east to west. Its core is 2412.48 x 1598.94 um, inset 10.08 um from
 the west and east edges and 11.34 um from the north and south edges. The
 nine SRAMs stand in three tiles from west to east (lane 0, the current line
-store, lane 1). The six upright strips span y = 345.87 to 1130.35 um. The
+store, lane 1). The six upright strips span y = 349.65 to 1134.13 um. The
 flat SRAMs of the lanes lie along the south side from y = 134.19 to
 325.53 um, and that of the line store along the north side from
-y = 1151.01 to 1342.35 um. These figures come from the layout of
-``whole-8ef1654``, where pin positions are pin centres in um from the
-south-west corner:
+y = 1158.57 to 1349.91 um, so a channel of about 24 um separates each
+flat SRAM from the ends of the strips. These figures come from
+``layout-ac7acfc``. The pins are placed as in ``whole-8ef1654``, and pin
+positions are pin centres in um from the south-west corner:
 
 .. list-table::
    :header-rows: 1
@@ -924,7 +935,8 @@ Clocks of the two-lane part
 536 flops of the pass-through. The port budgets count from the mean clock
 arrival at the part's own registers, which is earlier than in ``mvr``
 (1.986 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
-at the flops in the sign-off timer of ``whole-8ef1654`` (ns):
+at the flops in the sign-off timer is that of ``whole-8ef1654`` and was not
+rebuilt for the closing layout (ns):
 
 .. list-table::
    :header-rows: 1
@@ -952,7 +964,27 @@ at the flops in the sign-off timer of ``whole-8ef1654`` (ns):
 
 The worst clock slew at a register is 63 ps at the typical corner. The
 hand-off SDC of each corner refers the port delays to a register at these
-means.
+means. The project's clock report of ``layout-ac7acfc``, on the flow's own
+extraction, measures the trees of the closing layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk_core`` insertion delay, 8,235 registers
+     - 1.648 to 2.158 ns, mean 2.047 ns, skew 0.511 ns
+     - 0.688 to 0.926 ns, mean 0.868 ns, skew 0.239 ns
+   * - ``clk_fabric`` insertion delay, 536 registers
+     - 0.984 to 1.008 ns, skew 0.024 ns
+     - 0.416 to 0.430 ns, skew 0.014 ns
+   * - SRAM clock lead over the ``clk_core`` mean, 9 pins
+     - 0.364 to 0.399 ns (aim 0.40 within 0.10)
+     - 0.164 to 0.180 ns
+   * - north and south port registers within their window of the mean
+     - 408 of 408
+     - 408 of 408
 
 Scan of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -963,7 +995,8 @@ flops, by ``clk_fabric``. Each core chain serves a strip of the die with its
 pins on the south edge below it. Chain 7's pins stand just east of the
 south stream pins, and chain 15's near a third and two thirds of the
 width, beside the two pass-through stages. Lengths come from the floorplan
-and scan check of ``whole-8ef1654``, and pin positions from its layout:
+and scan check of ``layout-ac7acfc``, and pin positions from its layout.
+Both are those of ``whole-8ef1654``:
 
 .. list-table::
    :header-rows: 1
@@ -1056,11 +1089,12 @@ and scan check of ``whole-8ef1654``, and pin positions from its layout:
 
 The chains hold 8,762 flops, and a full load takes 596 shift cycles
 (23.84 us at 40 ns). ``make scan-shift-2lane`` in ``whole-8ef1654``
-shifted every chain of the routed netlist with no wrong or unknown bit.
+shifted every chain of the routed netlist with no wrong or unknown bit. The
+shift was not simulated again on the netlist of the closing layout.
 The scan port budgets are those of ``mvr``, and every scan port meets them
 at every corner. Worst slack in shift mode, from the hand-off views of
-``whole-8ef1654`` (``mvr_2lane_shift_ports.txt``), in ns at the slow,
-typical and fast corners:
+``whole-8ef1654`` (``mvr_2lane_shift_ports.txt``), which were not rebuilt
+for the closing layout, in ns at the slow, typical and fast corners:
 
 .. list-table::
    :header-rows: 1
@@ -1086,11 +1120,16 @@ typical and fast corners:
      - 28.027, 28.337, 28.510
      - 0.614, 0.347, 0.200
 
-Before a ``clk_core`` capture, scan enable must settle earlier than in
-``mvr``. ``make scan-enable-report-2lane`` in ``whole-8ef1654`` timed the
-``scan_en`` tree released at the slow corner, on the flow's own extraction
-of the final layout, in the same way as section Scan enable. The worst pin
-of each group in the ``func`` mode, in ns:
+In ``so-ac7acfc`` the worst setup slack in shift mode at a scan port is
+26.824 ns at the slow corner (``scan_out[11]``), and every shift path meets
+setup and hold at every corner.
+
+The ``scan_en`` tree of the part measures its wires round the macros and
+keeps its buffers off them (Two-lane part: closure, section Scan enable).
+``make scan-enable-report-2lane`` on ``layout-ac7acfc`` timed it at the slow
+corner, on the flow's own extraction of the final layout, in the same way as
+section Scan enable. The pin of each group that needs ``scan_en`` earliest,
+in the ``func`` mode, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -1104,42 +1143,43 @@ of each group in the ``func`` mode, in ns:
      - Settle before the edge
    * - scan flops
      - ``clk_core``
-     - 7.740
-     - 0.339
-     - 0.218
+     - 4.243
+     - 0.323
+     - 0.268
      - 0.231
-     - 8.528
+     - 5.064
    * - scan flops
      - ``clk_fabric``
-     - 4.011
-     - 0.356
-     - 0.156
+     - 2.969
+     - 0.338
+     - 0.119
      - 0.150
-     - 4.673
+     - 3.575
    * - clock gates
      - ``clk_core``
-     - 3.298
-     - 0.286
-     - 1.391
+     - 2.655
+     - 0.257
+     - 1.454
      - 0.231
-     - 5.206
+     - 4.596
    * - reset pins of the core flops, through the reset bypass
      - ``clk_core``
-     - 9.587
-     - 0.251 (recovery)
-     - 0.267
+     - 5.371
+     - 0.313 (recovery)
+     - 0.338
      - 0.231
-     - 10.335
+     - 6.254
 
-The latest scan flop is ``u_mvr.u_line_store.read_data[169]``, 7.740 ns
-after the change at the pin, against 4.915 ns in ``mvr``. At the functional
-periods ``scan_en`` therefore settles within one ``clk_fabric`` cycle
-(4.673 of 5.000 ns) but not within one ``clk_core`` cycle (8.528 of
-7.692 ns). The test controller must change ``scan_en`` at least two
-``clk_core`` cycles before a capture edge of chains 0 to 14, and the reset
-pins need 10.335 ns, also within two cycles. At the shift period of 40 ns,
-with its uncertainty of 1.200 ns, the groups need 9.497, 5.723, 6.175 and
-11.304 ns, all within one cycle.
+The latest scan flop is ``u_mvr.u_lane_0.u_window.data[61]``, 4.339 ns
+after the change at the pin, against 7.740 ns in ``whole-8ef1654`` and
+4.915 ns in ``mvr``. At the functional periods ``scan_en`` settles within
+one cycle of either clock before a capture edge (5.064 of 7.692 ns for
+``clk_core`` and 3.575 of 5.000 ns for ``clk_fabric``), and the reset pins
+need 6.254 ns, also within one ``clk_core`` cycle. The test controller
+therefore needs only to change ``scan_en`` one cycle of the capturing clock
+before the edge, and unlike ``mvr`` the part needs no second ``clk_fabric``
+cycle for chain 15. At the shift period of 40 ns, with its uncertainty of
+1.200 ns, the groups need 6.033, 4.625, 5.565 and 7.223 ns.
 
 Spare cells of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1155,7 +1195,7 @@ every spare and tie cell is fixed. A gate is named
 ``tielo_spare_<unit>_<cluster>_<index>``, for example
 ``spare_lane_0_12_nand2_2_3`` and ``tielo_spare_lane_0_12_0``. The DEF of
 the views gives every one with its place, and the netlists with its
-connections. By unit, in the layout of ``whole-8ef1654``:
+connections. By unit, in ``layout-ac7acfc``:
 
 .. list-table::
    :header-rows: 1
@@ -1168,54 +1208,59 @@ connections. By unit, in the layout of ``whole-8ef1654``:
    * - ``lane_0``
      - 46
      - 368
-     - 13.4 to 815.5
-     - 381.8 to 1606.5
+     - 16.8 to 812.2
+     - 370.4 to 1591.4
    * - ``line_store``
      - 4
      - 32
-     - 1239.4 to 1345.4
-     - 756.0 to 1428.8
+     - 965.8 to 1404.5
+     - 684.2 to 1152.9
    * - ``ingest``
      - 7
      - 56
-     - 1088.6 to 1257.6
-     - 680.4 to 1519.6
+     - 1122.2 to 1338.2
+     - 574.6 to 1455.3
    * - ``packer``
      - 10
      - 80
-     - 1036.3 to 1323.4
-     - 245.7 to 842.9
+     - 815.0 to 1572.0
+     - 139.9 to 325.1
    * - ``pass_through``
      - 4
      - 32
-     - 831.8 to 1501.0
-     - 11.3 to 128.5
+     - 860.2 to 1504.8
+     - 15.1 to 143.6
    * - ``lane_1``
      - 45
      - 360
-     - 1619.5 to 2342.4
-     - 374.2 to 1602.7
+     - 1609.4 to 2415.8
+     - 378.0 to 1602.7
 
-The cells of a cluster lie within 38 um of each other, among the cells of
-their unit. A metal-only change takes a gate of the nearest cluster, moves
+The packer's clusters lie in the pocket between the lanes' flat SRAMs,
+with the packer. The cells of a cluster lie within a box of 34 um a side,
+among the cells of their unit, except cluster 3 of the line store, which
+spans 92 um. A metal-only change takes a gate of the nearest cluster, moves
 its inputs from the tie net to the signals it needs and connects its
-output. The hand-off netlists hold 928 spare gates and 232 tie
-cells, with no spare output connected and every spare input on a tie net of
-its own cluster.
+output. The DEF of ``layout-ac7acfc`` holds 928 spare gates and 232 tie
+cells, all fixed. The hand-off netlists of ``whole-8ef1654`` hold the same
+counts, with no spare output connected and every spare input on a tie net of
+its own cluster, and were not rebuilt for the closing layout.
 
 Power of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are TopMetal1 pins, 63 straps of ``VDD`` and 36 of
-``VSS``, each 3.0 um wide, running north to south over the whole height
-(189 and 108 pin shapes). The three flat SRAMs span nearly the whole width,
-and over them each strap lies on one of the SRAM's own Metal4 supply bars of
-its net, so the straps are not evenly spaced. As in ``mvr``, signals use
-Metal1 to Metal5 and TopMetal2 is left to the chip.
+``VDD`` and ``VSS`` are TopMetal1 pins, 63 straps of each net, each
+3.0 um wide, running north to south over the whole height (189 pin shapes
+of each). The three flat SRAMs span nearly the whole width, and over them
+each strap lies on one of the SRAM's own Metal4 supply bars of its net, so
+the straps are not evenly spaced. As in ``mvr``, signals use Metal1 to
+Metal5 and TopMetal2 is left to the chip.
 
 Power at the testbench's workload (``test=workload``, a 1920 x 256 frame in
-two passes, 7.73 ms at the functional periods), ``whole-8ef1654``, ``func``
-mode at the typical corner:
+two passes, 7.73 ms at the functional periods), ``func`` mode at the
+typical corner, is summed by group from the instance powers that the IR
+check of ``so-ac7acfc`` computed on the closing layout. The sign-off power
+check itself was not run.
 
 .. list-table::
    :header-rows: 1
@@ -1223,30 +1268,34 @@ mode at the typical corner:
    * - Part
      - Power (mW)
    * - clock network
-     - 14.8
+     - 14.2
    * - sequential cells
-     - 41.0
+     - 41.1
    * - combinational cells
-     - 20.7
+     - 20.1
    * - SRAMs
-     - 13.3
-   * - total (internal 61.1, switching 28.5, leakage 0.02)
-     - 89.6
+     - 13.2
+   * - total (internal 61.3, switching 27.4, leakage 0.02)
+     - 88.6
 
 The activity comes from a simulation without cell delays, so glitch power
-is left out. At the workload's power the part's own static drop, from its
-supply pins with ideal supplies there, is 0.155% (1.86 mV) on ``VDD`` and
-0.155% (1.86 mV) on ``VSS`` (``whole-8ef1654``), which leaves the chip's
-grid up to 2.84% of the rail. The flow's own analysis at a toggle rate of
-0.2 on every net (143 mW at the slow corner) gives 0.24% on ``VDD`` and
-1.47% on ``VSS`` (final report of the same run), which would leave 1.53%
-to the chip for a busier load. The same analysis warns that the metal of
-six ``VDD!`` and three ``VSS!`` pins of SRAMs, most of all those of lane 0's
-flat SRAM, is joined to no source by a wire or via. In the same run the
-grid check of sign-off passed, and the project's route check found every
-shape and pin of both nets connected. The two analyses have not been
-reconciled, so the chip should keep within 1.53% until the part's final
-layout has been judged again.
+is left out. At this power, sign-off's static analysis in ``so-ac7acfc``,
+with ideal supplies at the 189 pin shapes of each net, gives a worst drop
+of 0.097% (1.16 mV) on ``VDD`` and 0.105% (1.26 mV) on ``VSS``, both near
+x = 1,410 um at the south edge of the pocket. That leaves the chip's grid
+up to 2.89% of the rail. Sign-off's grid check finds no pin or shape of
+either net cut off.
+
+The flow's own analysis at a toggle rate of 0.2 on every net (142 mW at the
+slow corner) gives 0.19% on ``VDD`` and 0.29% on ``VSS`` (final report of
+``layout-ac7acfc``), which leaves 2.71% to the chip for a busier load. The
+same analysis still warns that the metal of six ``VDD!`` and three ``VSS!``
+pins of SRAMs, most of all those of lane 0's flat SRAM, is joined to no
+source by a wire or via, and that its drops take that metal as joined to
+the pin's nearest metal inside the SRAM, so its figures count on the
+SRAM's own metal for those pins. Sign-off's analysis gives no such warning.
+Both analyses now leave the chip more than 2.7% of the rail, so the earlier
+limit of 1.53% is withdrawn.
 
 Views of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1255,8 +1304,9 @@ Views of the two-lane part
 ``build/mvr_2lane/handoff`` from ``build/mvr_2lane/final`` and the
 parasitics of the sign-off run in ``build/signoff/mvr_2lane``, with the
 same steps, corners and checks as for ``mvr``. Every file takes the name
-``mvr_2lane`` where those of ``mvr`` take ``mvr``. Compared with the views
-of ``mvr``:
+``mvr_2lane`` where those of ``mvr`` take ``mvr``. The views were not
+rebuilt for the closing layout, so the figures of this subsection are those
+of ``whole-8ef1654``. Compared with the views of ``mvr``:
 
 .. list-table::
    :header-rows: 1
@@ -1268,7 +1318,8 @@ of ``mvr``:
        pins with the same shapes, the north and south pins at other x and
        the south pins on the other layer, the west and east pins at the same
        heights. ``VDD`` 189 and ``VSS`` 108
-       shapes. TopMetal1 74.4% obstructed, against 66.2%
+       shapes (189 each in the closing layout). TopMetal1 74.4% obstructed,
+       against 66.2%
    * - ``mvr_2lane.gds``, ``mvr_2lane.def``, ``mvr_2lane.odb``
      - top cell ``mvr_2lane``, nine SRAMs, the spare clusters
    * - ``mvr_2lane.v``, ``mvr_2lane.pg.v``
@@ -1300,22 +1351,24 @@ What the chip provides to the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip provides what section What the chip provides lists for ``mvr``,
-with three changes:
+with two changes:
 
 - A frame-memory fetch that sends each frame pair once for each pass, with
   the pass number in bits 31:30 of each copy's configuration beat, and
   sources of at most 30 Hz.
-- A test controller that changes ``scan_en`` at least two ``clk_core``
-  cycles before a functional capture edge.
 - Port timing against the mean arrivals of section Clocks of the two-lane
   part, with the views of its own corner.
 
 Not checked in the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The part is not signed off, and its setup and slew misses stand open in the
-sign-off configuration. No chip-level route was run over its abstract,
-``mvr_2lane.pg.v`` was not run through LVS, and the shift mode has no
-timing model. The scan enable figures rest on the flow's extraction, and
-the two IR drop analyses disagree as described above. No metal-only change
-has been made with the spare cells.
+The whole sign-off command has not been run on the closing layout for these
+notes, and ``so-ac7acfc`` ran only its slack, electrical, grid, macros and
+IR checks. The hand-off views, their readback, the shift simulation, the
+clock means of the sign-off timer and the scan port slacks of the views
+were not rebuilt for the closing layout and are those of ``whole-8ef1654``.
+No chip-level route was run over the abstract, ``mvr_2lane.pg.v`` was not
+run through LVS, and the shift mode has no timing model. The scan enable
+figures rest on the flow's extraction, and the flow's warning on nine SRAM
+supply pins stands as described in section Power of the two-lane part. No
+metal-only change has been made with the spare cells.

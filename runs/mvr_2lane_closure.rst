@@ -185,11 +185,14 @@ buffers off macros (``MVR_SCAN_ENABLE_AVOID_MACROS``).
    * - scan flops
      - 4.915 ns
      - 7.740 ns
-     - 4.365 ns
+     - 4.339 ns
    * - clock-gate test enables
      - 4.769 ns
      - 3.872 ns
-     - 3.903 ns
+     - 3.028 ns
+
+In ``func``, ``scan_en`` now settles 5.064 ns before a ``clk_core`` capture
+edge and 3.575 ns before a ``clk_fabric`` one, within one cycle of each.
 
 Grid
 ----
