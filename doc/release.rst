@@ -25,8 +25,8 @@ routes round the SRAMs and a power grid with every strap built
 Release 1.3 is prepared from commit ``4e7db41`` and is **not yet
 released**. ``make signoff`` from a clean checkout of that commit (run
 ``whole-4e7db41``) rebuilt the released layout byte for byte and printed
-``SIGNOFF PASS mvr: 28 passed``, but its residual and two-lane stages had not
-finished when this note was written. The closing two-lane layout passes the
+``SIGNOFF PASS mvr: 28 passed`` and ``SIGNOFF PASS mvr_residual: 29
+passed``, but it was stopped before the two-lane part's sign-off. The closing two-lane layout passes the
 sign-off command's slack, electrical, grid, macros and drop checks and every
 own check (``runs/mvr_2lane_closure.rst``), and the layout before its last
 two changes passed a whole sign-off run.
@@ -36,8 +36,7 @@ HANDOFF_LEVEL=mvr_2lane`` into ``build/mvr_2lane/handoff`` with the same
 names as those of ``mvr`` under the part's own cell name. The Integration
 notes (section Two-lane part) say how they differ from those of ``mvr``.
 
-Open for release 1.3: the whole run's verdicts at ``mvr_residual`` and
-``mvr_2lane``, the release runs at the three levels, the derivative's views
+Open for release 1.3: the whole run's verdict at ``mvr_2lane``, the release runs at the three levels, the derivative's views
 from the signed-off layout, and the rows ``placed_wns``,
 ``placed_wns_2lane`` and ``rtl_paired_proof`` of ``signoff/pending``.
 

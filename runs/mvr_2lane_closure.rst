@@ -287,8 +287,9 @@ What stays open
 ---------------
 
 - The whole run of ``4e7db41`` (``whole-4e7db41``) rebuilt ``mvr`` byte for
-  byte and passed it with 28 checks, but the two-lane part's whole sign-off
-  and the hand-off views of the closing layout were not finished when this record was written, and release 1.3's release runs have
+  byte and passed it with 28 checks and ``mvr_residual`` with 29, but it was
+  stopped before the two-lane part's sign-off, and the hand-off views of the
+  closing layout were not built when this record was written, and release 1.3's release runs have
   not been made.
 - Placed slack (-1.44 ns, ``placed_wns_2lane``), for the reasons above.
 - The setup margin of the closing layout is small (+0.036 ns), where the
