@@ -26,9 +26,8 @@ Release 1.3 is prepared from commit ``4e7db41`` and is **not yet
 released**. ``make signoff`` from a clean checkout of that commit (run
 ``whole-4e7db41``) rebuilt the released layout byte for byte and printed
 ``SIGNOFF PASS mvr: 28 passed`` and ``SIGNOFF PASS mvr_residual: 29
-passed``, but it was stopped before the two-lane part's sign-off. The closing two-lane layout passes the
-sign-off command's slack, electrical, grid, macros and drop checks and every
-own check (``runs/mvr_2lane_closure.rst``), and the layout before its last
+passed``, but it was stopped before the two-lane part's sign-off. The closing two-lane layout, built in the working tree, gave ``SIGNOFF PASS
+mvr_2lane: 29 passed`` and passes every own check (``runs/mvr_2lane_closure.rst``), and the layout before its last
 two changes passed a whole sign-off run.
 
 The views of ``mvr_2lane`` are written by ``make handoff

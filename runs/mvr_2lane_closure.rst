@@ -283,6 +283,12 @@ its whole ``signoff run`` (29 passed, 12 min). Only its ``record`` item
 failed, because the committed run table still held the first pass's setup
 and wire length.
 
+The whole ``signoff run signoff/mvr_2lane.toml --record`` on the same
+layout in the working tree (run ``signoff-ac7acfc``, 17 min) printed
+``SIGNOFF PASS mvr_2lane: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`` and wrote its figures to ``runs/signoff.csv``
+(setup +0.036 ns, hold +0.030 ns, 88.6 mW, 55,701 cells at synthesis).
+
 What stays open
 ---------------
 

@@ -17,20 +17,20 @@ mvr,timed_endpoints,67826
 mvr,wire_length_um,1.03522e+07
 mvr_2lane,bench_cycles,1.00216e+06
 mvr_2lane,bench_mvectors_per_s,63.76
-mvr_2lane,cell_area_um2,1.14752e+06
+mvr_2lane,cell_area_um2,1.13787e+06
 mvr_2lane,core_area_um2,3.85741e+06
 mvr_2lane,die_area_um2,3.94482e+06
 mvr_2lane,die_aspect,1.50013
 mvr_2lane,excepted_endpoints,6
 mvr_2lane,exceptions,5
-mvr_2lane,hold_slack_ns,0.003491
+mvr_2lane,hold_slack_ns,0.029846
 mvr_2lane,max_delays_ns,3
 mvr_2lane,period_ns,7.692
-mvr_2lane,power_mw,89.6468
-mvr_2lane,setup_slack_ns,-0.062277
+mvr_2lane,power_mw,88.6319
+mvr_2lane,setup_slack_ns,0.035684
 mvr_2lane,synth_cells,55701
 mvr_2lane,timed_endpoints,38051
-mvr_2lane,wire_length_um,5.75636e+06
+mvr_2lane,wire_length_um,5.43006e+06
 mvr_residual,bench_cycles,501077
 mvr_residual,bench_mvectors_per_s,127.53
 mvr_residual,cell_area_um2,2.09515e+06
