@@ -38,3 +38,4 @@ layout-a3e0f13,a3e0f13,synth of 8ef1654 (mvr_2lane 55701 cells),final,0.231,,0.0
 layout-ac7acfc,ac7acfc,synth of 8ef1654 (mvr_2lane 55701 cells),final,0.036,,0.030,,0,1137868,"make final-2lane from an empty work folder, same DEF at 4e7db41 (5dc40389...); placed WNS -1.44 ns; signoff run --only slack,electrical,grid,macros,ir: all pass, IR 0.105%; own checks pass; scan shift 16 chains",8
 whole-4e7db41,4e7db41,synth of 4e7db41 (mvr 107260; mvr_2lane 55701 cells),final,,,,,,,"make signoff with record in a clean clone; released layout byte-identical to closure (DEF 7287abf2..., GDS c52e1188...); SIGNOFF PASS mvr 28 passed; SIGNOFF PASS mvr_residual 29 passed; stopped at the end of the working session in the two-lane level's build, before its sign-off; no verdict at mvr_2lane",8
 signoff-ac7acfc,4e7db41,synth of 8ef1654 (mvr_2lane 55701 cells),final,0.036,,0.030,,0,1137868,"signoff run of mvr_2lane with record on layout-ac7acfc in the working tree, 17 min; SIGNOFF PASS mvr_2lane 29 passed; power 88.6 mW; wrote runs/signoff.csv",8
+whole-014ea15,014ea15,synth of 8ef1654 (mvr 107260; mvr_2lane 55701 cells),final,0.036,0.000,0.030,,0,1137868,"make signoff with record in a clean clone with an empty build folder, three levels, 106 min (CI ran beside it for the first 30); all three layouts byte-identical to the closing ones (mvr DEF 7287abf2..., ECO DEF 4b68c7a8..., mvr_2lane DEF 5dc40389... GDS 2dcaa271...); SIGNOFF PASS mvr 28 passed; SIGNOFF PASS mvr_residual 29 passed; SIGNOFF PASS mvr_2lane 28 passed; every own check passes at all three levels; runs/signoff.csv rewritten unchanged; slack figures are those of mvr_2lane",8
