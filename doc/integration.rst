@@ -771,15 +771,14 @@ Everything in the sections above that this section does not restate holds
 for the two-lane part as well.
 
 The figures of this section come from the closing layout, built at
-``4e7db41`` as run ``layout-ac7acfc`` (DEF checksum beginning ``5dc40389``),
-unless they name ``whole-8ef1654``, the first full pass. Figures that need
-the hand-off views or a run that was not repeated on the closing layout are
-still those of ``whole-8ef1654`` and say so. The first pass ended in
-``SIGNOFF OPEN mvr_2lane``, with setup at -0.062 ns and six SRAM BIST pins
-over their slew limit (Two-lane part: first full pass). On the closing
-layout, sign-off's slack, electrical, grid, macros and IR checks pass, with
-setup at +0.036 ns and hold at +0.030 ns (Two-lane part: closure). The
-whole sign-off command has not been run on it for these notes.
+``4e7db41`` as run ``layout-ac7acfc`` (DEF checksum beginning ``5dc40389``)
+and rebuilt byte for byte from a clean clone of ``014ea15`` by run
+``whole-014ea15``, unless they name ``whole-8ef1654``, the first full pass.
+The first pass ended in ``SIGNOFF OPEN mvr_2lane``, with setup at -0.062 ns
+and six SRAM BIST pins over their slew limit (Two-lane part: first full
+pass). On the closing layout ``whole-014ea15`` printed ``SIGNOFF PASS
+mvr_2lane: 28 passed``, with setup at +0.036 ns and hold at +0.030 ns, and
+every own check passed (Two-lane part: closure).
 
 .. list-table::
    :header-rows: 1
@@ -792,14 +791,18 @@ whole sign-off command has not been run on it for these notes.
    * - ``so-ac7acfc``
      - the sign-off command on the closing layout with its slack,
        electrical, grid, macros and IR checks only
+   * - ``whole-014ea15``
+     - ``make signoff SIGNOFF_ARGS=--record`` at ``014ea15`` in a clean
+       clone with an empty build folder: the closing layout rebuilt, the
+       project's own checks on it and the whole sign-off command
+   * - ``make handoff HANDOFF_LEVEL=mvr_2lane`` and ``make handoff-check
+       HANDOFF_LEVEL=mvr_2lane`` on the build of ``whole-014ea15``
+     - the two-lane views of the signed-off layout with its sign-off
+       parasitics, and their readback (Hand-off views of the two-lane part)
    * - ``whole-8ef1654``
      - ``make signoff SIGNOFF_ARGS=--record`` at ``8ef1654`` in a clean
        clone: the first two-lane layout, the project's own checks on it and
        the sign-off command
-   * - ``make handoff HANDOFF_LEVEL=mvr_2lane`` and ``make handoff-check
-       HANDOFF_LEVEL=mvr_2lane`` on the layout of ``whole-8ef1654``
-     - the two-lane views with the parasitics of ``whole-8ef1654``, and
-       their readback (Hand-off views of the two-lane part)
 
 Rate and passes
 ~~~~~~~~~~~~~~~
@@ -808,7 +811,7 @@ Two lanes retire at most 65 Mvectors/s, half the rate of ``mvr``. A
 1920 x 1080 frame takes two passes of about 16 ms, so the part serves
 sources of up to 30 Hz only (62.2 Mvectors/s at full size). The bench's
 workload, a 1920 x 256 frame in two passes, measured 63.76 Mvectors/s in
-``whole-8ef1654``.
+``whole-8ef1654`` and again in ``whole-014ea15``.
 
 Each pass runs two stripes of 480 columns, and the frame-memory fetch sends
 every frame pair once for each pass, ``ceil(ceil(W / 480) / 2)`` times
@@ -934,9 +937,8 @@ Clocks of the two-lane part
 ``clk_core`` clocks 8,226 flops and the nine SRAMs, and ``clk_fabric`` the
 536 flops of the pass-through. The port budgets count from the mean clock
 arrival at the part's own registers, which is earlier than in ``mvr``
-(1.986 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
-at the flops in the sign-off timer is that of ``whole-8ef1654`` and was not
-rebuilt for the closing layout (ns):
+(2.165 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
+at the flops in the sign-off timer of ``whole-014ea15`` (ns):
 
 .. list-table::
    :header-rows: 1
@@ -946,23 +948,25 @@ rebuilt for the closing layout (ns):
      - Typical corner
      - Fast corner
    * - ``clk_core``, mean
-     - 1.986
-     - 1.251
-     - 0.833
+     - 2.165
+     - 1.344
+     - 0.871
    * - ``clk_fabric``, mean
-     - 1.088
-     - 0.688
-     - 0.459
-   * - worst port register off the ``clk_core`` mean, 436 registers
-     - 0.384
-     - 0.255
-     - 0.181
+     - 1.056
+     - 0.653
+     - 0.422
+   * - worst port register off the ``clk_core`` mean, 437 registers
+     - 0.118
+     - 0.085
+     - 0.078
    * - worst port register off the ``clk_fabric`` mean, 536 registers
-     - 0.019
-     - 0.009
+     - 0.013
+     - 0.010
      - 0.008
 
-The worst clock slew at a register is 63 ps at the typical corner. The
+The worst clock slew at a register is 76 ps at the typical corner. The
+first pass had its ``clk_core`` mean at 1.986 ns and its worst port register
+0.384 ns off it, at the slow corner. The
 hand-off SDC of each corner refers the port delays to a register at these
 means. The project's clock report of ``layout-ac7acfc``, on the flow's own
 extraction, measures the trees of the closing layout:
@@ -995,8 +999,8 @@ flops, by ``clk_fabric``. Each core chain serves a strip of the die with its
 pins on the south edge below it. Chain 7's pins stand just east of the
 south stream pins, and chain 15's near a third and two thirds of the
 width, beside the two pass-through stages. Lengths come from the floorplan
-and scan check of ``layout-ac7acfc``, and pin positions from its layout.
-Both are those of ``whole-8ef1654``:
+and scan check of ``whole-014ea15``, and pin positions from its layout.
+Both equal those of ``layout-ac7acfc`` and ``whole-8ef1654``:
 
 .. list-table::
    :header-rows: 1
@@ -1088,13 +1092,13 @@ Both are those of ``whole-8ef1654``:
      - 1621.44
 
 The chains hold 8,762 flops, and a full load takes 596 shift cycles
-(23.84 us at 40 ns). ``make scan-shift-2lane`` in ``whole-8ef1654``
-shifted every chain of the routed netlist with no wrong or unknown bit. The
-shift was not simulated again on the netlist of the closing layout.
+(23.84 us at 40 ns). ``make scan-shift-2lane`` in ``whole-014ea15``
+shifted every chain of the routed netlist of the closing layout, 1,208 shift
+cycles, with no wrong or unknown bit.
 The scan port budgets are those of ``mvr``, and every scan port meets them
-at every corner. Worst slack in shift mode, from the hand-off views of
-``whole-8ef1654`` (``mvr_2lane_shift_ports.txt``), which were not rebuilt
-for the closing layout, in ns at the slow, typical and fast corners:
+at every corner. Worst slack in shift mode, from the hand-off views of the
+signed-off layout (``mvr_2lane_shift_ports.txt``, built on
+``whole-014ea15``), in ns at the slow, typical and fast corners:
 
 .. list-table::
    :header-rows: 1
@@ -1105,23 +1109,23 @@ for the closing layout, in ns at the slow, typical and fast corners:
      - Hold slack
    * - ``scan_in[14:0]``
      - ``clk_core``
-     - 26.845, 27.642, 28.052
-     - 0.262, 0.138, 0.045
+     - 26.904, 27.667, 28.105
+     - 0.277, 0.152, 0.084
    * - ``scan_out[14:0]``
      - ``clk_core``
-     - 26.355, 27.309, 27.847
-     - 0.660, 0.361, 0.220
+     - 26.824, 27.664, 28.130
+     - 0.544, 0.321, 0.198
    * - ``scan_in[15]``
      - ``clk_fabric``
-     - 27.903, 28.242, 28.436
-     - 0.347, 0.185, 0.088
+     - 28.137, 28.381, 28.528
+     - 0.228, 0.129, 0.065
    * - ``scan_out[15]``
      - ``clk_fabric``
-     - 28.027, 28.337, 28.510
-     - 0.614, 0.347, 0.200
+     - 27.629, 28.119, 28.391
+     - 0.932, 0.512, 0.294
 
-In ``so-ac7acfc`` the worst setup slack in shift mode at a scan port is
-26.824 ns at the slow corner (``scan_out[11]``), and every shift path meets
+The worst, 26.824 ns at ``scan_out[11]``, equals the worst setup slack of
+sign-off's shift mode in ``whole-014ea15``, and every shift path meets
 setup and hold at every corner.
 
 The ``scan_en`` tree of the part measures its wires round the macros and
@@ -1242,9 +1246,10 @@ among the cells of their unit, except cluster 3 of the line store, which
 spans 92 um. A metal-only change takes a gate of the nearest cluster, moves
 its inputs from the tie net to the signals it needs and connects its
 output. The DEF of ``layout-ac7acfc`` holds 928 spare gates and 232 tie
-cells, all fixed. The hand-off netlists of ``whole-8ef1654`` hold the same
-counts, with no spare output connected and every spare input on a tie net of
-its own cluster, and were not rebuilt for the closing layout.
+cells, all fixed. The hand-off netlist of the signed-off layout holds the
+same counts in the same 116 clusters, with no spare output connected and
+every spare input on a tie net of its own cluster, counted by a one-off
+script that is not part of the checks.
 
 Power of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1258,9 +1263,8 @@ Metal5 and TopMetal2 is left to the chip.
 
 Power at the testbench's workload (``test=workload``, a 1920 x 256 frame in
 two passes, 7.73 ms at the functional periods), ``func`` mode at the
-typical corner, is summed by group from the instance powers that the IR
-check of ``so-ac7acfc`` computed on the closing layout. The sign-off power
-check itself was not run.
+typical corner, from sign-off's power check in ``whole-014ea15``, by
+group:
 
 .. list-table::
    :header-rows: 1
@@ -1279,7 +1283,7 @@ check itself was not run.
      - 88.6
 
 The activity comes from a simulation without cell delays, so glitch power
-is left out. At this power, sign-off's static analysis in ``so-ac7acfc``,
+is left out. At this power, sign-off's static analysis in ``whole-014ea15``,
 with ideal supplies at the 189 pin shapes of each net, gives a worst drop
 of 0.097% (1.16 mV) on ``VDD`` and 0.105% (1.26 mV) on ``VSS``, both near
 x = 1,410 um at the south edge of the pocket. That leaves the chip's grid
@@ -1304,9 +1308,9 @@ Views of the two-lane part
 ``build/mvr_2lane/handoff`` from ``build/mvr_2lane/final`` and the
 parasitics of the sign-off run in ``build/signoff/mvr_2lane``, with the
 same steps, corners and checks as for ``mvr``. Every file takes the name
-``mvr_2lane`` where those of ``mvr`` take ``mvr``. The views were not
-rebuilt for the closing layout, so the figures of this subsection are those
-of ``whole-8ef1654``. Compared with the views of ``mvr``:
+``mvr_2lane`` where those of ``mvr`` take ``mvr``. The figures of this
+subsection are those of the views of the signed-off layout, built on
+``whole-014ea15``. Compared with the views of ``mvr``:
 
 .. list-table::
    :header-rows: 1
@@ -1317,20 +1321,19 @@ of ``whole-8ef1654``. Compared with the views of ``mvr``:
      - ``MACRO mvr_2lane``, size 2432.64 x 1621.62 um. The same 788 signal
        pins with the same shapes, the north and south pins at other x and
        the south pins on the other layer, the west and east pins at the same
-       heights. ``VDD`` 189 and ``VSS`` 108
-       shapes (189 each in the closing layout). TopMetal1 74.4% obstructed,
-       against 66.2%
+       heights. ``VDD`` and ``VSS`` 189 shapes each. TopMetal1 67.5%
+       obstructed, against 66.2%
    * - ``mvr_2lane.gds``, ``mvr_2lane.def``, ``mvr_2lane.odb``
      - top cell ``mvr_2lane``, nine SRAMs, the spare clusters
    * - ``mvr_2lane.v``, ``mvr_2lane.pg.v``
-     - module ``mvr_2lane``, 70,974 instances (172 antenna diodes and 1,160
+     - module ``mvr_2lane``, 69,431 instances (189 antenna diodes and 1,160
        spare and tie cells among them), instance names under ``u_mvr.``,
        the wrapper's instance of the block
    * - ``mvr_2lane_<corner>.lib``
      - library ``mvr_2lane_<corner>``, cell ``mvr_2lane``, the same pins and
        kinds of arc with the part's own values
    * - ``mvr_2lane_<corner>.spef``
-     - design ``mvr_2lane``, 70,848 nets
+     - design ``mvr_2lane``, 69,288 nets
    * - ``mvr_2lane_<mode>_<corner>.sdc``
      - the same constraints, with the port delays referred to registers of
        the part at its own mean arrivals
@@ -1339,12 +1342,11 @@ of ``whole-8ef1654``. Compared with the views of ``mvr``:
    * - ``pass_pin_order.txt``
      - none
 
-``make handoff-check HANDOFF_LEVEL=mvr_2lane`` read the views of
-``whole-8ef1654`` back with no failed item. Through the timing models
-every port of the three corners lies within 3.3 ps of the part's own
+``make handoff-check HANDOFF_LEVEL=mvr_2lane`` read the views of the
+signed-off layout back with no failed item. Through the timing models
+every port of the three corners lies within 4.5 ps of the part's own
 timing. The hand-off netlist, SDC and SPEF give the worst slacks of
-sign-off within 0.1 ps in both modes, the setup miss of -0.062 ns
-included, and the cell-list check finds no off-list instance in the
+sign-off within 0.1 ps in both modes, and the cell-list check finds no off-list instance in the
 netlists, the DEF or the GDS (Hand-off views of the two-lane part).
 
 What the chip provides to the two-lane part
@@ -1362,11 +1364,6 @@ with two changes:
 Not checked in the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole sign-off command has not been run on the closing layout for these
-notes, and ``so-ac7acfc`` ran only its slack, electrical, grid, macros and
-IR checks. The hand-off views, their readback, the shift simulation, the
-clock means of the sign-off timer and the scan port slacks of the views
-were not rebuilt for the closing layout and are those of ``whole-8ef1654``.
 No chip-level route was run over the abstract, ``mvr_2lane.pg.v`` was not
 run through LVS, and the shift mode has no timing model. The scan enable
 figures rest on the flow's extraction, and the flow's warning on nine SRAM

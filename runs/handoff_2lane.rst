@@ -38,13 +38,162 @@ lane part the views are rebuilt with::
    make handoff HANDOFF_LEVEL=mvr_2lane
    make handoff-check HANDOFF_LEVEL=mvr_2lane
 
-Every figure below belongs to the layouts of run ``whole-8ef1654``, the
+Views of the signed-off layout
+------------------------------
+
+The views below were built in the clean clone of ``014ea15`` on the build
+of run ``whole-014ea15``, whose ``make signoff`` printed ``SIGNOFF PASS
+mvr_2lane: 28 passed`` on this layout (``mvr_2lane.def`` 5dc40389...,
+``mvr_2lane.gds`` 2dcaa271..., the closing layout ``layout-ac7acfc`` byte
+for byte). The parasitics are those of that sign-off run, taken by the
+report's checksum of the DEF. Both commands ran beside the release run of
+``mvr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make handoff HANDOFF_LEVEL=mvr_2lane``
+     - pass, shift ports checked at every corner
+     - 2 min 52 s
+   * - ``make handoff-check HANDOFF_LEVEL=mvr_2lane``
+     - pass, 83 items and the cell-list check
+     - 2 min 41 s
+
+The 20 views, SHA-256, first 16 digits (the SDC files hold the date line
+that ``write_sdc`` writes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``mvr_2lane.odb``
+     - ``ff75969b258a1505``
+   * - ``mvr_2lane.def``
+     - ``5dc40389105ff579``
+   * - ``mvr_2lane.gds``
+     - ``2dcaa271a9599f1a``
+   * - ``mvr_2lane.lef``
+     - ``e0ff1192b0d542fd``
+   * - ``mvr_2lane.v``
+     - ``9bc098cf30662fa4``
+   * - ``mvr_2lane.pg.v``
+     - ``b551df5f76120b8a``
+   * - ``mvr_2lane_slow_1p08V_125C.lib``
+     - ``e1c5c710d3cdc2fa``
+   * - ``mvr_2lane_typ_1p20V_25C.lib``
+     - ``3956185260015684``
+   * - ``mvr_2lane_fast_1p32V_m40C.lib``
+     - ``d52afa69faba662e``
+   * - ``mvr_2lane_slow_1p08V_125C.spef``
+     - ``a0d65e1a036fb891``
+   * - ``mvr_2lane_typ_1p20V_25C.spef``
+     - ``e671843553f10893``
+   * - ``mvr_2lane_fast_1p32V_m40C.spef``
+     - ``046864931ca534ea``
+   * - ``mvr_2lane_func_slow_1p08V_125C.sdc``
+     - ``a06b1b9ff5e7adc7``
+   * - ``mvr_2lane_func_typ_1p20V_25C.sdc``
+     - ``0be41be430676dd7``
+   * - ``mvr_2lane_func_fast_1p32V_m40C.sdc``
+     - ``ebf5aec9b2fc8823``
+   * - ``mvr_2lane_shift_slow_1p08V_125C.sdc``
+     - ``1d6190117ccff2df``
+   * - ``mvr_2lane_shift_typ_1p20V_25C.sdc``
+     - ``466db947bdb47ee2``
+   * - ``mvr_2lane_shift_fast_1p32V_m40C.sdc``
+     - ``050d716c57f0c3de``
+   * - ``mvr_2lane_shift_ports.txt``
+     - ``c623d0ce0bb90739``
+   * - ``pass_pin_order.txt``
+     - ``5f39f7bd1399fe65``
+
+Each corner's model, read with the abstract under
+``tests/cases/handoff/mvr_2lane_top.v``, was held to the routed database
+on all 752 ports of the north, south and pass-through interfaces. The
+largest gap of each corner is on an output, with the model below the
+block; inputs agree within 0.05 ps::
+
+   PASS model_slow_1p08V_125C_clk_core_output_setup: largest gap -4.5 ps at north_ref_ready (block -0.4307 ns, model -0.4352 ns), tolerance 10 ps
+   PASS model_typ_1p20V_25C_clk_core_output_setup: largest gap -2.0 ps at south_data[41] (block 2.3100 ns, model 2.3080 ns), tolerance 10 ps
+   PASS model_fast_1p32V_m40C_clk_core_output_setup: largest gap -1.6 ps at south_data[43] (block 3.0539 ns, model 3.0523 ns), tolerance 10 ps
+
+Each corner's model was written in a session of its own, so the fast model
+carries the fast corner's clock-to-output times.
+
+Flat timing of the routed netlist with each mode's SDC and each corner's
+SPEF, in a timer without the sign-off helper, read with no warning, against
+the sign-off report of ``whole-014ea15`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, hand-off views
+     - Setup, sign-off
+     - Hold, hand-off views
+     - Hold, sign-off
+   * - func, slow
+     - 0.0357
+     - 0.035684
+     - 0.1874
+     - 0.187429
+   * - func, typical
+     - 1.1638
+     - 1.163809
+     - 0.0756
+     - 0.075574
+   * - func, fast
+     - 1.5245
+     - 1.524478
+     - 0.0298
+     - 0.029846
+   * - shift, slow
+     - 26.8239
+     - 26.82393
+     - 0.1874
+     - 0.187423
+   * - shift, typical
+     - 27.6643
+     - 27.66428
+     - 0.0755
+     - 0.075547
+   * - shift, fast
+     - 28.1053
+     - 28.10534
+     - 0.0299
+     - 0.02987
+
+The scan ports in shift mode, as sign-off times them (96 port and corner
+pairs): the worst input hold slack is 0.065 ns at the fast corner and the
+worst output hold slack 0.198 ns; setup slack is at least 26.8 ns.
+
+The views check found the LEF outline equal to the DEF's, 788 signal pins
+at one edge each (north 138, south 113, west 269, east 268), ``VDD`` and
+``VSS`` with 189 shapes each on TopMetal1 (the first pass had 108 for
+``VSS``, before the grid built all its straps), no shape on TopMetal2,
+67.472% of TopMetal1 closed, the 268 pass-through pairs in the file's order,
+and the GDS with nine SRAMs holding the kit's 5,141,239 shapes. The cell-list
+check::
+
+   build/mvr_2lane/handoff/mvr_2lane.v: 69431 instances, none off the list
+   build/mvr_2lane/handoff/mvr_2lane.pg.v: 69431 instances, none off the list
+   build/mvr_2lane/handoff/mvr_2lane.def: 362188 instances, none off the list
+   build/mvr_2lane/handoff/mvr_2lane.gds: 362188 instances, none off the list
+
+First pass
+----------
+
+Every figure from here on belongs to the layouts of run ``whole-8ef1654``, the
 ``make signoff`` of the two-lane part's first full pass (Two-lane part:
 first full pass). Their final folders and sign-off folders were copied into
 a working build, and each DEF has the checksum that the run's sign-off
 report lists for it (``mvr.def`` 7287abf2..., the ECO's ``mvr.def``
-4b68c7a8..., ``mvr_2lane.def`` 38a01602...). The two-lane layout is not
-signed off. The two-lane views were built twice with the same command, and
+4b68c7a8..., ``mvr_2lane.def`` 38a01602...). That two-lane layout was
+not signed off. The two-lane views were built twice with the same command, and
 the second build equals the first but for the SDC date lines. The times are
 those of the second build, and the two older builds of ``mvr`` ran beside
 other builds.
@@ -278,8 +427,8 @@ HANDOFF_LEVEL bogus is not one of mvr, mvr_residual, mvr_2lane``.
 Not checked
 -----------
 
-The two-lane layout is not signed off, and its views will be built again
-from the final layout. ``HANDOFF_LEVEL=mvr_residual`` was only expanded by
+The first-pass views above were replaced by those of the signed-off layout
+(section Views of the signed-off layout). ``HANDOFF_LEVEL=mvr_residual`` was only expanded by
 ``make -n``, since the ECO layout was built with its folders named on the
 command line. As for ``mvr``, no chip route was run over the abstract,
 ``mvr_2lane.pg.v`` was not run through LVS and the shift mode has no timing
