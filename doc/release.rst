@@ -22,22 +22,43 @@ by their pins, stray placer buffers pulled back, a scan-enable tree that
 routes round the SRAMs and a power grid with every strap built
 (``runs/mvr_2lane_closure.rst``).
 
-Release 1.3 is prepared from commit ``4e7db41`` and is **not yet
-released**. ``make signoff`` from a clean checkout of that commit (run
-``whole-4e7db41``) rebuilt the released layout byte for byte and printed
-``SIGNOFF PASS mvr: 28 passed`` and ``SIGNOFF PASS mvr_residual: 29
-passed``, but it was stopped before the two-lane part's sign-off. The closing two-lane layout, built in the working tree, gave ``SIGNOFF PASS
-mvr_2lane: 29 passed`` and passes every own check (``runs/mvr_2lane_closure.rst``), and the layout before its last
-two changes passed a whole sign-off run.
+Release 1.3 is built from commit ``014ea15`` and is **signed off** at all
+three levels. ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+that commit with an empty build folder (run ``whole-014ea15``) rebuilt the
+released layout, the ECO layout and the two-lane layout byte for byte
+(``mvr_2lane.def`` 5dc40389..., the closing layout of
+``runs/mvr_2lane_closure.rst``), passed every own check at each level and
+printed ``SIGNOFF PASS mvr: 28 passed``, ``SIGNOFF PASS mvr_residual: 29
+passed`` and ``SIGNOFF PASS mvr_2lane: 28 passed``. The run table that the
+record option rewrote equals the committed ``runs/signoff.csv``. The release
+runs on the same build printed ``SIGNOFF PASS mvr: 29 passed``, ``SIGNOFF PASS mvr_residual: 30 passed`` and ``SIGNOFF PASS mvr_2lane: 29 passed``, the record check among them (``runs/release.rst``). In
+that clone the lock check is not applicable; in the working tree it passes
+at each level.
+Later commits change only the CI script, records and documents, none of
+them an input of a layout or of the sign-off configuration.
+
+The two-lane part's figures: 63.76 Mvectors/s against 62.2, setup +0.036 ns
+and hold +0.030 ns at every mode and corner, worst capacitance 265.7 fF of
+300, SRAM pin slew at most 0.235 ns, 88.6 mW at the workload, static IR drop
+0.105%, hold buffers 0.923% of cell area, 61.69% starting utilization, SRAM
+clock leads 0.364 to 0.399 ns, 16 scan chains shifted with no wrong bit, and
+no off-list cell in netlist, DEF or GDS.
 
 The views of ``mvr_2lane`` are written by ``make handoff
 HANDOFF_LEVEL=mvr_2lane`` into ``build/mvr_2lane/handoff`` with the same
-names as those of ``mvr`` under the part's own cell name. The Integration
-notes (section Two-lane part) say how they differ from those of ``mvr``.
+names as those of ``mvr`` under the part's own cell name. They were built
+from the signed-off layout and its sign-off parasitics and read back by
+``make handoff-check HANDOFF_LEVEL=mvr_2lane`` with no failed item
+(``runs/handoff_2lane.rst``). The Integration notes (section Two-lane part)
+say how they differ from those of ``mvr``.
 
-Open for release 1.3: the whole run's verdict at ``mvr_2lane``, the release runs at the three levels, the derivative's views
-from the signed-off layout, and the rows ``placed_wns``,
-``placed_wns_2lane`` and ``rtl_paired_proof`` of ``signoff/pending``.
+Open in release 1.3: the rows ``placed_wns``, ``placed_wns_2lane`` and
+``rtl_paired_proof`` of ``signoff/pending``, none of them a sign-off check;
+the two-lane part's setup margin of +0.036 ns; four surviving mutants of the
+two-lane bench, one of which only a 1,024-line frame can catch, a run over
+the bench's time budget (``tb/README.rst``); and the flow's own drop
+analysis, which still warns that nine SRAM supply pins are joined only
+inside the SRAM, where sign-off's grid and drop checks pass.
 
 Release 1.2
 -----------

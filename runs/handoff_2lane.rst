@@ -184,6 +184,17 @@ check::
    build/mvr_2lane/handoff/mvr_2lane.def: 362188 instances, none off the list
    build/mvr_2lane/handoff/mvr_2lane.gds: 362188 instances, none off the list
 
+The views of ``mvr`` were built again on the same build, from the
+released layout of that run and its sign-off parasitics: ``make handoff``
+passed in 4 min 42 s and ``make handoff-check`` in 4 min 6 s, with no failed
+item and no off-list instance (flat setup slack 0.3141 ns at func, slow,
+against sign-off's 0.314105 ns; models within 2.7 ps). Seventeen of the 20
+views have the SHA-256 of section Released views unchanged, the SDC files
+without their date line. The three SPEF files differ: each holds the date
+of the sign-off extraction that wrote it (``*DATE "22:52:14 Wednesday
+December 23, 2026"`` in this build). The earlier build's SPEF files are not
+on this machine, so the rest of each file was not compared with them.
+
 First pass
 ----------
 

@@ -5,7 +5,9 @@ The first full pass (run ``whole-8ef1654``, ``runs/mvr_2lane_first_pass.rst``)
 left ``mvr_2lane`` open on setup and slew. The classes below were taken one
 at a time on the first-pass layout, each fix judged at placement or after
 routing in the working tree, and the closing scripts were then built and
-signed off from a clean clone of ``4e7db41`` (run ``whole-4e7db41``). The
+signed off from a clean clone of ``014ea15`` (run ``whole-014ea15``; an
+earlier whole run of ``4e7db41``, ``whole-4e7db41``, was stopped before the
+two-lane level). The
 layouts named ``layout-a3e0f13`` and ``layout-ac7acfc`` were built with
 ``make final-2lane`` in the working tree at those commits. The outline is the
 committed 2432.64 x 1621.62 um, and the RTL is that of ``8ef1654``.
@@ -289,14 +291,38 @@ layout in the working tree (run ``signoff-ac7acfc``, 17 min) printed
 levels, faults, record`` and wrote its figures to ``runs/signoff.csv``
 (setup +0.036 ns, hold +0.030 ns, 88.6 mW, 55,701 cells at synthesis).
 
+Whole run from a clean clone
+----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of ``014ea15`` with
+an empty build folder (run ``whole-014ea15``, 106 min, CI beside it for the
+first 30) rebuilt every layout byte for byte: ``mvr.def`` 7287abf2...,
+the ECO's ``mvr.def`` 4b68c7a8..., ``mvr_2lane.def`` 5dc40389... and
+``mvr_2lane.gds`` 2dcaa271..., the closing layout of this record. It ran
+every own check at all three levels, all passing, and printed::
+
+   SIGNOFF PASS mvr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_residual: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_2lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The two-lane level's figures equal those of ``signoff-ac7acfc`` (setup
++0.036 ns, hold +0.030 ns, 88.63 mW, IR 0.105%), and the run table that the
+record option rewrote came out equal to the committed ``runs/signoff.csv``.
+The lock check is not applicable in a clone outside the project's working
+area, which holds no copy of the limits' source to compare with; the
+working tree's run ``signoff-ac7acfc`` passed it. The two-lane views were
+built from this run's layout and parasitics and read back with no failed
+item (Hand-off views of the two-lane part).
+
+``signoff run --release`` on the same build, one level at a time, printed
+``SIGNOFF PASS`` at all three levels, at ``mvr_2lane`` with 29 checks in 14
+minutes, the record check against the committed run table among them, and
+with every figure equal to the whole run's (Release runs, section Release
+1.3).
+
 What stays open
 ---------------
 
-- The whole run of ``4e7db41`` (``whole-4e7db41``) rebuilt ``mvr`` byte for
-  byte and passed it with 28 checks and ``mvr_residual`` with 29, but it was
-  stopped before the two-lane part's sign-off, and the hand-off views of the
-  closing layout were not built when this record was written, and release 1.3's release runs have
-  not been made.
 - Placed slack (-1.44 ns, ``placed_wns_2lane``), for the reasons above.
 - The setup margin of the closing layout is small (+0.036 ns), where the
   layout before the grid and tree changes had +0.231 ns.

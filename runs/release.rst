@@ -1,6 +1,61 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+The three levels were run with the release bars on the build of
+``whole-014ea15``, in its clean clone of ``014ea15``, one after the other,
+with the clone's ``runs/signoff.csv`` equal to the committed one (the record
+option of the whole run rewrote it unchanged). The hand-off views of
+``mvr_2lane`` and ``mvr`` were built beside the first of them. The clone lies
+outside the project's working area, so the lock check is not applicable
+there; ``signoff run --only lock`` in the working tree passed at each level.
+
+::
+
+   signoff run signoff/mvr.toml --release --out build/signoff/release
+
+   PASS  rtl          7 of 7 items passed, 1192 s
+   PASS  drc          3 of 3 items passed, 1364 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          10 of 10 items passed, 1385 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mvr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+::
+
+   signoff run signoff/mvr_residual.toml --release --out build/signoff/release-residual
+
+   PASS  frozen       10 of 10 items passed, 585 s
+   PASS  rtl          7 of 7 items passed, 1355 s
+   PASS  drc          3 of 3 items passed, 1528 s
+   PASS  lvs          10 of 10 items passed, 1556 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mvr_residual: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+::
+
+   signoff run signoff/mvr_2lane.toml --release --out build/signoff/release-2lane
+
+   PASS  rtl          7 of 7 items passed, 641 s
+   PASS  drc          3 of 3 items passed, 828 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          10 of 10 items passed, 839 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mvr_2lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release runs took 23, 26 and 14 minutes. Every figure
+of each equals that of ``whole-014ea15`` at the same level, and the record
+check found every main figure within its bar of the committed
+``runs/signoff.csv``. As in release 1.2, the kit's extra DRC rules and the
+density rules were not run, as the command leaves them out for a release of
+over 10,000 cells, and the SRAMs are black boxes in DRC and LVS.
+
 Release 1.2
 -----------
 

@@ -39,3 +39,6 @@ layout-ac7acfc,ac7acfc,synth of 8ef1654 (mvr_2lane 55701 cells),final,0.036,,0.0
 whole-4e7db41,4e7db41,synth of 4e7db41 (mvr 107260; mvr_2lane 55701 cells),final,,,,,,,"make signoff with record in a clean clone; released layout byte-identical to closure (DEF 7287abf2..., GDS c52e1188...); SIGNOFF PASS mvr 28 passed; SIGNOFF PASS mvr_residual 29 passed; stopped at the end of the working session in the two-lane level's build, before its sign-off; no verdict at mvr_2lane",8
 signoff-ac7acfc,4e7db41,synth of 8ef1654 (mvr_2lane 55701 cells),final,0.036,,0.030,,0,1137868,"signoff run of mvr_2lane with record on layout-ac7acfc in the working tree, 17 min; SIGNOFF PASS mvr_2lane 29 passed; power 88.6 mW; wrote runs/signoff.csv",8
 whole-014ea15,014ea15,synth of 8ef1654 (mvr 107260; mvr_2lane 55701 cells),final,0.036,0.000,0.030,,0,1137868,"make signoff with record in a clean clone with an empty build folder, three levels, 106 min (CI ran beside it for the first 30); all three layouts byte-identical to the closing ones (mvr DEF 7287abf2..., ECO DEF 4b68c7a8..., mvr_2lane DEF 5dc40389... GDS 2dcaa271...); SIGNOFF PASS mvr 28 passed; SIGNOFF PASS mvr_residual 29 passed; SIGNOFF PASS mvr_2lane 28 passed; every own check passes at all three levels; runs/signoff.csv rewritten unchanged; slack figures are those of mvr_2lane",8
+release-mvr-014ea15,014ea15,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr on the build of whole-014ea15, 23 min, hand-off views built beside it; SIGNOFF PASS, 29 passed with record; lock not applicable in the clone; figures equal to whole-014ea15",8
+release-residual-014ea15,014ea15,ECO copy 107191 cells,final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr_residual on the same build, run alone, 26 min; SIGNOFF PASS, 30 passed with record and frozen; lock not applicable in the clone; figures equal to whole-014ea15",8
+release-2lane-014ea15,014ea15,synth of 8ef1654 (mvr_2lane 55701 cells),final,0.036,0.000,0.030,,0,1137868,"signoff run --release of mvr_2lane on the same build, run alone, 14 min; SIGNOFF PASS, 29 passed with record; lock not applicable in the clone; figures equal to whole-014ea15",8
