@@ -1,5 +1,6 @@
 module mvr #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit LOW_POWER = 0
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -75,7 +76,7 @@ module mvr #(
   logic [63:0]         cur_data;
   logic                cur_line_end;
 
-  mvr_ingest #(.LANES(LANES)) u_ingest (
+  mvr_ingest #(.LANES(LANES), .LOW_POWER(LOW_POWER)) u_ingest (
     .clk               (clk_core),
     .rst_n             (rst_n),
     .north_ref_data    (north_ref_data),
@@ -123,7 +124,7 @@ module mvr #(
   logic [191:0]       store_data;
   logic [10:0]        cur_lines;
 
-  mvr_line_store #(.LANES(LANES)) u_line_store (
+  mvr_line_store #(.LANES(LANES), .LOW_POWER(LOW_POWER)) u_line_store (
     .clk             (clk_core),
     .rst_n           (rst_n),
     .frame_start     (frame_start),
@@ -150,7 +151,7 @@ module mvr #(
   logic [11*LANES-1:0] record_column;
   logic [2*LANES-1:0]  record_slot;
 
-  mvr_lane #(.LANES(LANES), .INDEX(0)) u_lane_0 (
+  mvr_lane #(.LANES(LANES), .INDEX(0), .LOW_POWER(LOW_POWER)) u_lane_0 (
     .clk            (clk_core),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -189,7 +190,7 @@ module mvr #(
     .done           (lane_done[0])
   );
 
-  mvr_lane #(.LANES(LANES), .INDEX(1)) u_lane_1 (
+  mvr_lane #(.LANES(LANES), .INDEX(1), .LOW_POWER(LOW_POWER)) u_lane_1 (
     .clk            (clk_core),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -229,7 +230,7 @@ module mvr #(
   );
 
   if (LANES > 2) begin : g_lane_2
-    mvr_lane #(.LANES(LANES), .INDEX(2)) u_lane_2 (
+    mvr_lane #(.LANES(LANES), .INDEX(2), .LOW_POWER(LOW_POWER)) u_lane_2 (
       .clk            (clk_core),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
@@ -270,7 +271,7 @@ module mvr #(
   end
 
   if (LANES > 3) begin : g_lane_3
-    mvr_lane #(.LANES(LANES), .INDEX(3)) u_lane_3 (
+    mvr_lane #(.LANES(LANES), .INDEX(3), .LOW_POWER(LOW_POWER)) u_lane_3 (
       .clk            (clk_core),
       .rst_n          (rst_n),
       .scan_en        (scan_en),

@@ -1,5 +1,6 @@
 module mvr_ingest #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit LOW_POWER = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,6 +1,7 @@
 module mvr_lane #(
   parameter int LANES = 4,
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter bit LOW_POWER = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
