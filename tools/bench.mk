@@ -30,3 +30,15 @@ scan-shift-2lane:
 
 bench-sim-2lane: build/eco/src.stamp
 	DESIGN_JSON=designs/mvr_2lane.json SIM=$(SIM) BENCH_CHECKS="$(BENCH_CHECKS)" tools/bench_sim.sh build/mvr_2lane/sim
+
+# the same checks on the low-power part
+.PHONY: xcheck-lp scan-shift-lp bench-sim-lp
+xcheck-lp: build/eco/src.stamp
+	DESIGN_JSON=designs/mvr_lp.json XCHECK_TOP=mvr_lp SIM=$(SIM) tools/xcheck.sh build/mvr_lp/xcheck
+
+scan-shift-lp:
+	SCAN_TOP=mvr_lp SCAN_NETLIST=build/mvr_lp/final/mvr_lp.v SCAN_CHAINS=build/mvr_lp/final/chains.txt \
+		SIM=$(SIM) tools/scan_shift.sh build/mvr_lp/scan
+
+bench-sim-lp: build/eco/src.stamp
+	DESIGN_JSON=designs/mvr_lp.json SIM=$(SIM) BENCH_CHECKS="$(BENCH_CHECKS)" tools/bench_sim.sh build/mvr_lp/sim

@@ -92,3 +92,34 @@ equiv-netlist-2lane: $(LANE2_SYNTH_NETLIST)
 	python3 tools/eqcheck_job/run.py --top mvr_2lane --netlist $(LANE2_EQUIV_NETLIST) \
 		--golden-netlist $(LANE2_SYNTH_NETLIST) --kit $(KIT_DIR) --work build/mvr_2lane/equiv-routed \
 		--wall $(EQUIV_WALL_S)
+
+# synthesis of the low-power part, from the same patched copy as the two-lane part
+LP_SYNTH_DIR ?= build/mvr_lp/synth
+LP_SYNTH_NETLIST := $(LP_SYNTH_DIR)/mvr_lp.v
+
+.PHONY: synth-lp
+synth-lp: $(LP_SYNTH_NETLIST)
+
+$(LP_SYNTH_NETLIST): build/eco/src.stamp $(filter-out rtl/%,$(SYNTH_INPUTS))
+	mkdir -p $(LP_SYNTH_DIR)
+	KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(LP_SYNTH_DIR) SYNTH_TOP=mvr_lp \
+		SYNTH_RTL="$$(LC_ALL=C ls build/eco/src/rtl/*.sv)" \
+		$(SYNTH_EXE) --run-record $(LP_SYNTH_DIR)/run.json tools/synth.tcl > $(LP_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(LP_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(LP_SYNTH_DIR)/synth.log
+	cat $(LP_SYNTH_DIR)/summary.txt
+
+# the low-power netlist against its RTL, then a later netlist of its flow against the synthesized one
+LP_SOURCES = $(sort $(wildcard build/eco/src/rtl/*.sv))
+
+.PHONY: equiv-lp equiv-netlist-lp
+equiv-lp: $(LP_SYNTH_NETLIST)
+	python3 tools/eqcheck_job/run.py --top mvr_lp --netlist $(LP_SYNTH_NETLIST) \
+		--hints $(LP_SYNTH_DIR)/stages --kit $(KIT_DIR) --work build/mvr_lp/equiv \
+		--wall $(EQUIV_WALL_S) --sources $(LP_SOURCES)
+
+LP_EQUIV_NETLIST ?= build/mvr_lp/final/mvr_lp.v
+equiv-netlist-lp: $(LP_SYNTH_NETLIST)
+	python3 tools/eqcheck_job/run.py --top mvr_lp --netlist $(LP_EQUIV_NETLIST) \
+		--golden-netlist $(LP_SYNTH_NETLIST) --kit $(KIT_DIR) --work build/mvr_lp/equiv-routed \
+		--wall $(EQUIV_WALL_S)
