@@ -12,10 +12,12 @@ include mk/handoff.mk
 include mk/eco.mk
 include tools/bench.mk
 include mk/flow_2lane.mk
+include mk/flow_lp.mk
 
 SIGNOFF := signoff run signoff/mvr.toml
 SIGNOFF_RESIDUAL := signoff run signoff/mvr_residual.toml
 SIGNOFF_2LANE := signoff run signoff/mvr_2lane.toml
+SIGNOFF_LP := signoff run signoff/mvr_lp.toml
 
 .PHONY: all unit bench
 all: synth
@@ -29,7 +31,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # continuous integration
-.PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-eco ci-2lane
+.PHONY: ci-bench ci-flow ci-flow-check ci-equiv ci-early ci-eco ci-2lane ci-lp
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
@@ -79,11 +81,24 @@ ci-2lane:
 		build/mvr_2lane/final/mvr_2lane.def build/mvr_2lane/final/mvr_2lane.gds || status=1; \
 	exit $$status
 
+# the low-power part, as the two-lane part
+ci-lp:
+	status=0; \
+	$(MAKE) --no-print-directory eco-source || status=1; \
+	$(SIGNOFF_LP) --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp || status=1; \
+	$(MAKE) --no-print-directory synth-lp || status=1; \
+	$(MAKE) --no-print-directory equiv-lp || status=1; \
+	$(MAKE) --no-print-directory xcheck-lp || status=1; \
+	$(MAKE) --no-print-directory final-lp || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) build/mvr_lp/synth/mvr_lp.v build/mvr_lp/final/mvr_lp.v \
+		build/mvr_lp/final/mvr_lp.def build/mvr_lp/final/mvr_lp.gds || status=1; \
+	exit $$status
+
 # sign-off of the whole block from a clean checkout: every stage, the command and the own checks,
 # for the released layout, the residual ECO on it and the two-lane part; SIGNOFF_ARGS passes
 # --record or --release to the command
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-released signoff-residual signoff-2lane
+.PHONY: signoff signoff-released signoff-residual signoff-2lane signoff-lp
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-released || status=1; \
@@ -126,4 +141,21 @@ signoff-2lane:
 	$(MAKE) --no-print-directory xcheck-2lane || status=1; \
 	$(MAKE) --no-print-directory scan-enable-report-2lane || status=1; \
 	$(SIGNOFF_2LANE) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# the low-power part from its own synthesis: layout, own checks and the command
+signoff-lp:
+	$(MAKE) --no-print-directory synth-lp
+	$(MAKE) --no-print-directory final-lp
+	status=0; \
+	$(MAKE) --no-print-directory flow-reports-lp || status=1; \
+	$(MAKE) --no-print-directory flow-route-checks-lp || status=1; \
+	python3 scripts/check_cells.py --kit $(KIT_DIR) build/mvr_lp/final/mvr_lp.v \
+		build/mvr_lp/final/mvr_lp.def build/mvr_lp/final/mvr_lp.gds || status=1; \
+	$(MAKE) --no-print-directory equiv-lp || status=1; \
+	$(MAKE) --no-print-directory equiv-netlist-lp || status=1; \
+	$(MAKE) --no-print-directory scan-shift-lp || status=1; \
+	$(MAKE) --no-print-directory xcheck-lp || status=1; \
+	$(MAKE) --no-print-directory scan-enable-report-lp || status=1; \
+	$(SIGNOFF_LP) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
