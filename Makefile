@@ -81,7 +81,7 @@ ci-2lane:
 		build/mvr_2lane/final/mvr_2lane.def build/mvr_2lane/final/mvr_2lane.gds || status=1; \
 	exit $$status
 
-# the low-power part, as the two-lane part
+# the low-power part, as the two-lane part, with its pins and outline held to the released layout's
 ci-lp:
 	status=0; \
 	$(MAKE) --no-print-directory eco-source || status=1; \
@@ -92,6 +92,7 @@ ci-lp:
 	$(MAKE) --no-print-directory final-lp || status=1; \
 	python3 scripts/check_cells.py --kit $(KIT_DIR) build/mvr_lp/synth/mvr_lp.v build/mvr_lp/final/mvr_lp.v \
 		build/mvr_lp/final/mvr_lp.def build/mvr_lp/final/mvr_lp.gds || status=1; \
+	$(MAKE) --no-print-directory pin-check-lp || status=1; \
 	exit $$status
 
 # sign-off of the whole block from a clean checkout: every stage, the command and the own checks,
@@ -143,7 +144,8 @@ signoff-2lane:
 	$(SIGNOFF_2LANE) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
-# the low-power part from its own synthesis: layout, own checks and the command
+# the low-power part from its own synthesis: layout, own checks, its pins against the released
+# layout's, and the command
 signoff-lp:
 	$(MAKE) --no-print-directory synth-lp
 	$(MAKE) --no-print-directory final-lp
@@ -152,6 +154,7 @@ signoff-lp:
 	$(MAKE) --no-print-directory flow-route-checks-lp || status=1; \
 	python3 scripts/check_cells.py --kit $(KIT_DIR) build/mvr_lp/final/mvr_lp.v \
 		build/mvr_lp/final/mvr_lp.def build/mvr_lp/final/mvr_lp.gds || status=1; \
+	$(MAKE) --no-print-directory pin-check-lp || status=1; \
 	$(MAKE) --no-print-directory equiv-lp || status=1; \
 	$(MAKE) --no-print-directory equiv-netlist-lp || status=1; \
 	$(MAKE) --no-print-directory scan-shift-lp || status=1; \

@@ -22,3 +22,8 @@ unit-image-lp:
 flow-image-lp:
 	$(LP_FLOW) flow-image FLOW_IMAGE_DEF=$(abspath build/mvr_lp/final)/mvr_lp.def FLOW_IMAGE_NAME=mvr_lp_routed
 
+# every pin at the released layout's place, layer, size and order, on the same die
+LP_PIN_REFERENCE ?= build/flow/final/mvr.def
+.PHONY: pin-check-lp
+pin-check-lp:
+	python3 scripts/check_pins.py --reference $(LP_PIN_REFERENCE) build/mvr_lp/final/mvr_lp.def
