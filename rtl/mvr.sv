@@ -127,6 +127,7 @@ module mvr #(
   mvr_line_store #(.LANES(LANES), .LOW_POWER(LOW_POWER)) u_line_store (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .frame_start     (frame_start),
     .write_valid     (cur_valid),
     .write_ready     (cur_ready),

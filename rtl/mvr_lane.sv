@@ -173,9 +173,10 @@ module mvr_lane #(
   logic [95:0]  second_read;
   logic [63:0]  third_read;
 
-  mvr_window u_window (
+  mvr_window #(.LOW_POWER(LOW_POWER)) u_window (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .phase          (phase),
     .issue_decide   (issue_decide),
     .issue_next     (issue_next),
@@ -267,9 +268,10 @@ module mvr_lane #(
     .rows_retired   (row_retired_count)
   );
 
-  mvr_lane_datapath #(.TAG_WIDTH(15)) u_datapath (
+  mvr_lane_datapath #(.TAG_WIDTH(15), .LOW_POWER(LOW_POWER)) u_datapath (
     .clk          (lane_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_tag       (in_tag),
     .in_patch     (in_patch),
@@ -296,7 +298,21 @@ module mvr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the low-power part loads the record only with a vector
+  logic record_clk;
+
+  if (LOW_POWER) begin : g_record_gate
+    mvr_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (out_valid),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+  end else begin : g_record_free
+    assign record_clk = clk;
+  end
+
+  always_ff @(posedge record_clk) begin
     record_data <= {out_residual, out_vy, out_vx};
     record_row <= out_row;
     record_column <= out_tag[10:0];

@@ -1,10 +1,12 @@
 module mvr_lane_datapath
   import mvr_arith_pkg::*;
 #(
-  parameter int TAG_WIDTH = 16
+  parameter int TAG_WIDTH = 16,
+  parameter bit LOW_POWER = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [127:0]         in_patch,
@@ -60,24 +62,107 @@ module mvr_lane_datapath
     end
   end
 
-  // tag and start vector, each held until the next vector overwrites it
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+  // Clocks of the low-power part. Each register group is clocked only in the
+  // cycles in which the vector it serves loads it, and every reader takes it
+  // under the same valid bit, so a suppressed load is never read.
+  logic input_clk;
+  logic fifth_clk;
+  logic sixth_clk;
+  logic seventh_clk;
+  logic digit_clk;
+  logic out_clk;
+
+  if (LOW_POWER) begin : g_gates
+    mvr_clock_gate u_input_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk)
+    );
+
+    mvr_clock_gate u_fifth_gate (
+      .clk         (clk),
+      .enable      (valid[5]),
+      .test_enable (scan_en),
+      .gated_clk   (fifth_clk)
+    );
+
+    mvr_clock_gate u_sixth_gate (
+      .clk         (clk),
+      .enable      (valid[6]),
+      .test_enable (scan_en),
+      .gated_clk   (sixth_clk)
+    );
+
+    mvr_clock_gate u_seventh_gate (
+      .clk         (clk),
+      .enable      (valid[7]),
+      .test_enable (scan_en),
+      .gated_clk   (seventh_clk)
+    );
+
+    // the digits of a vector's three sums; between vectors they would
+    // reload the same sign digits
+    mvr_clock_gate u_digit_gate (
+      .clk         (clk),
+      .enable      (|valid[7:5]),
+      .test_enable (scan_en),
+      .gated_clk   (digit_clk)
+    );
+
+    mvr_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (valid[10]),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
       tag_early <= in_tag;
+      start_x[5] <= in_vx;
+      start_y[5] <= in_vy;
+      current <= in_current;
     end
-    if (valid[7]) begin
-      tag_late <= tag_early;
-    end
-    start_x[5] <= in_vx;
-    start_x[6] <= start_x[5];
-    if (valid[6]) begin
-      start_x[7] <= start_x[6];
-    end
-    start_y[5] <= in_vy;
-    if (valid[5]) begin
+
+    always_ff @(posedge fifth_clk) begin
+      start_x[6] <= start_x[5];
       start_y[6] <= start_y[5];
     end
-    current <= in_current;
+
+    always_ff @(posedge sixth_clk) begin
+      start_x[7] <= start_x[6];
+    end
+
+    always_ff @(posedge seventh_clk) begin
+      tag_late <= tag_early;
+    end
+  end else begin : g_free
+    assign input_clk = clk;
+    assign fifth_clk = clk;
+    assign sixth_clk = clk;
+    assign seventh_clk = clk;
+    assign digit_clk = clk;
+    assign out_clk = clk;
+
+    // tag and start vector, each held until the next vector overwrites it
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        tag_early <= in_tag;
+      end
+      if (valid[7]) begin
+        tag_late <= tag_early;
+      end
+      start_x[5] <= in_vx;
+      start_x[6] <= start_x[5];
+      if (valid[6]) begin
+        start_x[7] <= start_x[6];
+      end
+      start_y[5] <= in_vy;
+      if (valid[5]) begin
+        start_y[6] <= start_y[5];
+      end
+      current <= in_current;
+    end
   end
 
   // horizontal interpolation of the four patch lines, cycle 5
@@ -95,11 +180,18 @@ module mvr_lane_datapath
       assign level = {left, 3'b000} + 11'(slope) * in_vx[2:0];
 
       // the slopes stay for the x gradients of cycle 7
-      always_ff @(posedge clk) begin
-        if (in_valid) begin
+      if (LOW_POWER) begin : g_gated
+        always_ff @(posedge input_clk) begin
           row_slope[line][column] <= slope;
+          row_level[line][column] <= level;
         end
-        row_level[line][column] <= level;
+      end else begin : g_free
+        always_ff @(posedge clk) begin
+          if (in_valid) begin
+            row_slope[line][column] <= slope;
+          end
+          row_level[line][column] <= level;
+        end
       end
     end
   end
@@ -129,9 +221,15 @@ module mvr_lane_datapath
     assign gradient_x[12 * neighbour +: 12] = slope;
     assign gradient_y[12 * neighbour +: 12] = rise;
 
-    always_ff @(posedge clk) begin
-      if (valid[5]) begin
+    if (LOW_POWER) begin : g_gated
+      always_ff @(posedge fifth_clk) begin
         difference[15 * neighbour +: 15] <= error;
+      end
+    end else begin : g_free
+      always_ff @(posedge clk) begin
+        if (valid[5]) begin
+          difference[15 * neighbour +: 15] <= error;
+        end
       end
     end
   end
@@ -146,15 +244,18 @@ module mvr_lane_datapath
     assign recode = {factor[12 * term +: 12], 1'b0};
 
     for (genvar digit = 0; digit < 6; digit++) begin : g_digit
-      always_ff @(posedge clk) begin
+      always_ff @(posedge digit_clk) begin
         digits[3 * (6 * term + digit) +: 3] <= booth_digit(recode[2 * digit +: 3]);
       end
     end
   end
 
   // sums of y, x and the residual at the ends of cycles 8, 9 and 10
-  mvr_tree_dot u_dot (
+  mvr_tree_dot #(.LOW_POWER(LOW_POWER)) u_dot (
     .clk       (clk),
+    .scan_en   (scan_en),
+    .partial_enable (|valid[8:6]),
+    .sum_enable     (|valid[9:7]),
     .difference(difference),
     .digits    (digits),
     .sum       (sum)
@@ -181,8 +282,11 @@ module mvr_lane_datapath
   // the top digit of an unsigned gain is its top bit
   assign gain_digits = {2'b00, gain_booth};
 
-  mvr_lane_step u_step (
+  mvr_lane_step #(.LOW_POWER(LOW_POWER)) u_step (
     .clk        (clk),
+    .scan_en    (scan_en),
+    .scaled_enable (|valid[9:8]),
+    .final_enable  (|valid[10:9]),
     .sum        (sum),
     .start      (valid[10] ? start_x[7] : start_y[6]),
     .gain_digits(gain_digits),
@@ -194,7 +298,7 @@ module mvr_lane_datapath
 
   // The row loop starts at out_vx and out_vy, so y is taken from the copy
   // and the register on out_vx drives the port alone.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     out_vy <= final_copy;
   end
 

@@ -1,7 +1,12 @@
 module mvr_lane_step
   import mvr_arith_pkg::*;
-(
+#(
+  parameter bit LOW_POWER = 0
+) (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        scaled_enable,
+  input  logic        final_enable,
   input  logic [29:0] sum,
   input  logic [7:0]  start,
   input  logic [14:0] gain_digits,
@@ -120,7 +125,30 @@ module mvr_lane_step
     .second (second_sum)
   );
 
-  always_ff @(posedge clk) begin
+  // the low-power part clocks the two stages only for a vector's y and x
+  logic scaled_clk;
+  logic final_clk;
+
+  if (LOW_POWER) begin : g_gates
+    mvr_clock_gate u_scaled_gate (
+      .clk         (clk),
+      .enable      (scaled_enable),
+      .test_enable (scan_en),
+      .gated_clk   (scaled_clk)
+    );
+
+    mvr_clock_gate u_final_gate (
+      .clk         (clk),
+      .enable      (final_enable),
+      .test_enable (scan_en),
+      .gated_clk   (final_clk)
+    );
+  end else begin : g_free
+    assign scaled_clk = clk;
+    assign final_clk = clk;
+  end
+
+  always_ff @(posedge scaled_clk) begin
     scaled <= signed'(first_sum + second_sum);
   end
 
@@ -168,7 +196,7 @@ module mvr_lane_step
   end
 
   // result register and its copy
-  always_ff @(posedge clk) begin
+  always_ff @(posedge final_clk) begin
     final_value <= clamped;
     final_copy <= clamped;
   end

@@ -4,6 +4,7 @@ module mvr_line_store #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 frame_start,
 
   input  logic                 write_valid,
@@ -98,11 +99,49 @@ module mvr_line_store #(
     end
   end
 
+  // Clocks of the low-power part. The write data loads only for a write,
+  // and the read registers only in the cycle after a read's memory cycle,
+  // which is when the lane that asked takes them.
+  logic data_clk;
+  logic read_clk;
+
+  if (LOW_POWER) begin : g_gates
+    logic [1:0] read_delay;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_delay <= 2'b00;
+      end else begin
+        read_delay <= {read_delay[0], read};
+      end
+    end
+
+    mvr_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (queue_pop),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    mvr_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_delay[1]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+  end else begin : g_free
+    assign data_clk = clk;
+    assign read_clk = clk;
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       address[b] <= read ? {request_half[3*lane + b], request_word[8*lane +: 8]}
                          : queue[0][72:64];
     end
+  end
+
+  always_ff @(posedge data_clk) begin
     data <= queue[0][63:0];
   end
 
@@ -119,7 +158,7 @@ module mvr_line_store #(
       .read_data  (sram_out[b])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       read_data[64*b +: 64] <= sram_out[b];
     end
   end

@@ -1,9 +1,13 @@
 module mvr_tree_dot
   import mvr_arith_pkg::*;
 #(
-  parameter int FIRST_LEVELS = 5
+  parameter int FIRST_LEVELS = 5,
+  parameter bit LOW_POWER = 0
 ) (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               partial_enable,
+  input  logic               sum_enable,
   input  logic [9*15-1:0]    difference,
   input  logic [9*18-1:0]    digits,
   output logic signed [29:0] sum
@@ -112,7 +116,31 @@ module mvr_tree_dot
     .bits_out(partial_next)
   );
 
-  always_ff @(posedge clk) begin
+  // Between vectors both stages would reload the residual's terms, so the
+  // low-power part clocks them only in a vector's three cycles.
+  logic partial_clk;
+  logic sum_clk;
+
+  if (LOW_POWER) begin : g_gates
+    mvr_clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (partial_enable),
+      .test_enable (scan_en),
+      .gated_clk   (partial_clk)
+    );
+
+    mvr_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (sum_enable),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk)
+    );
+  end else begin : g_free
+    assign partial_clk = clk;
+    assign sum_clk = clk;
+  end
+
+  always_ff @(posedge partial_clk) begin
     partial <= partial_next;
   end
 
@@ -135,7 +163,7 @@ module mvr_tree_dot
     .second (second_row)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     sum <= signed'(first_row + second_row);
   end
 

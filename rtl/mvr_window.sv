@@ -1,6 +1,9 @@
-module mvr_window (
+module mvr_window #(
+  parameter bit LOW_POWER = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   phase,
 
   input  logic         issue_decide,
@@ -156,8 +159,53 @@ module mvr_window (
     end
   end
 
+  // Clocks of the low-power part. The write registers load on a take, the
+  // captures in the three cycles after the reads of an issued slot, the
+  // second read's words at the ends of its cycles 2 and 3 (the first read's
+  // words, then its own) and the first read's at the end of cycle 3. The
+  // stage registers take all three in the next cycle 0.
+  logic write_clk;
+  logic capture_clk;
+  logic second_clk;
+  logic first_clk;
+
+  if (LOW_POWER) begin : g_gates
+    mvr_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    mvr_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (issued && phase != 2'd0),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    mvr_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (issued && phase[1]),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    mvr_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (issued && phase == 2'd3),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+  end else begin : g_free
+    assign write_clk = clk;
+    assign capture_clk = clk;
+    assign second_clk = clk;
+    assign first_clk = clk;
+  end
+
   // the write's address and data only count in the cycle after a take
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     address <= write_address;
     data <= write_data;
   end
@@ -184,7 +232,7 @@ module mvr_window (
       .read_data  (sram_out[b])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clk) begin
       captured[b] <= sram_out[b];
     end
   end
@@ -212,8 +260,11 @@ module mvr_window (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge second_clk) begin
     second_read <= {by_class[2], by_class[1], by_class[0]};
+  end
+
+  always_ff @(posedge first_clk) begin
     first_read <= second_read;
   end
 
