@@ -213,7 +213,7 @@ module mvr_lane #(
   logic [10:0]  out_row;
   logic [10:0]  row_retired_count;
 
-  mvr_lane_control #(.INDEX(INDEX)) u_control (
+  mvr_lane_control #(.INDEX(INDEX), .LOW_POWER(LOW_POWER)) u_control (
     .clk            (lane_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

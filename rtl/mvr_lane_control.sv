@@ -1,5 +1,6 @@
 module mvr_lane_control #(
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter bit LOW_POWER = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -552,7 +553,21 @@ module mvr_lane_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the line store reads the request only in the cycle after its phase
+  logic request_clk;
+
+  if (LOW_POWER) begin : g_request_gate
+    mvr_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (request_phase),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+  end else begin : g_request_free
+    assign request_clk = clk;
+  end
+
+  always_ff @(posedge request_clk) begin
     request_enable <= read_enable[request_row];
     request_half <= read_half[request_row];
     request_word <= next_column[request_row][10:3];
@@ -712,29 +727,83 @@ module mvr_lane_control #(
   // A row's next turn and a row start both come later than that.
   logic retired_first;
 
-  always_ff @(posedge clk) begin
-    retired_first <= out_valid && out_first;
-    if (retired_first) begin
+  // The low-power part clocks the start vector only when it loads, and each
+  // row's state only in the cycles in which one of its loads is enabled.
+  if (LOW_POWER) begin : g_state_gates
+    logic vector_clk;
+
+    mvr_clock_gate u_vector_gate (
+      .clk         (clk),
+      .enable      (retired_first),
+      .test_enable (scan_en),
+      .gated_clk   (vector_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      retired_first <= out_valid && out_first;
+    end
+
+    always_ff @(posedge vector_clk) begin
       start_vector <= retired_vector;
     end
 
-    for (int r = 0; r < 3; r++) begin
-      if (start_row && start_index == 2'(r)) begin
-        row_line[r] <= row_next;
-        row_slot[r] <= row_next_slot;
-        held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
-        next_column[r] <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
-        read_enable[r] <= start_enable;
-        read_half[r] <= start_half;
-        for (int i = 0; i < 3; i++) begin
-          source[r][i] <= start_source[i];
+    for (genvar r = 0; r < 3; r++) begin : g_row_state
+      logic state_clk;
+
+      mvr_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      ((start_row && start_index == 2'(r)) || (retired_valid && retired_slot == 2'(r))
+                      || shift[r]),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+      );
+
+      always_ff @(posedge state_clk) begin
+        if (start_row && start_index == 2'(r)) begin
+          row_line[r] <= row_next;
+          row_slot[r] <= row_next_slot;
+          held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
+          next_column[r] <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
+          read_enable[r] <= start_enable;
+          read_half[r] <= start_half;
+          for (int i = 0; i < 3; i++) begin
+            source[r][i] <= start_source[i];
+          end
+        end else begin
+          if (retired_valid && retired_slot == 2'(r)) begin
+            held[r] <= retired_vector;
+          end
+          if (shift[r] && !before_frame[r] && next_column[r] != width - 11'd1) begin
+            next_column[r] <= next_column[r] + 11'd1;
+          end
         end
-      end else begin
-        if (retired_valid && retired_slot == 2'(r)) begin
-          held[r] <= retired_vector;
-        end
-        if (shift[r] && !before_frame[r] && next_column[r] != width - 11'd1) begin
-          next_column[r] <= next_column[r] + 11'd1;
+      end
+    end
+  end else begin : g_state_free
+    always_ff @(posedge clk) begin
+      retired_first <= out_valid && out_first;
+      if (retired_first) begin
+        start_vector <= retired_vector;
+      end
+
+      for (int r = 0; r < 3; r++) begin
+        if (start_row && start_index == 2'(r)) begin
+          row_line[r] <= row_next;
+          row_slot[r] <= row_next_slot;
+          held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
+          next_column[r] <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
+          read_enable[r] <= start_enable;
+          read_half[r] <= start_half;
+          for (int i = 0; i < 3; i++) begin
+            source[r][i] <= start_source[i];
+          end
+        end else begin
+          if (retired_valid && retired_slot == 2'(r)) begin
+            held[r] <= retired_vector;
+          end
+          if (shift[r] && !before_frame[r] && next_column[r] != width - 11'd1) begin
+            next_column[r] <= next_column[r] + 11'd1;
+          end
         end
       end
     end
