@@ -158,7 +158,8 @@ def compare(reference, layout):
             continue
         want = reference["pins"][name]
         have = layout["pins"][name]
-        for key in ("net", "direction", "use", "special"):
+        # the name of the net inside is no part of the pin, so it is left out
+        for key in ("direction", "use", "special"):
             if want[key] != have[key]:
                 differences.append(f"{name}: {key} {have[key]}, reference {want[key]}")
         if len(want["ports"]) != len(have["ports"]):

@@ -63,8 +63,9 @@ def cases():
     swapped[2], swapped[3] = swapped[3], swapped[2]
     return {
         "reference.def": def_file("block", PINS),
-        # other cells, no PORT keyword and another design name leave the pins as they are
-        "same.def": def_file("block_lp", PINS, components=COMPONENTS[:1], port=False),
+        # other cells, no PORT keyword, another design name and another net name leave the pins as they are
+        "same.def": def_file("block_lp", PINS, components=COMPONENTS[:1], port=False)
+        .replace("+ NET south_valid ", "+ NET south_valid_1 "),
         "moved.def": def_file("block_lp", changed(6, place=(21120, 500))),
         "layer.def": def_file("block_lp", changed(2, layer="Metal3")),
         "resized.def": def_file("block_lp", changed(4, half=(500, 200))),
