@@ -91,7 +91,7 @@ def check(arguments):
         if found == expected:
             print(f"same {level}: {path} {found[:16]}")
         else:
-            print(f"FAIL {level}: {path} {found[:16]} differs from {released} {expected[:16]}")
+            print(f"FAIL {level}: {path} {found[:16]} differs from the table's {expected[:16]} ({released})")
             failed += 1
     if failed:
         print(f"{failed} of {len(table)} released netlists differ or are missing")
