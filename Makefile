@@ -11,7 +11,10 @@ include mk/units.mk
 include mk/handoff.mk
 include mk/eco.mk
 include tools/bench.mk
+include tools/lockstep.mk
+include tools/frames.mk
 include mk/flow_2lane.mk
+include mk/released.mk
 include mk/flow_lp.mk
 
 SIGNOFF := signoff run signoff/mvr.toml
