@@ -69,7 +69,6 @@ module mvr_lane_datapath
   logic fifth_clk;
   logic sixth_clk;
   logic seventh_clk;
-  logic digit_clk;
   logic out_clk;
 
   if (LOW_POWER) begin : g_gates
@@ -99,15 +98,6 @@ module mvr_lane_datapath
       .enable      (valid[7]),
       .test_enable (scan_en),
       .gated_clk   (seventh_clk)
-    );
-
-    // the digits of a vector's three sums; between vectors they would
-    // reload the same sign digits
-    mvr_clock_gate u_digit_gate (
-      .clk         (clk),
-      .enable      (|valid[7:5]),
-      .test_enable (scan_en),
-      .gated_clk   (digit_clk)
     );
 
     mvr_clock_gate u_out_gate (
@@ -141,7 +131,6 @@ module mvr_lane_datapath
     assign fifth_clk = clk;
     assign sixth_clk = clk;
     assign seventh_clk = clk;
-    assign digit_clk = clk;
     assign out_clk = clk;
 
     // tag and start vector, each held until the next vector overwrites it
@@ -244,7 +233,7 @@ module mvr_lane_datapath
     assign recode = {factor[12 * term +: 12], 1'b0};
 
     for (genvar digit = 0; digit < 6; digit++) begin : g_digit
-      always_ff @(posedge digit_clk) begin
+      always_ff @(posedge clk) begin
         digits[3 * (6 * term + digit) +: 3] <= booth_digit(recode[2 * digit +: 3]);
       end
     end
