@@ -152,12 +152,14 @@ proc electrical_edits { rows } {
   return $edits
 }
 
-# cells on failing paths whose output edge is slower than the given slew go up one drive
+# cells on paths within ECO_SETUP_MARGIN of failing whose output edge is slower than the given slew
+# go up one drive
 proc setup_edits { slow_edge } {
   set_case_analysis 0 [get_ports scan_en]
   set edits {}
   set seen [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_SETUP_MARGIN)] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if { [sta::Pin_is_top_level_port $pin] || [get_property $pin direction] != "output" || [is_memory $pin] } {

@@ -84,6 +84,7 @@ ECO_CAP_SCALE := 1.25
 ECO_SLOW_EDGE := 0.5
 ECO_BUFFER := sg13g2_buf_4
 ECO_ROUNDS := 1
+ECO_SETUP_MARGIN := 0.0
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
@@ -108,7 +109,7 @@ final: $(FLOW_INPUTS)
 	ECO_INPUT_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	ECO_OUTPUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) \
 	ECO_RULES=$(ECO_RULES) ECO_CAP_SCALE=$(ECO_CAP_SCALE) ECO_SLOW_EDGE=$(ECO_SLOW_EDGE) \
-	ECO_BUFFER=$(ECO_BUFFER) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_BUFFER=$(ECO_BUFFER) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	FILL_CELLS="$(call flow_setting,FILL_CELLS)" MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 		$(OPENROAD_EXE) -exit flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
