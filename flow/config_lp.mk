@@ -12,3 +12,7 @@ export MVR_CHAINS = $(MVR_ROOT)/build/mvr_lp/flow/chains.txt
 export MVR_SPARE_SHARE = 0.01
 export MVR_SPARE_CLUSTER = sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 \
                            sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1
+
+# Scan hops from an ungated flop into a gated one see the gate's later clock and may need hold
+# buffers, so each chain takes the flops behind one clock gate in a row.
+export MVR_SCAN_GATE_GROUPS = 1

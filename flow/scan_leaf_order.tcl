@@ -40,10 +40,37 @@ proc centre { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
 
+# the nearest clock gate above a clock net, or the clock port's name
+proc gate_of { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return [$net getName]
+    }
+    if { [regexp {^sg13g2_slgcp_} [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+}
+
 # Each chain keeps its flops and its U through the die, but takes the flops of one leaf buffer in a
 # row: the leaves in the order of their centres along the U, in bands of about a cluster's size, and
 # the flops of a leaf along a finer U. Hops between flops of one leaf see no skew, so only the hop
-# from one leaf to the next can need hold buffers.
+# from one leaf to the next can need hold buffers. With MVR_SCAN_GATE_GROUPS set, the leaves behind
+# one clock gate also come in a row, the gates in the order of their leaves' mean place along the
+# U, so that a chain enters each gate's flops once.
+set gate_groups [expr { [info exists ::env(MVR_SCAN_GATE_GROUPS)] && $::env(MVR_SCAN_GATE_GROUPS) }]
+set gate_hops 0
 set sync {(?:^|[./])u_\w*sync\w*[./]}
 set hops 0
 set leaf_hops_before 0
@@ -72,11 +99,30 @@ dict for {chain entries} $chains {
       set y [expr { $y + $member_y / [llength $members] }]
     }
     set inner [lmap member $members { list [u_key {*}[centre $member] $split 7.56] $member }]
-    lappend ranked [list [u_key $x $y $split 37.8] [lmap entry [lsort -real -index 0 $inner] { lindex $entry 1 }]]
+    lappend ranked [list [u_key $x $y $split 37.8] [lmap entry [lsort -real -index 0 $inner] { lindex $entry 1 }] \
+      [expr { $gate_groups ? [gate_of $leaf] : "" }]]
+  }
+  if { $gate_groups } {
+    set counts [dict create]
+    set sums [dict create]
+    foreach entry $ranked {
+      lassign $entry key members gate
+      dict incr counts $gate
+      dict set sums $gate [expr { [dict exists $sums $gate] ? [dict get $sums $gate] + $key : $key }]
+    }
+    set ranked [lmap entry $ranked {
+      set gate [lindex $entry 2]
+      list [expr { [dict get $sums $gate] / [dict get $counts $gate] }] [lindex $entry 1] $gate [lindex $entry 0]
+    }]
+    set ranked [lsort -real -index 3 $ranked]
+    set ranked [lsort -real -index 0 $ranked]
   }
   set order {}
+  set previous_gate ""
   foreach entry [lsort -real -index 0 $ranked] {
     lappend order {*}[lindex $entry 1]
+    incr gate_hops [expr { $previous_gate != "" && [lindex $entry 2] != $previous_gate }]
+    set previous_gate [lindex $entry 2]
   }
 
   # no chain ends on a synchronizer's flop
@@ -125,3 +171,6 @@ dict for {chain entries} $chains {
 }
 close $record
 puts "scan: $leaf_hops_before of $hops hops crossed between leaf buffers, $leaf_hops_after after reordering"
+if { $gate_groups } {
+  puts "scan: $gate_hops hops cross between clock gates' groups"
+}
