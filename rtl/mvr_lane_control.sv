@@ -747,8 +747,17 @@ module mvr_lane_control #(
       start_vector <= retired_vector;
     end
 
+    // each row's state is a set of registers of its own, since arrays
+    // written on several clocks would be read as memories
     for (genvar r = 0; r < 3; r++) begin : g_row_state
-      logic state_clk;
+      logic        state_clk;
+      logic [10:0] state_line;
+      logic [4:0]  state_slot;
+      logic [15:0] state_held;
+      logic [10:0] state_column;
+      logic [2:0]  state_enable;
+      logic [2:0]  state_half;
+      logic [1:0]  state_sources [3];
 
       mvr_clock_gate u_state_gate (
         .clk         (clk),
@@ -760,23 +769,33 @@ module mvr_lane_control #(
 
       always_ff @(posedge state_clk) begin
         if (start_row && start_index == 2'(r)) begin
-          row_line[r] <= row_next;
-          row_slot[r] <= row_next_slot;
-          held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
-          next_column[r] <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
-          read_enable[r] <= start_enable;
-          read_half[r] <= start_half;
+          state_line <= row_next;
+          state_slot <= row_next_slot;
+          state_held <= (row_next == 11'd0) ? 16'd0 : start_vector;
+          state_column <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
+          state_enable <= start_enable;
+          state_half <= start_half;
           for (int i = 0; i < 3; i++) begin
-            source[r][i] <= start_source[i];
+            state_sources[i] <= start_source[i];
           end
         end else begin
           if (retired_valid && retired_slot == 2'(r)) begin
-            held[r] <= retired_vector;
+            state_held <= retired_vector;
           end
-          if (shift[r] && !before_frame[r] && next_column[r] != width - 11'd1) begin
-            next_column[r] <= next_column[r] + 11'd1;
+          if (shift[r] && !before_frame[r] && state_column != width - 11'd1) begin
+            state_column <= state_column + 11'd1;
           end
         end
+      end
+
+      assign row_line[r] = state_line;
+      assign row_slot[r] = state_slot;
+      assign held[r] = state_held;
+      assign next_column[r] = state_column;
+      assign read_enable[r] = state_enable;
+      assign read_half[r] = state_half;
+      for (genvar i = 0; i < 3; i++) begin : g_source
+        assign source[r][i] = state_sources[i];
       end
     end
   end else begin : g_state_free

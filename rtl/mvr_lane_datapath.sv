@@ -107,21 +107,35 @@ module mvr_lane_datapath
       .gated_clk   (out_clk)
     );
 
+    // each stage of the start vector is a register of its own, since one
+    // array written on several clocks would be read as a memory
+    logic [7:0] input_x;
+    logic [7:0] input_y;
+    logic [7:0] fifth_x;
+    logic [7:0] fifth_y;
+    logic [7:0] sixth_x;
+
     always_ff @(posedge input_clk) begin
       tag_early <= in_tag;
-      start_x[5] <= in_vx;
-      start_y[5] <= in_vy;
+      input_x <= in_vx;
+      input_y <= in_vy;
       current <= in_current;
     end
 
     always_ff @(posedge fifth_clk) begin
-      start_x[6] <= start_x[5];
-      start_y[6] <= start_y[5];
+      fifth_x <= input_x;
+      fifth_y <= input_y;
     end
 
     always_ff @(posedge sixth_clk) begin
-      start_x[7] <= start_x[6];
+      sixth_x <= fifth_x;
     end
+
+    assign start_x[5] = input_x;
+    assign start_x[6] = fifth_x;
+    assign start_x[7] = sixth_x;
+    assign start_y[5] = input_y;
+    assign start_y[6] = fifth_y;
 
     always_ff @(posedge seventh_clk) begin
       tag_late <= tag_early;

@@ -99,10 +99,8 @@ module mvr_line_store #(
     end
   end
 
-  // Clocks of the low-power part. The write data loads only for a write,
-  // and the read registers only in the cycle after a read's memory cycle,
-  // which is when the lane that asked takes them.
-  logic data_clk;
+  // The low-power part clocks the read registers only in the cycle after a
+  // read's memory cycle, which is when the lane that asked takes them.
   logic read_clk;
 
   if (LOW_POWER) begin : g_gates
@@ -116,13 +114,6 @@ module mvr_line_store #(
       end
     end
 
-    mvr_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (queue_pop),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
-
     mvr_clock_gate u_read_gate (
       .clk         (clk),
       .enable      (read_delay[1]),
@@ -130,7 +121,6 @@ module mvr_line_store #(
       .gated_clk   (read_clk)
     );
   end else begin : g_free
-    assign data_clk = clk;
     assign read_clk = clk;
   end
 
@@ -139,9 +129,6 @@ module mvr_line_store #(
       address[b] <= read ? {request_half[3*lane + b], request_word[8*lane +: 8]}
                          : queue[0][72:64];
     end
-  end
-
-  always_ff @(posedge data_clk) begin
     data <= queue[0][63:0];
   end
 
