@@ -84,7 +84,7 @@ ci-2lane:
 		build/mvr_2lane/final/mvr_2lane.def build/mvr_2lane/final/mvr_2lane.gds || status=1; \
 	exit $$status
 
-# the low-power part, as the two-lane part, with its pins and outline held to the released layout's
+# the low-power part, as the two-lane part; CI holds its pins to the released layout in a step of its own
 ci-lp:
 	status=0; \
 	$(MAKE) --no-print-directory eco-source || status=1; \
@@ -95,12 +95,11 @@ ci-lp:
 	$(MAKE) --no-print-directory final-lp || status=1; \
 	python3 scripts/check_cells.py --kit $(KIT_DIR) build/mvr_lp/synth/mvr_lp.v build/mvr_lp/final/mvr_lp.v \
 		build/mvr_lp/final/mvr_lp.def build/mvr_lp/final/mvr_lp.gds || status=1; \
-	$(MAKE) --no-print-directory pin-check-lp || status=1; \
 	exit $$status
 
 # sign-off of the whole block from a clean checkout: every stage, the command and the own checks,
-# for the released layout, the residual ECO on it and the two-lane part; SIGNOFF_ARGS passes
-# --record or --release to the command
+# for the released layout, the residual ECO on it, the two-lane part and the low-power part; SIGNOFF_ARGS
+# passes --record or --release to the command
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-released signoff-residual signoff-2lane signoff-lp
 signoff:
@@ -108,6 +107,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-released || status=1; \
 	$(MAKE) --no-print-directory signoff-residual || status=1; \
 	$(MAKE) --no-print-directory signoff-2lane || status=1; \
+	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	exit $$status
 
 signoff-released: final
