@@ -1,20 +1,26 @@
 .PHONY: handoff handoff-check
 
 # views for the chip, from the final database and the parasitics of the sign-off run that timed it;
-# HANDOFF_LEVEL picks the layout: mvr, its residual ECO (mvr_residual) or the two-lane part (mvr_2lane)
+# HANDOFF_LEVEL picks the layout: mvr, its residual ECO (mvr_residual), the two-lane part (mvr_2lane) or
+# the low-power part (mvr_lp)
 HANDOFF_LEVEL ?= mvr
+HANDOFF_LEVELS := mvr mvr_residual mvr_2lane mvr_lp
 handoff_design_mvr := mvr
 handoff_design_mvr_residual := mvr
 handoff_design_mvr_2lane := mvr_2lane
+handoff_design_mvr_lp := mvr_lp
 handoff_final_mvr := build/flow/final
 handoff_final_mvr_residual := build/eco/final
 handoff_final_mvr_2lane := build/mvr_2lane/final
+handoff_final_mvr_lp := build/mvr_lp/final
 handoff_dir_mvr := build/handoff
 handoff_dir_mvr_residual := build/handoff-residual
 handoff_dir_mvr_2lane := build/mvr_2lane/handoff
+handoff_dir_mvr_lp := build/mvr_lp/handoff
 handoff_srams_mvr := 15
 handoff_srams_mvr_residual := 15
 handoff_srams_mvr_2lane := 9
+handoff_srams_mvr_lp := 15
 
 # every file of the views takes the level's design name
 HANDOFF_DESIGN := $(handoff_design_$(HANDOFF_LEVEL))
@@ -26,7 +32,7 @@ HANDOFF_GDS ?= $(HANDOFF_FINAL)/$(HANDOFF_DESIGN).gds
 HANDOFF_PARASITICS ?= build/signoff/$(HANDOFF_LEVEL)/parasitics
 HANDOFF_SIGNOFF_REPORT ?= $(patsubst %/parasitics,%,$(HANDOFF_PARASITICS:/=))/report.json
 HANDOFF_SRAMS ?= $(handoff_srams_$(HANDOFF_LEVEL))
-# both parts' floorplans place the pass-through pins from this one file
+# every part's floorplan places the pass-through pins from this one file
 HANDOFF_PIN_ORDER ?= flow/pass_pin_order.txt
 HANDOFF_CORNERS := slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C
 HANDOFF_CORNER_NAMES := $(foreach pair,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(pair))))
@@ -52,7 +58,7 @@ logged = $(2) > $(1) 2>&1 || { tail -20 $(1); echo "FAIL $(1)"; exit 1; }; \
 # after the released level was timed.
 handoff: $(PLATFORM_COPY).stamp
 	@test -n "$(HANDOFF_DESIGN)" -a -n "$(HANDOFF_DIR)" || { echo "FAIL handoff: HANDOFF_LEVEL $(HANDOFF_LEVEL)" \
-		"is not one of mvr, mvr_residual, mvr_2lane"; exit 1; }
+		"is not one of $(HANDOFF_LEVELS)"; exit 1; }
 	@for file in $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS); do \
 		test -s $$file || { echo "FAIL handoff: no $$file (set HANDOFF_FINAL, or HANDOFF_DB, HANDOFF_DEF and HANDOFF_GDS)"; exit 1; }; \
 	done
@@ -135,7 +141,7 @@ HANDOFF_TOLERANCE ?= 0.010
 
 handoff-check:
 	@test -n "$(HANDOFF_DESIGN)" -a -n "$(HANDOFF_DIR)" || { echo "FAIL handoff-check: HANDOFF_LEVEL $(HANDOFF_LEVEL)" \
-		"is not one of mvr, mvr_residual, mvr_2lane"; exit 1; }
+		"is not one of $(HANDOFF_LEVELS)"; exit 1; }
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
 	status=0; \
