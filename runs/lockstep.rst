@@ -112,3 +112,41 @@ known values: ``0710010207d00002`` for the late gate and ``0820020335200000``
 for the one-phase gate, against ``0665030407d00202``.
 
 The lockstep was not run in Verilator, and not on a netlist.
+
+Survivors of the low-power part's mutant draw
+---------------------------------------------
+
+The run ``upward`` and the tree hold check were added for the survivors of
+the sign-off draw on ``mvr_lp`` (Testbench, section Mutants). On the
+patched copy of RTL commit ``d3dc15e`` all thirteen runs passed, with the
+tree hold check clean in every lane of both designs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or case
+     - Result
+     - Time (s)
+   * - ``upward``
+     - 55,165 ``clk_core`` edges, south data in 17,280 cycles
+     - 8.2
+   * - tree hold check, ``mvr_lp``, thirteen runs
+     - 1,828,792 cycles of ``partial`` and 1,828,746 of ``sum`` checked
+       with the gate closed, none failed
+     - in the runs
+   * - ``lockstep_group_table.patch``
+     - ``upward`` stops at ``clk_core`` edge 21,357 on ``south_data``:
+       ``mvr`` ``0770f6600df040a0``, ``mvr_lp`` ``10e0c0a006704060``.
+       The other twelve runs pass with it
+     - 5.7
+   * - ``tree_hold_digits_zero.patch``, ``short``
+     - bench and lockstep pass, and the tree hold check fails in every lane
+       that has a stripe (19,200 of 27,363 closed cycles of lane 0's
+       ``partial`` in the reference)
+     - 16.4
+
+The thirteen runs took 4 min 37 s together, on a machine that other jobs
+loaded to about twice its cores, so the time is not comparable with the
+2 min 40 s above. The survivors that change no output were each run as a
+patch of ``mvr_lp`` alone through the thirteen runs, and every run passed
+on each of them.

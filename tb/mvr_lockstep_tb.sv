@@ -281,6 +281,24 @@ module mvr_lockstep_tb;
     if (south_beats != wanted) fail($sformatf("%0d south beats, expected %0d", south_beats, wanted));
   endtask
 
+  // Lane 2 with vectors about 7.5 lines up from line 9 down, where the
+  // patch starts 8 lines above the pixel and still inside the frame. The
+  // other runs reach that step only next to the top edge.
+  task automatic run_upward();
+    int id;
+    longint wanted;
+    id = frame(1440, 24, 255, 16, 96, 64, 121, 0, -60);
+    ref_plan.push_back(id);
+    cur_plan.push_back(id);
+    wanted = frame_beats(id) * 4;
+    ready_random = 1'b0;
+    power_up();
+    while (!(ref_idle && cur_idle && south_beats >= wanted) && core_cycle < 200_000) step(1);
+    step(QuietCycles);
+    $display("south beats %0d, expected %0d", south_beats, wanted);
+    if (south_beats != wanted) fail($sformatf("%0d south beats, expected %0d", south_beats, wanted));
+  endtask
+
   initial begin
     string name;
     $timeformat(-9, 3, " ns", 0);
@@ -291,6 +309,7 @@ module mvr_lockstep_tb;
     case (name)
       "pass_idle": run_pass_idle();
       "passes_drop": run_passes_drop();
+      "upward": run_upward();
       default: fail({"unknown test ", name});
     endcase
 
