@@ -3,13 +3,13 @@
 LOCKSTEP_DIR ?= build/lockstep
 LOCKSTEP_SOURCE ?= build/eco/src
 LOCKSTEP_RUN_LIST := designs/mvr_2lane.json
-LOCKSTEP_EXTRA_RUNS := +test=pass_idle
+LOCKSTEP_EXTRA_RUNS := +test=pass_idle +test=upward
 LOCKSTEP_ARGS ?= +test=workload
 LOCKSTEP_MUTANTS := $(sort $(wildcard tests/cases/lockstep_*.patch))
 LOCKSTEP_FAULTS := tests/cases/lockstep_faults.txt
 
 # tests of mvr_lockstep_tb, and locked runs whose own checks hold at two lanes only
-export LOCKSTEP_OWN_TESTS := passes_drop pass_idle
+export LOCKSTEP_OWN_TESTS := passes_drop pass_idle upward
 export LOCKSTEP_TWO_LANE_TESTS := passes_reset
 
 # one line of plusargs per run
@@ -36,3 +36,17 @@ lockstep-mutants: build/eco/src.stamp
 	$(lockstep_runs)
 	SIM=$(SIM) tools/lockstep_mutants.sh $(LOCKSTEP_DIR)/mutants $(LOCKSTEP_SOURCE) $(LOCKSTEP_DIR)/runs.txt \
 		$(LOCKSTEP_FAULTS) $(LOCKSTEP_MUTANTS)
+
+# the tree hold check must report a first tree stage that a closed gate holds on another value
+LOCKSTEP_HOLD_FAULT := tests/cases/tree_hold_digits_zero.patch
+
+.PHONY: lockstep-hold-fault
+lockstep-hold-fault: build/eco/src.stamp
+	rm -rf $(LOCKSTEP_DIR)/hold_fault
+	mkdir -p $(LOCKSTEP_DIR)/hold_fault/src
+	cp -r $(LOCKSTEP_SOURCE)/rtl $(LOCKSTEP_SOURCE)/tb $(LOCKSTEP_DIR)/hold_fault/src/
+	patch -p1 -F0 -s --no-backup-if-mismatch -d $(LOCKSTEP_DIR)/hold_fault/src < $(LOCKSTEP_HOLD_FAULT)
+	echo "+test=short" > $(LOCKSTEP_DIR)/hold_fault/runs.txt
+	if SIM=$(SIM) tools/lockstep.sh $(LOCKSTEP_DIR)/hold_fault/run $(LOCKSTEP_DIR)/hold_fault/src \
+		$(LOCKSTEP_DIR)/hold_fault/runs.txt; then echo "the faulty tree passed"; exit 1; fi
+	grep -m 1 'TREE HOLD FAIL .*partial would load' $(LOCKSTEP_DIR)/hold_fault/run/test=short.log

@@ -5,7 +5,8 @@
 # each line of plusargs in RUNS_FILE. Tests named in LOCKSTEP_OWN_TESTS run on
 # mvr_lockstep_tb, the rest on the locked bench mvr_tb with mvr_lockstep as
 # its design. A run passes when Poppy exits 0 and its log holds BENCH PASS,
-# LOCKSTEP PASS and no LOCKSTEP FAIL.
+# LOCKSTEP PASS, no LOCKSTEP FAIL, and a clean summary of the tree hold
+# check of every lane datapath.
 #
 # The locked bench checks its two-lane runs against two-lane expectations.
 # At four lanes their stimulus still runs to the end, but those expectations
@@ -44,6 +45,7 @@ done
   done
   echo "tb/mvr_lockstep.sv"
   echo "tb/mvr_lockstep_tb.sv"
+  echo "tb/mvr_tree_hold_check.sv"
 } > "$work/bench.f"
 
 period=7.692
@@ -72,12 +74,14 @@ while read -r plusargs; do
       && ! grep '^ERROR' "$log" | grep -v -q -E "$two_lane_errors"; then
     bench="two-lane expectations only"
   fi
-  if [ "$bench" != no ] && grep -q '^LOCKSTEP PASS' "$log" && ! grep -q '^LOCKSTEP FAIL' "$log"; then
+  if [ "$bench" != no ] && grep -q '^LOCKSTEP PASS' "$log" && ! grep -q '^LOCKSTEP FAIL' "$log" \
+      && grep -q '^TREE HOLD .* 0 failed$' "$log" && ! grep -q 'TREE HOLD FAIL' "$log"; then
     detail=$(grep -m 1 '^LOCKSTEP PASS' "$log" | sed 's/^[^:]*: //')
     [ "$bench" = yes ] || detail="$detail (bench: $bench)"
     printf 'PASS %-24s %7.1f s  %s\n' "$name" "$seconds" "$detail"
   else
     reason=$(grep -m 1 '^LOCKSTEP FAIL' "$log" || grep -m 1 -E 'ERROR|FAIL|error' "$log")
+    grep -q '^TREE HOLD ' "$log" || reason="${reason:-no tree hold check bound}"
     printf 'FAIL %-24s %7.1f s  %s\n' "$name" "$seconds" "${reason:-exit $status, see $log}"
     failed=$((failed + 1))
   fi
