@@ -244,11 +244,36 @@ proc worst_setup {} {
   return $slack
 }
 
-# A round whose upsizing leaves the worst setup slack lower than before it, through the load that
-# larger cells put on their drivers, is undone, and the rounds stop there.
 set report [open $reports/eco.rpt w]
 puts $report "capacitance scale $::env(ECO_CAP_SCALE)"
 set total 0
+
+# Timing repair can move an input port's loads off its port buffer. A port whose net reaches
+# anything but buffers, inverters and antenna diodes gets a buffer of its own again, so that the
+# chip sees one known load at each pin.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set direct [lmap iterm [$net getITerms] {
+    expr { [regexp {^sg13g2_(buf_|inv_|antenna)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm }
+  }]
+  if { [llength $direct] } {
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_BUFFER) \
+      -buffer_name eco_port_buffer -net_name eco_port_net]
+    lappend port_buffers [$block findInst [get_full_name $buffer]]
+    puts $report "  buffered port [$bterm getName], which reached [llength $direct] pins of logic"
+  }
+}
+if { [llength $port_buffers] } {
+  reroute $port_buffers
+  incr total [llength $port_buffers]
+}
+
+# A round whose upsizing leaves the worst setup slack lower than before it, through the load that
+# larger cells put on their drivers, is undone, and the rounds stop there.
 set previous_setup ""
 set previous_resized {}
 for { set round 0 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
