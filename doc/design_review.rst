@@ -265,3 +265,94 @@ commit ``8ef1654``, and the floorplan results those of
        SRAM overhangs the lane columns 17 um above the lane strips, with no
        overlap. The fixed outline is 59 um wider than the tiles, and its
        check passes every item.
+
+Low-power part
+--------------
+
+A review of the low-power part of the plan read the released RTL, the
+interface, the bench's checks, the residual change's patch and the released
+layout's per-instance power. Its five findings are below, with their fixes in
+the specification (Low-power part). The results are those of the frozen RTL
+(commit ``c58a514``) and its layout ``lp-port`` (``runs/mvr_lp_power.rst``)
+unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 23 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - Holding the datapath's inputs saves about 0.1 mW, not 6 mW, since
+       the lane control's stage gate already loads them once per slot and
+       98% of slots issue at the workload. Without it the estimate falls
+       short of a 145 mW target.
+     - high
+     - The target is 150 mW. The estimate counts register gating, the leaf
+       buffers behind the gates and the gates' own power, and names the
+       clock tree and the repair buffers as the next places.
+     - Sign-off's power check on the workload on the first layout and after
+       each kept measure, with per-instance power by register group
+       (``runs/mvr_lp_power.rst``).
+     - 167.74 mW on the first layout (``lp-first``, no new gate), 135.02 mW
+       with the clock gates (``lp-gated``) and 137.15 mW on the frozen RTL's
+       layout (``lp-port``): flops 50.8 mW against 70.2, leaf buffers
+       11.9 mW against 18.5. The gates met the target, so the clock tree and
+       the repair buffers were not changed.
+   * - L2
+     - Gating the pass-through's stages by their valid bit leaves its east
+       outputs unknown from power-up to the first beat, where the interface
+       gives them as the west inputs of two edges earlier.
+     - medium
+     - The pass-through stays ungated, with no reset and no enable.
+     - The locked bench's pass-through check on ``mvr_lp``, and the
+       lockstep run ``pass_idle``, which changes ``pass_w_data`` while
+       ``pass_w_valid`` is low.
+     - Both pass. A held pass-through stage fails the lockstep bench at
+       ``clk_fabric`` edge 3 (``pass_e_tag`` unknown).
+   * - L3
+     - A gated clock arrives late, so hold into the gated register is
+       harder (``first_read`` from ``second_read``, ``start_x[6]`` from
+       ``start_x[5]``, scan hops into gated flops), and hold buffers could
+       grow past the 2% budget.
+     - medium
+     - The tree balances through the gates, each chain takes a gate's flops
+       in a row, and hold is judged at the fast corner in both modes.
+     - Sign-off hold in ``func`` and ``shift`` at the fast corner, and the
+       hold-buffer area of the layout.
+     - Hold passes in both modes at every corner, worst +0.048 ns at the fast
+       corner (``scan_in[15]`` into the pass-through), and +0.051 ns into a
+       gated register (a residual bit into lane 3's record). Hold buffers
+       take 0.914% of cell area (2,558 buffers). Keeping each gate's flops in
+       a row on the chains took them from 3,898 to 3,330 on an earlier
+       layout (``runs/mvr_lp_power.rst``).
+   * - L4
+     - A ``LOW_POWER`` edit inside the residual patch's hunk stops the patch
+       from applying, and the residual level and the two-lane part no longer
+       build.
+     - medium
+     - Every ``LOW_POWER`` edit stays outside the hunks, and
+       ``out_residual`` stays ungated.
+     - The patches applied to the new sources (``make eco-source``, in CI),
+       and ``make released-netlists``, which synthesizes ``mvr``, the
+       residual reference and ``mvr_2lane`` and compares them with release
+       1.3's checksums.
+     - The patches apply, and all three netlists equal release 1.3's
+       (``60476a33``, ``74cbc1a0`` and ``4614cd38``) at ``c58a514``. The
+       released layout rebuilt with the later flow changes gives its DEF
+       ``7287abf2`` and GDS ``c52e1188`` again.
+   * - L5
+     - ``second_read`` loads at the ends of cycles 2 and 3, so a gate open
+       in one phase gives a wrong patch.
+     - low
+     - ``second_read`` is enabled in phases 2 and 3, ``first_read`` in
+       phase 3 and the captures in phases 1 to 3 of an issued slot.
+     - The lockstep bench, with ``second_read``'s gate enabled in phase 3
+       only.
+     - Every lockstep run passes on ``c58a514``. With the one-phase enable
+       the ``workload`` run fails at ``clk_core`` edge 2692 (``south_data``),
+       as it does with the cycle-6 gate enabled a cycle late.

@@ -918,3 +918,230 @@ and placed among each unit's cells. Their inputs are tied low and their
 outputs unloaded, and they are fixed after detailed placement. Spare flops are
 left out, because a spare flop without a clock does not help a metal-only
 change and one with a clock loads the tree.
+
+Low-power part
+--------------
+
+The low-power part ``mvr_lp`` replaces ``mvr`` in the chip's next spin. It
+has the function of the current release, the outline, pins, SRAMs, clocks,
+modes, port budgets and scan ports of ``mvr``, and it must take at most
+150 mW at the workload (``func`` mode, typical corner, the activity of the
+bench's ``+test=workload`` run), where the current release takes 165.58 mW.
+Its throughput on the same run must stay at least 124.4 Mvectors/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mvr_lp``
+   * - top
+     - module ``mvr_lp`` (also the GDS and LEF cell name), with every port of
+       ``mvr`` by name and width, which instantiates ``mvr`` at
+       ``LANES = 4`` and ``LOW_POWER = 1`` as ``u_mvr``
+   * - function
+     - that of the current release, with the residual at
+       ``floor(sum |e| / 4)``. Every ready, valid and credit and every record
+       on every port is the same in every cycle as the current release's for
+       the same inputs
+   * - outline and pins
+     - the die of ``mvr``, and every pin at ``mvr``'s place, layer and size,
+       in the same pass-through order
+   * - floorplan
+     - the five tiles, SRAM places, regions, corridor and grid of ``mvr``
+   * - scan
+     - 16 chains as in ``mvr``; every clock gate has its test enable on
+       ``scan_en``
+   * - spare cells
+     - about 1% of the cell area, as in the two-lane part
+
+The low-power part is built from the same patched sources as the two-lane
+part. Every power change lies behind the parameter ``LOW_POWER`` (default 0),
+in code that the released levels do not elaborate, and outside the hunks of
+the residual change, so ``out_residual`` stays ungated. ``mvr``, the residual
+ECO's reference and ``mvr_2lane`` synthesize to the netlists of release 1.3.
+
+Clock gates
+~~~~~~~~~~~
+
+Where a register group loads only in known cycles, ``LOW_POWER`` clocks it
+through a clock gate whose enable is the valid bit, phase or event that
+qualifies the group's readers, taken from registers of the cycle before. A
+gated register keeps a value that the ungated design would have replaced, so
+each group below is read only in cycles that follow one of its own loads.
+The gates sit in the released gates' domains: the lane datapath's and lane
+control's gates behind the lane gate, the window's, record's and line store's
+on ``clk_core``.
+
+In the lane datapath, cycle ``n`` of a vector is the cycle in which
+``valid[n - 1]`` is high, and ``in_valid`` marks cycle 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers (each lane)
+     - Enable
+     - Loads at the end of
+     - Read in
+   * - ``row_level``, ``row_slope``, ``current``, ``start_x[5]``,
+       ``start_y[5]``, ``tag_early``
+     - ``in_valid``
+     - cycle 5
+     - cycles 6 and 7 (differences, gradients), and ``start_x[6]``,
+       ``start_y[6]``, ``tag_late`` under their own enables
+   * - ``difference``, ``start_x[6]``, ``start_y[6]``
+     - ``valid[5]``
+     - cycle 6
+     - cycles 7 to 11 (tree, signs, step of y)
+   * - ``start_x[7]``
+     - ``valid[6]``
+     - cycle 7
+     - cycle 11 (step of x)
+   * - ``tag_late``
+     - ``valid[7]``
+     - cycle 8
+     - cycle 12, as ``out_tag``
+   * - tree ``partial``, ``sum``
+     - ``valid[6]`` to ``valid[8]``, ``valid[7]`` to ``valid[9]``
+     - cycles 7 to 9, 8 to 10
+     - the next stage
+   * - step ``scaled``, ``final_value`` and ``final_copy``
+     - ``valid[8]`` to ``valid[9]``, ``valid[9]`` to ``valid[10]``
+     - cycles 9 and 10, 10 and 11
+     - the next stage, and cycle 12 as ``out_vx``
+   * - ``out_vy``
+     - ``valid[10]``
+     - cycle 11
+     - cycle 12
+   * - window write address and data
+     - a write taken (``write_pending`` and ``write_free``)
+     - the take's cycle
+     - the next cycle, the memory's write
+   * - window read captures
+     - ``issued`` in phases 1 to 3
+     - phases 1, 2 and 3 (the three reads' words)
+     - phases 2 and 3, and phase 0 of the next slot
+   * - ``second_read``
+     - ``issued`` in phases 2 and 3
+     - phase 2 (first read's words) and phase 3 (second read's words)
+     - phase 3 (into ``first_read``) and the next phase 0
+   * - ``first_read``
+     - ``issued`` in phase 3
+     - phase 3
+     - the next phase 0
+   * - record data, row, column and slot
+     - ``out_valid``
+     - cycle 12
+     - the next cycle, by the packer under ``record_valid``
+   * - line-store requests (enable, half, word)
+     - the lane's request phase
+     - the request phase
+     - the next cycle, under ``request_valid``
+   * - start vector
+     - ``retired_first``
+     - a row's first vector's retirement
+     - a later row start
+   * - each row's line, slot, held vector, next column, read enables and
+       sources
+     - any load of that row (a start of that row, a retired vector of its
+       slot, a shift)
+     - the cycle of the load
+     - any later cycle; the registers keep their own load conditions
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers (line store)
+     - Enable
+     - Loads at the end of
+     - Read in
+   * - write data
+     - a queue pop
+     - the pop's cycle
+     - the next cycle, the memory's write
+   * - read registers (192 bits)
+     - a read two cycles before
+     - the cycle in which the read's words leave the memories
+     - the next cycle, the lane's fetch
+
+The tree's two stages would reload the same value between vectors in the
+ungated design, since the Booth digits reload the signs of the held
+differences after cycle 8, so those stages hold exactly its contents. Every
+other group differs from the ungated design only in cycles in which no reader
+takes it. The window's words are
+taken only for an issued slot, whose stage valid bit qualifies them. The
+datapath's outputs are taken in cycle 12 under ``out_valid``, which is also
+the cycle in which the row loop's bypass reads ``out_vx`` and ``out_vy``.
+
+The pass-through stays ungated, with no reset and no enable. Its east
+outputs are its west inputs of two ``clk_fabric`` edges earlier at all times,
+and a stage held while valid is low would stay unknown from power-up to the
+first beat. The Booth digits stay clocked every cycle. Behind a gate of their own, the
+tree's launch clock arrived 0.33 ns after the partial sums' capture clock,
+and the tree's first stage missed setup by 0.19 ns. Enables from ports or
+from long compares are not used, so each
+gate's enable is a short path from registers, and the skid buffers behind the
+north ports, whose loads follow the port valid, stay as they are.
+
+A gated clock arrives later than the ungated clock at the same leaf, and
+hold into a gated register (for example ``first_read`` from
+``second_read``, ``start_x[6]`` from ``start_x[5]``, ``tag_late`` from
+``tag_early``, ``out_vy`` from ``final_copy``, and every scan hop from an
+ungated flop into a gated one) is then harder. The clock tree balances
+through the gates, the scan stitch keeps each gate's flops next to each other
+on a chain, and hold is judged at the fast corner in both modes.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget is derived from sign-off's per-instance power of the released
+layout at the workload (run ``whole-014ea15``, 165.58 mW), grouped by
+``scripts/power_groups.py``. The low-power part must find 15.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Instances
+     - mW
+   * - flops clocked every cycle (``clk_core``, no gate or the lane gate only)
+     - 8,608
+     - 53.05
+   * - flops behind a phase or event gate
+     - 6,701
+     - 10.25
+   * - pass-through flops (``clk_fabric``)
+     - 536
+     - 6.66
+   * - clock tree buffers (leaf)
+     - 2,441
+     - 16.26
+   * - clock tree buffers (other levels and SRAM branch)
+     - 900
+     - 9.23
+   * - clock gates
+     - 89
+     - 0.29
+   * - repair buffers (timing, slew, load and fanout)
+     - 15,346
+     - 14.87
+   * - port buffers
+     - 753
+     - 2.50
+   * - other logic (the lane datapath 19.98)
+     - 83,605
+     - 25.39
+   * - SRAMs
+     - 15
+     - 26.76
+
+A flop clocked every cycle takes 6.2 uW on average, most of it the internal
+power of its clock pin, and one behind a gate that opens one cycle in four
+takes 1.5 to 3.4 uW, by how often its data changes. About 4,900 of the flops
+clocked every cycle load in at most three cycles of four (the lane
+datapath's inputs, differences, tree and step stages, the window, the
+records, the row state and the line store's registers). Gated, they save
+about 3 uW each where they load once in four cycles and about 1 uW where
+they load in three, and the leaf buffers behind the gates switch as seldom
+as their flops. The sum, less the new gates' own power, was estimated at
+about 19 mW. The clock tree's leaf buffers and the placement's repair
+buffers were the next places to look.

@@ -36,7 +36,7 @@ CLOCK_BUFFER_CLASSES = ("clock buffers, leaf", "clock buffers, other levels", "c
 # matches none is counted under other.
 REGISTER_GROUPS = (
     ("lane datapath: levels, slopes, differences, current, start vectors, tags",
-     r"(^|\.)u_datapath\.(row_level|row_slope|difference|current|start_x|start_y|tag_early|tag_late)\b"),
+     r"(^|\.)u_datapath\.(row_level|row_slope|difference|current|start_x|start_y|tag_early|tag_late|g_gates\.(input|fifth|sixth)_[xy])\b"),
     ("lane datapath: tree and Booth digits, step, outputs",
      r"(^|\.)u_datapath\.(digits|gain_booth|u_dot|u_step|out_\w+|valid)\b"),
     ("window: read captures, first and second read, selected data",
