@@ -1054,10 +1054,6 @@ In the lane datapath, cycle ``n`` of a vector is the cycle in which
      - Enable
      - Loads at the end of
      - Read in
-   * - write data
-     - a queue pop
-     - the pop's cycle
-     - the next cycle, the memory's write
    * - read registers (192 bits)
      - a read two cycles before
      - the cycle in which the read's words leave the memories
@@ -1075,7 +1071,9 @@ the cycle in which the row loop's bypass reads ``out_vx`` and ``out_vy``.
 The pass-through stays ungated, with no reset and no enable. Its east
 outputs are its west inputs of two ``clk_fabric`` edges earlier at all times,
 and a stage held while valid is low would stay unknown from power-up to the
-first beat. The Booth digits stay clocked every cycle. Behind a gate of their own, the
+first beat. The line store's write data stays clocked every cycle, since a register
+clocked apart from the write queue that it reads made the queue a memory for
+sign-off's RTL reader. The Booth digits stay clocked every cycle as well. Behind a gate of their own, the
 tree's launch clock arrived 0.33 ns after the partial sums' capture clock,
 and the tree's first stage missed setup by 0.19 ns. Enables from ports or
 from long compares are not used, so each
