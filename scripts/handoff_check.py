@@ -281,10 +281,23 @@ def check_files(report, folder, design, corners, pin_order):
             if not path.is_file():
                 continue
             text = path.read_text()
-            helpers = [word for word in ("source", "at_mean_arrival", "mean_clock_arrival", "/opt/")
-                       if re.search(rf"^[^#]*{re.escape(word)}", text, re.M)]
+            helpers = helper_words(text)
             report.check(f"sdc_{mode}_{corner}_plain", not helpers and "-reference_pin" in text,
                          f"reference pins resolved, helper words left: {helpers}")
+
+
+# What the sign-off helper leaves in an SDC. source counts only as a command, since a resolved
+# reference pin may be named like state_sources[0][0].
+HELPER_PATTERNS = {
+    "source": r"^[^#]*(^|[;\[{])\s*source\s",
+    "at_mean_arrival": r"^[^#]*at_mean_arrival",
+    "mean_clock_arrival": r"^[^#]*mean_clock_arrival",
+    "/opt/": r"^[^#]*/opt/",
+}
+
+
+def helper_words(text):
+    return [word for word, pattern in HELPER_PATTERNS.items() if re.search(pattern, text, re.M)]
 
 
 def read_ports(path):
