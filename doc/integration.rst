@@ -1369,3 +1369,561 @@ run through LVS, and the shift mode has no timing model. The scan enable
 figures rest on the flow's extraction, and the flow's warning on nine SRAM
 supply pins stands as described in section Power of the two-lane part. No
 metal-only change has been made with the spare cells.
+
+Low-power part
+--------------
+
+``mvr_lp`` is the block for the chip's next spin. It has the function of
+release 1.2 (section Residual ECO), and the outline, pins, SRAMs, ports,
+clocks, modes, port budgets, reset, pass-through and scan ports of ``mvr``.
+Its top ``mvr_lp`` holds one instance ``u_mvr`` of the block at
+``LANES = 4`` and ``LOW_POWER = 1``, which adds clock gates to register
+groups that load only in known cycles (Specification, sections Low-power part
+and Clock gates). Every record, ready, valid and credit at its ports is that
+of release 1.2 for the same inputs in every cycle. Everything in the sections
+above that this section does not restate holds for the low-power part as
+well.
+
+The figures of this section come from run ``freeze-c58a514`` unless they name
+another run. The RTL of that run is frozen at ``c58a514``. Its first layout
+had ``rst_core_n`` driving the reset synchronizer's first flop directly,
+because timing repair had moved that load off the port buffer. The routed
+ECO now buffers such a port again, and the layout was rebuilt within the run
+before the sign-off command timed it (DEF checksum beginning ``4cfb0834``).
+The rebuilt layout passed the sign-off command's electrical, parasitics,
+slack, power, clocks and IR checks, with setup at +0.144 ns and hold at
++0.048 ns. The command's other checks were run on the first layout only, or
+not at all, so the part is not signed off (section Not checked in the
+low-power part). Figures of ``mvr`` given for comparison come from
+``whole-014ea15``, which rebuilt the released layout byte for byte and gives
+the figures of ``whole-1732fff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``freeze-c58a514``
+     - ``make signoff-lp`` in the working tree with the RTL of ``c58a514``:
+       synthesis, the layout, the project's own checks and the sign-off
+       command. On the layout rebuilt with the routed ECO of ``86a654e``
+       (``make final-lp``) the flow reports, the pin check, the scan enable
+       report, the scan shift and the sign-off command's lock, design,
+       electrical, parasitics, slack, power, clocks, IR and goals checks
+   * - ``make handoff HANDOFF_LEVEL=mvr_lp`` and ``make handoff-check
+       HANDOFF_LEVEL=mvr_lp`` on the build of ``freeze-c58a514``
+     - the part's views with the parasitics of ``freeze-c58a514``, and their
+       readback (Hand-off views of the low-power part)
+   * - ``make handoff`` on the released layout in the same build folder
+     - the views of ``mvr`` from its layout, rebuilt there byte for byte
+       (DEF ``7287abf2``), with the sign-off parasitics of
+       ``whole-014ea15``, for the comparison of section Views of the
+       low-power part
+
+Taking the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip takes the part by using the cell name ``mvr_lp`` where it used
+``mvr``: the module of its instance in the netlist, the macro of the
+floorplan, the top cell in the GDS merge, and the library and cell of the
+timing models. Nothing else in the chip changes. The die, every pin's place,
+layer and size, the pass-through pin order, the supply pins, the port
+budgets and what the chip provides (section What the chip provides) are
+those of ``mvr``.
+
+Three things differ behind the same pins, and the chip must take the part's
+own views for them:
+
+- The clock arrives later at the part's registers (section Clocks of the
+  low-power part), so the chip's timing is run again with the part's models
+  and SDC. The port budgets still count from the part's own mean arrival.
+- Every instance name inside the block starts with ``u_mvr.``, which
+  matters to the chip's scripts that name the block's instances.
+- The scan chains hold other flops in another order (section Scan of the
+  low-power part), so test patterns are generated for the part and those of
+  ``mvr`` cannot be reused.
+
+Pins of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pin-check-lp`` compares every pin of the part's final DEF with the
+released layout's. In ``freeze-c58a514`` it found every pin equal, on both
+layouts of the run::
+
+   PASS pins: 790 pins (788 signal, 2 supply) with 1286 shapes equal to build/flow/final/mvr.def in name, direction, layer, rectangle, place and order; die (0 0) (3204000 2135700) equal
+
+The tables of sections Outline, Pins and Pass-through therefore hold for the
+part unchanged.
+
+Clock gates of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part has 166 clock gates (``sg13g2_slgcp_1``), against 89 in ``mvr``.
+The 89 gates of ``mvr`` stay, and ``LOW_POWER`` adds 77. Each gate's test
+enable is on ``scan_en``. Counts and power at the workload come from
+``scripts/power_groups.py`` on sign-off's per-instance power of
+``freeze-c58a514`` and the part's final netlist, with each flop counted under
+its nearest gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Each lane
+     - Gates
+     - Flops behind them
+     - Flops (mW)
+   * - lane gate (as ``mvr``)
+     - 1
+     - 4
+     - 1,524
+     - 9.55
+   * - lane control (as ``mvr``): stage, turn, snapshot, select, room, row
+       group and row window gates
+     - 11
+     - 44
+     - 4,088
+     - 6.82
+   * - configuration (as ``mvr``)
+     - 1
+     - 4
+     - 364
+     - 0.00
+   * - packer (as ``mvr``)
+     -
+     - 37
+     - 2,249
+     - 1.01
+   * - lane datapath (new): inputs, cycles 6 to 8, tree partial sums and
+       sums, step, ``out_vy``
+     - 9
+     - 36
+     - 2,976
+     - 11.83
+   * - window (new): read captures, first and second read, writes
+     - 4
+     - 16
+     - 1,812
+     - 7.47
+   * - lane control (new): line-store requests, row state, start vector
+     - 5
+     - 20
+     - 760
+     - 0.70
+   * - lane records (new)
+     - 1
+     - 4
+     - 220
+     - 0.56
+   * - line store read registers (new)
+     -
+     - 1
+     - 191
+     - 0.53
+   * - no gate, ``clk_core``
+     -
+     -
+     - 1,127
+     - 5.78
+   * - no gate, ``clk_fabric`` (the pass-through)
+     -
+     -
+     - 536
+     - 6.59
+
+The gates themselves take 0.68 mW (0.29 mW in ``mvr``). In ``mvr`` 3,348
+flops of ``clk_core`` had no gate and 5,260 sat behind the lane gate alone.
+The clock tree is balanced through the gates. Its skew in sign-off's timer
+is 0.424 ns, against 0.281 ns in ``mvr``.
+
+Clocks of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` clocks 15,311 flops and the 15 SRAMs, and ``clk_fabric`` the
+536 flops of the pass-through. The port budgets count from the mean clock
+arrival at the part's own registers, which is later than in ``mvr``
+(2.516 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
+at the flops in the sign-off timer of ``freeze-c58a514`` (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk_core``, mean
+     - 2.516
+     - 1.559
+     - 1.009
+   * - ``clk_fabric``, mean
+     - 1.220
+     - 0.757
+     - 0.490
+   * - worst port register off the ``clk_core`` mean, 453 registers
+     - 0.203
+     - 0.119
+     - 0.072
+   * - worst port register off the ``clk_fabric`` mean, 536 registers
+     - 0.011
+     - 0.009
+     - 0.009
+
+The worst ``clk_core`` port register is
+``u_mvr.u_packer.g_lane[1].u_queue.g_entry[4].value[63]`` at every corner,
+against 0.124 ns in ``mvr`` at the slow corner, and within sign-off's
+0.5 ns. The worst clock slew at a register is 62 ps at the typical corner.
+The hand-off SDC of each corner refers the port delays to a register at
+these means. The project's clock report (``make flow-reports-lp`` in
+``freeze-c58a514``, on the flow's own extraction) measures the trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk_core`` insertion delay, 15,326 registers
+     - 1.916 to 2.569 ns, mean 2.361 ns, skew 0.653 ns
+     - 0.797 to 1.081 ns, mean 0.998 ns, skew 0.283 ns
+   * - ``clk_fabric`` insertion delay, 536 registers
+     - 1.131 to 1.147 ns, skew 0.016 ns
+     - 0.486 to 0.496 ns, skew 0.010 ns
+   * - SRAM clock lead over the ``clk_core`` mean, 15 pins
+     - 0.354 to 0.445 ns (aim 0.40 within 0.10)
+     - 0.153 to 0.200 ns
+   * - north and south port registers within their window of the mean
+     - 423 of 423
+     - 423 of 423
+
+Scan of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part has the 16 chains of ``mvr`` on the same pins, with chain 15 on
+``clk_fabric`` and the others on ``clk_core``. Each chain takes the flops
+behind one clock gate in a row, and the lengths differ from those of ``mvr``.
+From ``build/mvr_lp/final/chains.txt`` of ``freeze-c58a514``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0, 3
+     - ``clk_core``
+     - 994
+   * - 1, 2, 4, 5
+     - ``clk_core``
+     - 995
+   * - 6, 7, 8
+     - ``clk_core``
+     - 1,106
+   * - 9
+     - ``clk_core``
+     - 1,006
+   * - 10, 11
+     - ``clk_core``
+     - 1,007
+   * - 12
+     - ``clk_core``
+     - 1,001
+   * - 13, 14
+     - ``clk_core``
+     - 1,002
+   * - 15
+     - ``clk_fabric``
+     - 536
+
+The chains hold 15,847 flops, and a full load takes 1,106 shift cycles
+(44.24 us at 40 ns). ``make scan-shift-lp`` in ``freeze-c58a514`` shifted
+every chain of the routed netlist, 2,228 shift cycles, with no wrong or
+unknown bit.
+
+``make scan-enable-report-lp`` timed the ``scan_en`` tree of the final
+layout at the slow corner, on the flow's own extraction, in the same way as
+section Scan enable. The pin of each group that needs ``scan_en`` earliest,
+in the ``func`` mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loads
+     - Clock
+     - Arrival
+     - Setup
+     - Clock offset
+     - Uncertainty
+     - Settle before the edge
+   * - scan flops
+     - ``clk_core``
+     - 5.090
+     - 0.326
+     - 0.368
+     - 0.231
+     - 6.015
+   * - scan flops
+     - ``clk_fabric``
+     - 4.394
+     - 0.379
+     - 0.137
+     - 0.150
+     - 5.059
+   * - clock gates, 166
+     - ``clk_core``
+     - 4.921
+     - 0.356
+     - 1.752
+     - 0.231
+     - 7.259
+   * - reset pins of the core flops, through the reset bypass
+     - ``clk_core``
+     - 8.828
+     - 0.258 (recovery)
+     - 0.374
+     - 0.231
+     - 9.691
+
+The scan port budgets are those of ``mvr``, and every scan port meets them
+at every corner. Worst slack in shift mode, from the hand-off views
+(``mvr_lp_shift_ports.txt``, built on ``freeze-c58a514``), in ns at the
+slow, typical and fast corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Setup slack
+     - Hold slack
+   * - ``scan_in[14:0]``
+     - ``clk_core``
+     - 27.033, 27.739, 28.116
+     - 0.356, 0.190, 0.101
+   * - ``scan_out[14:0]``
+     - ``clk_core``
+     - 27.361, 27.960, 28.301
+     - 0.447, 0.256, 0.150
+   * - ``scan_in[15]``
+     - ``clk_fabric``
+     - 28.085, 28.366, 28.520
+     - 0.234, 0.116, 0.048
+   * - ``scan_out[15]``
+     - ``clk_fabric``
+     - 28.151, 28.402, 28.543
+     - 0.518, 0.299, 0.176
+
+The latest scan flop is ``u_mvr.g_lane_2.u_lane_2.u_window.captured[2][14]``,
+5.094 ns after the change at the pin. The rules of section Scan enable hold
+for the part: ``scan_en`` settles within one ``clk_core`` cycle before a
+capture edge (7.259 of 7.692 ns), chain 15 needs two ``clk_fabric`` cycles
+(5.059 of 5.000 ns), and the reset pins need 9.691 ns, more than one
+functional cycle. At the shift period of 40 ns the four groups need 6.984,
+6.109, 8.228 and 10.660 ns.
+
+Spare cells of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part carries spare clusters like those of the two-lane part (section
+Spare cells of the two-lane part), with the same cells, names and tie cells,
+fixed in place, at about 1% of its cell area. There are 215 clusters. By
+unit, in the final DEF of ``freeze-c58a514`` (lower-left corners of the
+cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Gates
+     - Placed within x (um)
+     - Placed within y (um)
+   * - ``lane_0``
+     - 45
+     - 360
+     - 32.2 to 639.8
+     - 147.4 to 2105.5
+   * - ``lane_1``
+     - 45
+     - 360
+     - 651.4 to 1235.5
+     - 151.2 to 2120.6
+   * - ``ingest``
+     - 7
+     - 56
+     - 1446.7 to 1743.4
+     - 1111.3 to 1965.6
+   * - ``line_store``
+     - 4
+     - 32
+     - 1510.6 to 1869.1
+     - 616.1 to 1848.4
+   * - ``packer``
+     - 20
+     - 160
+     - 1401.6 to 2005.4
+     - 34.0 to 2071.4
+   * - ``pass_through``
+     - 4
+     - 32
+     - 921.6 to 2155.2
+     - 22.7 to 124.7
+   * - ``lane_2``
+     - 45
+     - 360
+     - 1890.2 to 2439.8
+     - 151.2 to 2120.6
+   * - ``lane_3``
+     - 45
+     - 360
+     - 2567.0 to 3183.4
+     - 189.0 to 2120.6
+
+The DEF holds 1,720 spare gates and 430 tie cells, all fixed. In the final
+netlist no spare output drives a load, and every spare input lies on a tie
+net of its own cluster, counted by a one-off script that is not part of the
+checks. Unlike ``mvr``, the part therefore allows metal-only changes that
+need a new gate.
+
+Power of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are those of ``mvr``: 83 TopMetal1 straps of each net, 249
+pin shapes a net. Power at the testbench's workload (``test=workload``,
+3.88 ms at the functional periods), ``func`` mode at the typical corner, from
+sign-off's power check, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``mvr`` (mW), ``whole-1732fff``
+     - ``mvr_lp`` (mW), ``freeze-c58a514``
+   * - clock network
+     - 25.8
+     - 20.1
+   * - sequential cells
+     - 70.0
+     - 50.8
+   * - combinational cells
+     - 43.1
+     - 40.1
+   * - SRAMs
+     - 26.8
+     - 26.1
+   * - total
+     - 165.6
+     - 137.1
+   * - internal, switching, leakage
+     - 110.9, 54.6, 0.03
+     - 89.0, 48.1, 0.03
+
+The specification's limit is 150 mW. By cell class, from
+``scripts/power_groups.py`` on the per-instance power of both runs
+(``whole-014ea15`` for ``mvr``, whose figures equal those of
+``whole-1732fff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell class
+     - ``mvr`` (mW)
+     - ``mvr_lp`` (mW)
+   * - flops
+     - 69.96
+     - 50.84
+   * - clock buffers, leaf
+     - 16.26
+     - 13.08
+   * - clock buffers, other levels and SRAM branch
+     - 9.23
+     - 6.36
+   * - clock gates
+     - 0.29
+     - 0.68
+   * - repair, port and hold buffers
+     - 17.68
+     - 15.94
+   * - other logic
+     - 25.39
+     - 24.18
+   * - SRAMs
+     - 26.76
+     - 26.08
+   * - total
+     - 165.58
+     - 137.15
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. At this power the part's own static drop, with ideal supplies at
+its pins, is 0.061% (0.73 mV) on ``VDD`` and 0.062% (0.74 mV) on ``VSS``
+(``freeze-c58a514``), against 0.077% and 0.072% for ``mvr``. The chip's
+grid may therefore drop up to 2.93% of the rail between its supply and the
+part's pins, so the share of section Power holds.
+
+Views of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_LEVEL=mvr_lp`` builds the views into
+``build/mvr_lp/handoff`` from ``build/mvr_lp/final`` and the parasitics of
+the sign-off run in ``build/signoff/mvr_lp``, with the same steps, corners
+and checks as for ``mvr``. Every file takes the name ``mvr_lp`` where those
+of ``mvr`` take ``mvr``. Compared with the views of ``mvr`` (Hand-off views
+of the low-power part):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+   * - ``mvr_lp.lef``
+     - ``MACRO mvr_lp``. Size, pins, supply shapes and obstructions are
+       equal to those of ``mvr.lef`` (TopMetal1 66.215% obstructed in
+       both). Only the antenna figures of the pins differ
+   * - ``mvr_lp.gds``, ``mvr_lp.def``, ``mvr_lp.odb``
+     - top cell ``mvr_lp``, the 166 clock gates and the spare clusters
+   * - ``mvr_lp.v``, ``mvr_lp.pg.v``
+     - module ``mvr_lp``, 129,099 instances, names under ``u_mvr.``
+   * - ``mvr_lp_<corner>.lib``
+     - library ``mvr_lp_<corner>``, cell ``mvr_lp``, the same pins, pin
+       directions and timing arcs, with the part's own values. Pin
+       capacitances differ by up to 0.28 pF
+   * - ``mvr_lp_<corner>.spef``
+     - design ``mvr_lp``, 128,495 nets
+   * - ``mvr_lp_<mode>_<corner>.sdc``
+     - the same constraints, with the port delays referred to registers of
+       the part at its own mean arrivals
+   * - ``mvr_lp_shift_ports.txt``
+     - the part's scan port slack in shift mode
+   * - ``pass_pin_order.txt``
+     - none
+
+``make handoff-check HANDOFF_LEVEL=mvr_lp`` read the views back with no
+failed item, once its SDC check took ``source`` only as a command (Hand-off
+views of the low-power part, section Helper words). Through the timing
+models every port of the three corners lies within 4.4 ps of the part's own
+timing. The hand-off netlist, SDC and SPEF give the worst slacks of sign-off
+within 0.05 ps in both modes, and the cell-list check finds no off-list
+instance in the netlists, the DEF or the GDS.
+
+Not checked in the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part is not signed off. On the layout of its views the sign-off command
+ran its lock, design, electrical, parasitics, slack, power, clocks and IR
+checks, which passed, and its goals check, which failed for want of the
+throughput and die figures that its other checks give. Its other checks
+were not run on that layout. On the run's first layout the lock, design,
+size, bench, structure, antenna, crossings, equivalence, grid, placement,
+slack, corners, macros, coverage and gate-level checks had passed when the
+command was stopped, and the mutants, RTL, routing, DRC, LVS, SDC,
+constrained and exceptions checks had not finished. Of the project's own
+checks, the route checks, the cell list on the final folder and the proof
+of the routed netlist against the synthesized one ran on the first layout
+only, and the cell list ran again on the views. The sign-off report of the
+final layout holds no throughput figure.
+
+As for ``mvr``, no chip-level route was run over the abstract,
+``mvr_lp.pg.v`` was not run through LVS, and the shift mode has no timing
+model. The scan enable figures rest on the flow's extraction. No metal-only
+change has been made with the spare cells.
