@@ -1384,36 +1384,34 @@ of release 1.2 for the same inputs in every cycle. Everything in the sections
 above that this section does not restate holds for the low-power part as
 well.
 
-The figures of this section come from run ``freeze-c58a514`` unless they name
-another run. The RTL of that run is frozen at ``c58a514``. Its first layout
-had ``rst_core_n`` driving the reset synchronizer's first flop directly,
-because timing repair had moved that load off the port buffer. The routed
-ECO now buffers such a port again, and the layout was rebuilt within the run
-before the sign-off command timed it (DEF checksum beginning ``4cfb0834``).
-The rebuilt layout passed the sign-off command's electrical, parasitics,
-slack, power, clocks and IR checks, with setup at +0.144 ns and hold at
-+0.048 ns. The command's other checks were run on the first layout only, or
-not at all, so the part is not signed off (section Not checked in the
-low-power part). Figures of ``mvr`` given for comparison come from
-``whole-014ea15``, which rebuilt the released layout byte for byte and gives
-the figures of ``whole-1732fff``.
+The figures of this section come from the layout ``lp-port`` unless they
+name another run: the frozen RTL of ``c58a514`` laid out with the flow of
+``86a654e`` in the working tree (DEF checksum beginning ``4cfb0834``). On
+its first layout timing repair had moved ``rst_core_n``'s load off the port
+buffer, and the routed ECO now buffers such a port again. The sign-off
+command on ``lp-port`` (run ``so-lp-port``) printed ``SIGNOFF PASS mvr_lp: 29 passed``. Figures of
+``mvr`` given for comparison come from ``whole-014ea15``, which rebuilt the
+released layout byte for byte and gives the figures of ``whole-1732fff``.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Contents
-   * - ``freeze-c58a514``
-     - ``make signoff-lp`` in the working tree with the RTL of ``c58a514``:
-       synthesis, the layout, the project's own checks and the sign-off
-       command. On the layout rebuilt with the routed ECO of ``86a654e``
-       (``make final-lp``) the flow reports, the pin check, the scan enable
-       report, the scan shift and the sign-off command's lock, design,
-       electrical, parasitics, slack, power, clocks, IR and goals checks
+   * - ``lp-port``
+     - ``make signoff-lp`` in the working tree with the RTL of ``c58a514``,
+       its layout rebuilt with the routed ECO of ``86a654e`` (``make
+       final-lp``), the flow reports, the pin check, the scan-enable report,
+       the scan shift, the proofs, the cell-list check and the sign-off
+       command's lock, design, electrical, parasitics, slack, power, clocks
+       and IR checks
+   * - ``so-lp-port``
+     - ``signoff run signoff/mvr_lp.toml --record`` on the same layout, every
+       check
    * - ``make handoff HANDOFF_LEVEL=mvr_lp`` and ``make handoff-check
-       HANDOFF_LEVEL=mvr_lp`` on the build of ``freeze-c58a514``
-     - the part's views with the parasitics of ``freeze-c58a514``, and their
-       readback (Hand-off views of the low-power part)
+       HANDOFF_LEVEL=mvr_lp`` on ``lp-port``
+     - the part's views with the parasitics of ``lp-port``'s sign-off
+       command, and their readback (Hand-off views of the low-power part)
    * - ``make handoff`` on the released layout in the same build folder
      - the views of ``mvr`` from its layout, rebuilt there byte for byte
        (DEF ``7287abf2``), with the sign-off parasitics of
@@ -1447,7 +1445,7 @@ Pins of the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make pin-check-lp`` compares every pin of the part's final DEF with the
-released layout's. In ``freeze-c58a514`` it found every pin equal, on both
+released layout's. In ``lp-port`` it found every pin equal, on both
 layouts of the run::
 
    PASS pins: 790 pins (788 signal, 2 supply) with 1286 shapes equal to build/flow/final/mvr.def in name, direction, layer, rectangle, place and order; die (0 0) (3204000 2135700) equal
@@ -1462,7 +1460,7 @@ The part has 166 clock gates (``sg13g2_slgcp_1``), against 89 in ``mvr``.
 The 89 gates of ``mvr`` stay, and ``LOW_POWER`` adds 77. Each gate's test
 enable is on ``scan_en``. Counts and power at the workload come from
 ``scripts/power_groups.py`` on sign-off's per-instance power of
-``freeze-c58a514`` and the part's final netlist, with each flop counted under
+``lp-port`` and the part's final netlist, with each flop counted under
 its nearest gate:
 
 .. list-table::
@@ -1543,7 +1541,7 @@ Clocks of the low-power part
 536 flops of the pass-through. The port budgets count from the mean clock
 arrival at the part's own registers, which is later than in ``mvr``
 (2.516 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
-at the flops in the sign-off timer of ``freeze-c58a514`` (ns):
+at the flops in the sign-off timer of ``lp-port`` (ns):
 
 .. list-table::
    :header-rows: 1
@@ -1575,7 +1573,7 @@ against 0.124 ns in ``mvr`` at the slow corner, and within sign-off's
 0.5 ns. The worst clock slew at a register is 62 ps at the typical corner.
 The hand-off SDC of each corner refers the port delays to a register at
 these means. The project's clock report (``make flow-reports-lp`` in
-``freeze-c58a514``, on the flow's own extraction) measures the trees:
+``lp-port``, on the flow's own extraction) measures the trees:
 
 .. list-table::
    :header-rows: 1
@@ -1602,7 +1600,7 @@ Scan of the low-power part
 The part has the 16 chains of ``mvr`` on the same pins, with chain 15 on
 ``clk_fabric`` and the others on ``clk_core``. Each chain takes the flops
 behind one clock gate in a row, and the lengths differ from those of ``mvr``.
-From ``build/mvr_lp/final/chains.txt`` of ``freeze-c58a514``:
+From ``build/mvr_lp/final/chains.txt`` of ``lp-port``:
 
 .. list-table::
    :header-rows: 1
@@ -1636,7 +1634,7 @@ From ``build/mvr_lp/final/chains.txt`` of ``freeze-c58a514``:
      - 536
 
 The chains hold 15,847 flops, and a full load takes 1,106 shift cycles
-(44.24 us at 40 ns). ``make scan-shift-lp`` in ``freeze-c58a514`` shifted
+(44.24 us at 40 ns). ``make scan-shift-lp`` in ``lp-port`` shifted
 every chain of the routed netlist, 2,228 shift cycles, with no wrong or
 unknown bit.
 
@@ -1686,7 +1684,7 @@ in the ``func`` mode, in ns:
 
 The scan port budgets are those of ``mvr``, and every scan port meets them
 at every corner. Worst slack in shift mode, from the hand-off views
-(``mvr_lp_shift_ports.txt``, built on ``freeze-c58a514``), in ns at the
+(``mvr_lp_shift_ports.txt``, built on ``lp-port``), in ns at the
 slow, typical and fast corners:
 
 .. list-table::
@@ -1727,7 +1725,7 @@ Spare cells of the low-power part
 The part carries spare clusters like those of the two-lane part (section
 Spare cells of the two-lane part), with the same cells, names and tie cells,
 fixed in place, at about 1% of its cell area. There are 215 clusters. By
-unit, in the final DEF of ``freeze-c58a514`` (lower-left corners of the
+unit, in the final DEF of ``lp-port`` (lower-left corners of the
 cells):
 
 .. list-table::
@@ -1798,7 +1796,7 @@ sign-off's power check, by group:
 
    * - Part
      - ``mvr`` (mW), ``whole-1732fff``
-     - ``mvr_lp`` (mW), ``freeze-c58a514``
+     - ``mvr_lp`` (mW), ``lp-port``
    * - clock network
      - 25.8
      - 20.1
@@ -1857,7 +1855,7 @@ The specification's limit is 150 mW. By cell class, from
 The activity comes from a simulation without cell delays, so glitch power is
 left out. At this power the part's own static drop, with ideal supplies at
 its pins, is 0.061% (0.73 mV) on ``VDD`` and 0.062% (0.74 mV) on ``VSS``
-(``freeze-c58a514``), against 0.077% and 0.072% for ``mvr``. The chip's
+(``lp-port``), against 0.077% and 0.072% for ``mvr``. The chip's
 grid may therefore drop up to 2.93% of the rail between its supply and the
 part's pins, so the share of section Power holds.
 
@@ -1909,19 +1907,9 @@ instance in the netlists, the DEF or the GDS.
 Not checked in the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The part is not signed off. On the layout of its views the sign-off command
-ran its lock, design, electrical, parasitics, slack, power, clocks and IR
-checks, which passed, and its goals check, which failed for want of the
-throughput and die figures that its other checks give. Its other checks
-were not run on that layout. On the run's first layout the lock, design,
-size, bench, structure, antenna, crossings, equivalence, grid, placement,
-slack, corners, macros, coverage and gate-level checks had passed when the
-command was stopped, and the mutants, RTL, routing, DRC, LVS, SDC,
-constrained and exceptions checks had not finished. Of the project's own
-checks, the route checks, the cell list on the final folder and the proof
-of the routed netlist against the synthesized one ran on the first layout
-only, and the cell list ran again on the views. The sign-off report of the
-final layout holds no throughput figure.
+The part's layout passed the sign-off command in the working tree
+(``so-lp-port``) but release 1.4's whole run from a clean clone has not been
+made, so the part is not yet released.
 
 As for ``mvr``, no chip-level route was run over the abstract,
 ``mvr_lp.pg.v`` was not run through LVS, and the shift mode has no timing

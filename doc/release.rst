@@ -8,6 +8,49 @@ update lanes retire 127.53 Mvectors/s at 130 MHz on ``clk_core``, and a
 two-stage pass-through carries the interpolator's read-return bus and credit
 return across the block on ``clk_fabric`` at 200 MHz.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 at ``mvr``, ``mvr_residual`` and ``mvr_2lane``,
+unchanged, with the low-power part ``mvr_lp`` added: the four-lane block with
+the current release's function (the residual is ``floor(sum |e| / 4)``) on
+``mvr``'s outline and pins, for the chip's next spin (Specification, section
+Low-power part). Clock gates behind the parameter ``LOW_POWER`` load the lane
+datapath's stages, the window's captures and read words, the records, each
+row's state and the line store's requests and read registers only in the
+cycles in which their readers take them. Its RTL is frozen at ``c58a514``.
+The layout flow gained a setup margin and port buffers in the routed ECO and
+gate groups on the scan chains, all three held off for the released levels,
+whose netlists equal release 1.3's and whose layouts rebuild byte for byte.
+
+Release 1.4 is **not yet signed off**. The low-power part's layout at
+``86a654e`` passed the sign-off command in the working tree (run
+``so-lp-port``, ``SIGNOFF PASS mvr_lp: 29 passed``) and every own check. The
+whole run from a clean clone of ``86a654e`` (``whole-86a654e``) printed
+``SIGNOFF PASS mvr: 28 passed`` and ``SIGNOFF PASS mvr_residual: 29 passed``
+and then stopped when the disk filled during the two-lane sign-off, so the
+four-level whole run and the release runs remain to be made. The figures
+below come from ``86a654e``.
+
+The low-power part's figures, from its layout at ``86a654e``
+(``runs/mvr_lp_power.rst``): 137.15 mW at the workload against 150 (165.58 mW
+in the release), 127.53 Mvectors/s, setup +0.144 ns and hold +0.048 ns at
+every mode and corner, worst capacitance 267.7 fF of 300, static IR drop
+0.062%, hold buffers 0.914% of cell area, SRAM clock leads 0.354 to
+0.445 ns, every pin equal to ``mvr``'s, 16 scan chains shifted with no wrong
+bit, and no off-list cell in netlist, DEF or GDS.
+
+The lockstep bench runs the release's RTL and ``mvr_lp`` on the stimulus of
+every bench run and compares every port in every cycle (``tb/lockstep.rst``).
+The two-lane part's mutant 22 now has its own run outside the sign-off bench,
+a 488 x 1024 frame that the design passes and the mutant fails.
+
+Open in release 1.4: the whole run and the release runs; the row
+``placed_wns_lp`` of ``signoff/pending`` (-0.847 ns at placement, not a
+sign-off check) beside the earlier rows; the low-power mutant survivors that
+an argument alone covers (``tb/README.rst``); and the hold margin of
++0.048 ns.
+
 Release 1.3
 -----------
 

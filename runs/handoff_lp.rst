@@ -11,10 +11,10 @@ cell name in ``tests/cases/handoff/mvr_lp_top.v``. For ``mvr``,
 handoff-check`` print the same commands as before, and only the message for
 an unknown level now lists four levels.
 
-Views of ``freeze-c58a514``
----------------------------
+Views of ``lp-port``
+--------------------
 
-The views were built on the build of run ``freeze-c58a514`` (``make
+The views were built on the build of run ``lp-port`` (``make
 signoff-lp`` with the RTL of ``c58a514``), from the layout that the run
 rebuilt with the routed ECO of ``86a654e`` (``mvr_lp.def`` 4cfb0834...)
 and the parasitics of the sign-off command on that layout, which are newer
@@ -22,8 +22,11 @@ than the DEF. That command ran only its lock, design, electrical,
 parasitics, slack, power, clocks, IR and goals checks, and printed
 ``SIGNOFF FAIL mvr_lp (not signed off): 8 passed; failed: goals``, since
 the goals check found no throughput or die figure in a run without the
-bench and placement checks. The views are therefore those of a layout that
-is not signed off.
+bench and placement checks. The whole command on the same layout afterwards
+(run ``so-lp-port``) printed ``SIGNOFF PASS mvr_lp: 29 passed``, with the
+same slack, power and drop figures, so the views are those of a layout that
+passes sign-off in the working tree. Release 1.4's whole run has not yet
+rebuilt it from a clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +110,7 @@ these slacks are not sign-off's.
 
 Flat timing of the routed netlist with each mode's SDC and each corner's
 SPEF, in a timer without the sign-off helper, read with no warning, against
-the sign-off report of ``freeze-c58a514`` (ns):
+the sign-off report of ``lp-port`` (ns):
 
 .. list-table::
    :header-rows: 1

@@ -46,9 +46,11 @@ pass, ``lp-eco``.
 ``lp-eco`` ran the whole sign-off command: 28 checks passed, and the RTL
 reader and the record check failed (below). ``lp-port`` ran the sign-off
 command's lock, design, parasitics, slack, clocks, electrical, power, IR
-drop and goals checks and the project's own checks of the layout. The
-whole run ``whole-86a654e`` signs the same layout off from a clean clone
-(``runs/release.rst``).
+drop and goals checks and the project's own checks of the layout. The whole
+command on the same layout then printed ``SIGNOFF PASS mvr_lp: 29 passed``
+(run ``so-lp-port``). The whole run from a clean clone of ``86a654e`` passed
+``mvr`` and ``mvr_residual`` and stopped when the disk filled during the
+two-lane sign-off, before this level.
 
 Where the power goes
 --------------------

@@ -42,3 +42,12 @@ whole-014ea15,014ea15,synth of 8ef1654 (mvr 107260; mvr_2lane 55701 cells),final
 release-mvr-014ea15,014ea15,synth of 9865fd1 (107260 cells),final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr on the build of whole-014ea15, 23 min, hand-off views built beside it; SIGNOFF PASS, 29 passed with record; lock not applicable in the clone; figures equal to whole-014ea15",8
 release-residual-014ea15,014ea15,ECO copy 107191 cells,final,0.314,0.000,0.019,,0,2095148,"signoff run --release of mvr_residual on the same build, run alone, 26 min; SIGNOFF PASS, 30 passed with record and frozen; lock not applicable in the clone; figures equal to whole-014ea15",8
 release-2lane-014ea15,014ea15,synth of 8ef1654 (mvr_2lane 55701 cells),final,0.036,0.000,0.030,,0,1137868,"signoff run --release of mvr_2lane on the same build, run alone, 14 min; SIGNOFF PASS, 29 passed with record; lock not applicable in the clone; figures equal to whole-014ea15",8
+lp-first,6095fbc,synth of 6095fbc (mvr_lp 107206 cells),final,,,,,0,,"first layout of the low-power part, no new clock gate, 1% spare gates, on mvr's outline and pins; flow setup +0.419 ns, hold +0.049 ns (flow's own extraction); hold buffers 0.848%; sign-off power only: 167.74 mW",8
+lp-gated,b585a9c,synth of b585a9c (mvr_lp 104444 cells),final,-0.190,,0.027,,0,,"82 clock gates behind LOW_POWER; sign-off power 135.02 mW; sign-off slack: setup misses by 0.190 ns from the Booth digits to the tree's partial sums (4 endpoints), the digits' gate late",8
+lp-digits,d794156,synth of d794156,final,-0.065,,0.001,,0,,"Booth digits clocked every cycle again; sign-off power 136.88 mW; setup misses by 0.065 ns from the ingest's settle counter to lane_retired[9]",8
+lp-eco,d794156,synth of d794156,final,0.253,0.000,0.000,,0,2116900,"same layout with the routed ECO's 0.3 ns setup margin over two rounds (64 cells resized); whole sign-off command in the working tree: 28 passed, rtl error (arrays read as memories) and record (no row yet); power 136.86 mW, IR 0.093%",8
+lp-groups,93ee0cb,synth of d794156,final,,,,,0,,"each clock gate's flops in a row on the scan chains; hold buffers 3330 against 3898 on the same netlist; routed ECO leaves no setup endpoint; not signed off",8
+lp-port,86a654e,synth of c58a514 (mvr_lp 104617 cells),final,0.144,0.000,0.048,,0,2105288,"frozen RTL with the ECO's port buffer on rst_core_n; sign-off lock, design, parasitics, slack, clocks, electrical, power and IR pass (goals unjudged without bench and layout groups): 137.15 mW, IR 0.062%; own checks pass: hold buffers 0.914%, SRAM leads 0.354 to 0.445 ns, pins equal to mvr's, 16 chains shifted, equivalence proved, no off-list cell",8
+ci-4f10769,4f10769,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME beside whole-86a654e: 14 of 14 steps passed in 29 min 48 s",8
+whole-86a654e,86a654e,synth of c58a514 and of release 1.3's RTL,final,,,,,,,"make signoff with record in a clean clone with an empty build folder, four levels, stopped after 95 min when the disk filled during the two-lane sign-off (CI and earlier builds beside it): SIGNOFF PASS mvr 28 passed and SIGNOFF PASS mvr_residual 29 passed with every own check passing; mvr_2lane's sign-off and the low-power level did not run; its run table was not used",8
+so-lp-port,86a654e,synth of c58a514 (mvr_lp 104617 cells),final,0.144,0.000,0.048,,0,2105290,"signoff run signoff/mvr_lp.toml --record in the working tree on lp-port, 25 min: SIGNOFF PASS mvr_lp 29 passed; power 137.15 mW, 127.53 Mvectors/s; wrote mvr_lp's rows of runs/signoff.csv",8

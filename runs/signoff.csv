@@ -31,6 +31,22 @@ mvr_2lane,setup_slack_ns,0.035684
 mvr_2lane,synth_cells,55701
 mvr_2lane,timed_endpoints,38051
 mvr_2lane,wire_length_um,5.43006e+06
+mvr_lp,bench_cycles,501077
+mvr_lp,bench_mvectors_per_s,127.53
+mvr_lp,cell_area_um2,2.10529e+06
+mvr_lp,core_area_um2,6.72752e+06
+mvr_lp,die_area_um2,6.84278e+06
+mvr_lp,die_aspect,1.50021
+mvr_lp,excepted_endpoints,6
+mvr_lp,exceptions,5
+mvr_lp,hold_slack_ns,0.048174
+mvr_lp,max_delays_ns,3
+mvr_lp,period_ns,7.692
+mvr_lp,power_mw,137.148
+mvr_lp,setup_slack_ns,0.143507
+mvr_lp,synth_cells,104602
+mvr_lp,timed_endpoints,67990
+mvr_lp,wire_length_um,1.09488e+07
 mvr_residual,bench_cycles,501077
 mvr_residual,bench_mvectors_per_s,127.53
 mvr_residual,cell_area_um2,2.09515e+06
