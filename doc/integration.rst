@@ -1908,8 +1908,8 @@ Not checked in the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The part's layout passed the sign-off command in the working tree
-(``so-lp-port``) but release 1.4's whole run from a clean clone has not been
-made, so the part is not yet released.
+(``so-lp-port``) and in release 1.4's whole run from a clean clone
+(``whole-e424f44``), which rebuilt it byte for byte. Its release run was not finished (``runs/release.rst``).
 
 As for ``mvr``, no chip-level route was run over the abstract,
 ``mvr_lp.pg.v`` was not run through LVS, and the shift mode has no timing

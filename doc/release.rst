@@ -23,17 +23,20 @@ The layout flow gained a setup margin and port buffers in the routed ECO and
 gate groups on the scan chains, all three held off for the released levels,
 whose netlists equal release 1.3's and whose layouts rebuild byte for byte.
 
-Release 1.4 is **not yet signed off**. The low-power part's layout at
-``86a654e`` passed the sign-off command in the working tree (run
-``so-lp-port``, ``SIGNOFF PASS mvr_lp: 29 passed``) and every own check. The
-whole run from a clean clone of ``86a654e`` (``whole-86a654e``) printed
-``SIGNOFF PASS mvr: 28 passed`` and ``SIGNOFF PASS mvr_residual: 29 passed``
-and then stopped when the disk filled during the two-lane sign-off, so the
-four-level whole run and the release runs remain to be made. The figures
-below come from ``86a654e``.
+Release 1.4 is built from commit ``e424f44``. ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of that commit with an empty build
+folder (run ``whole-e424f44``) rebuilt the released layout, the ECO layout,
+the two-lane layout and the low-power layout byte for byte (``mvr_lp.def``
+4cfb0834..., the layout ``lp-port`` of ``runs/mvr_lp_power.rst``), passed
+every own check at each level and printed ``SIGNOFF PASS mvr: 28 passed``,
+``SIGNOFF PASS mvr_residual: 29 passed``, ``SIGNOFF PASS mvr_2lane: 28
+passed`` and ``SIGNOFF PASS mvr_lp: 28 passed``. The run table that the
+record option rewrote equals the committed ``runs/signoff.csv``. The release runs on the same build were not finished: one at ``mvr`` was killed by the memory limit and one at ``mvr_lp`` was stopped with 25 checks passed and none failed, before DRC, LVS and record (``runs/release.rst``).
+The figures below come from ``e424f44``; later commits change only records
+and documents.
 
-The low-power part's figures, from its layout at ``86a654e``
-(``runs/mvr_lp_power.rst``): 137.15 mW at the workload against 150 (165.58 mW
+The low-power part's figures, from ``whole-e424f44``, equal to those of its
+layout at ``86a654e`` (``runs/mvr_lp_power.rst``): 137.15 mW at the workload against 150 (165.58 mW
 in the release), 127.53 Mvectors/s, setup +0.144 ns and hold +0.048 ns at
 every mode and corner, worst capacitance 267.7 fF of 300, static IR drop
 0.062%, hold buffers 0.914% of cell area, SRAM clock leads 0.354 to
@@ -45,7 +48,7 @@ every bench run and compares every port in every cycle (``tb/lockstep.rst``).
 The two-lane part's mutant 22 now has its own run outside the sign-off bench,
 a 488 x 1024 frame that the design passes and the mutant fails.
 
-Open in release 1.4: the whole run and the release runs; the row
+Open in release 1.4: the release runs at all four levels on the build of ``whole-e424f44`` (one for ``mvr`` was killed by the memory limit, one for ``mvr_lp`` stopped unfinished); the row
 ``placed_wns_lp`` of ``signoff/pending`` (-0.847 ns at placement, not a
 sign-off check) beside the earlier rows; the low-power mutant survivors that
 an argument alone covers (``tb/README.rst``); and the hold margin of

@@ -50,7 +50,11 @@ drop and goals checks and the project's own checks of the layout. The whole
 command on the same layout then printed ``SIGNOFF PASS mvr_lp: 29 passed``
 (run ``so-lp-port``). The whole run from a clean clone of ``86a654e`` passed
 ``mvr`` and ``mvr_residual`` and stopped when the disk filled during the
-two-lane sign-off, before this level.
+two-lane sign-off, before this level. The whole run from a clean clone of
+``e424f44`` with an empty build folder (``whole-e424f44``) rebuilt this layout
+byte for byte (DEF 4cfb0834..., GDS e1db2ff5...) and printed ``SIGNOFF PASS
+mvr_lp: 28 passed`` with the same figures; the lock check is not applicable
+in the clone (``runs/release.rst``).
 
 Where the power goes
 --------------------

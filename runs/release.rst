@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+The whole run ``whole-e424f44`` was made in a clean clone of ``e424f44``
+with an empty build folder on a machine with 15 cores and 47 GB, with
+``env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/tmp make signoff
+SIGNOFF_ARGS=--record``, from 10:59 to 15:55 (4 h 57 min) (CI of ``dea687c`` ran
+beside it for its first 53 minutes). It rebuilt all four layouts from
+synthesis: ``mvr.def`` 7287abf2... and ``mvr.gds`` c52e1188... (release
+1.3's), the ECO's ``mvr.def`` 4b68c7a8... (release 1.3's), ``mvr_2lane.def``
+5dc40389... and ``mvr_2lane.gds`` 2dcaa271... (release 1.3's), and
+``mvr_lp.def`` 4cfb0834... and ``mvr_lp.gds`` e1db2ff5..., equal to the
+layout ``lp-port`` that ``so-lp-port`` signed off in the working tree. Every
+own check passed at every level (no ``FAIL`` line in the run's output), and
+the sign-off command printed::
+
+   SIGNOFF PASS mvr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_residual: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_2lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_lp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The low-power level's main figures equal those of ``so-lp-port``: 137.15 mW
+at the workload, 127.53 Mvectors/s, setup +0.14351 ns and hold +0.048174 ns.
+Its 28 checks are ``so-lp-port``'s 29 less the lock check, which is not
+applicable in a clone outside the project's working area. The record option
+rewrote the clone's ``runs/signoff.csv`` unchanged (the clone showed no
+change after the run), so the committed table is the whole run's at all four
+levels. Own checks of the low-power level in that run: 16 chains with 15,847
+flops shifted in 2,228 cycles with no wrong bit, both proofs equivalent, no
+off-list cell in 128,863, 664,865 and 664,865 instances, every one of 790
+pins and 1,286 shapes equal to ``mvr``'s, hold into the routed ECO +0.060 ns
+(clk_core) and +0.053 ns (clk_fabric) in the flow's own fast-corner report.
+
+A first release run of ``mvr`` on that build
+(``signoff run signoff/mvr.toml --release --out build/signoff/release``)
+was started once the two-lane sign-off had ended, beside the low-power
+part's layout build, so that the whole run's low-power sign-off started
+while the release run's DRC and LVS still ran. The machine's memory limit
+then killed the release run after 48 minutes, with 25 of its checks passed
+and DRC, LVS and record not finished; it gives no verdict and is not
+counted. The whole run's low-power sign-off went on beside it.
+
+The release run of ``mvr_lp`` on the same build (``signoff run
+signoff/mvr_lp.toml --release --out build/signoff/release-lp``), started
+alone once the whole run had ended, was stopped unfinished after 49
+minutes with 25 checks passed and none failed (``lvs``, ``drc`` and
+``record`` not finished). It gives no verdict. The release runs of the
+other three levels were not made on this build; their layouts are
+byte-identical to release 1.3's, whose release runs passed (below).
+
 Release 1.3
 -----------
 

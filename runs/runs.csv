@@ -51,3 +51,7 @@ lp-port,86a654e,synth of c58a514 (mvr_lp 104617 cells),final,0.144,0.000,0.048,,
 ci-4f10769,4f10769,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME beside whole-86a654e: 14 of 14 steps passed in 29 min 48 s",8
 whole-86a654e,86a654e,synth of c58a514 and of release 1.3's RTL,final,,,,,,,"make signoff with record in a clean clone with an empty build folder, four levels, stopped after 95 min when the disk filled during the two-lane sign-off (CI and earlier builds beside it): SIGNOFF PASS mvr 28 passed and SIGNOFF PASS mvr_residual 29 passed with every own check passing; mvr_2lane's sign-off and the low-power level did not run; its run table was not used",8
 so-lp-port,86a654e,synth of c58a514 (mvr_lp 104617 cells),final,0.144,0.000,0.048,,0,2105290,"signoff run signoff/mvr_lp.toml --record in the working tree on lp-port, 25 min: SIGNOFF PASS mvr_lp 29 passed; power 137.15 mW, 127.53 Mvectors/s; wrote mvr_lp's rows of runs/signoff.csv",8
+ci-dea687c,dea687c,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME beside whole-e424f44: 14 of 14 steps passed in 51 min 45 s (the background lanes took 47 min, slowed by the whole run's builds and sign-off beside them)",8
+whole-e424f44,e424f44,synth of c58a514 and of release 1.3's RTL (mvr_lp 104602 cells),final,0.144,0.000,0.048,,0,2105290,"make signoff with record in a clean clone with an empty build folder, four levels, 4 h 57 min (CI beside for 53 min, a release run beside for 48 min); all four layouts byte-identical to the signed-off ones (mvr DEF 7287abf2..., ECO DEF 4b68c7a8..., mvr_2lane DEF 5dc40389..., mvr_lp DEF 4cfb0834... GDS e1db2ff5...); SIGNOFF PASS mvr 28 passed; SIGNOFF PASS mvr_residual 29 passed; SIGNOFF PASS mvr_2lane 28 passed; SIGNOFF PASS mvr_lp 28 passed; every own check passes at all four levels; runs/signoff.csv rewritten unchanged; slack figures are those of mvr_lp",8
+release-mvr-e424f44,e424f44,synth of 9865fd1 (107260 cells),final,,,,,,,"signoff run --release of mvr on the build of whole-e424f44, started beside the whole run's low-power build and sign-off; killed by the machine's memory limit after 48 min with 25 checks passed and drc, lvs and record unfinished; no verdict, not counted",8
+release-lp-e424f44,e424f44,synth of c58a514 (mvr_lp 104602 cells),final,,,,,,,"signoff run --release of mvr_lp on the build of whole-e424f44, alone; stopped unfinished after 49 min with 25 checks passed and none failed (lvs, drc and record not finished); no verdict",8
