@@ -370,10 +370,22 @@ issues at most one vector every 12 cycles:
      - reads of slot 2
 
 A lane therefore retires one vector every four cycles. A row of 480 vectors
-takes 5,760 cycles, and the three rows of a lane start 1,920 cycles apart, so
-every 1,920 cycles one row ends, one row starts, and one new reference line
-is needed. A window line needs 64 writes, about 22 in each SRAM, against 480
-free cycles in those 1,920.
+takes 5,760 cycles, and the three rows of a lane start 1,920 cycles apart on
+average, so every 1,920 cycles one row ends, one row starts, and one new
+reference line is needed. A window line needs 64 writes, about 22 in each
+SRAM, against 480 free cycles in those 1,920.
+
+A row hands its slot to the next row at its last vector's cycle 3, once that
+vector's reads are done, and keeps only its line number until the record
+leaves. The next row starts in the following cycle, with its left pixel
+already shifted in. That pixel (column ``480s - 1``, or column 0 again in
+stripe 0) is fetched on the row's three lines before the start, in a
+request slot that the lane's rows leave free, so the new row needs one word
+from the store and two shifts, which end by cycle 3 of its first vector. It
+issues in the slot's next turn, 12 cycles after the last vector of the row
+before. Rows 1 and 2 start when the row above has issued ``stagger``
+vectors, a little under a third of the stripe (157 of 480), so with full
+stripes the rows of a lane start 1,888, 1,888 and 1,984 cycles apart.
 
 A slot issues a vector only when every line that its patch and its current
 neighbourhood may need is complete in the window and the store, and when the
@@ -398,11 +410,15 @@ Frame sequence
 --------------
 
 A frame starts when the ingest accepts a paired configuration beat and first
-reference beat. Before the first row, window writes use every cycle, so the
-fill of ``min(13, H)`` reference lines takes 3,120 cycles for a full-width
-frame at one beat per cycle. Row 0 then starts in every active lane at
-once, and rows 1 and 2 follow 1,920 and 3,840 cycles later. Row 2 reads up to
-line 12, which is why 13 lines are filled. From then on each row start needs
+reference beat. Before the first vector, window writes use every cycle. Row
+0 issues its first vector as soon as lines 0 to 10 are in the window (2,651
+cycles after the first reference beat of a full-width frame at one beat per
+cycle), in every active lane within a few cycles of the others. Rows 1 and
+2 issue their first vectors 1,888 and 3,776 cycles after row 0, and row 3 at
+5,760, when row 0 hands over its slot. Once row 0 runs, the window takes the
+reference stream only in the cycles that the lanes' reads leave free, 240
+beats in 320 cycles with one row of each lane running, 480 with two and 960
+with three, until lines 0 to 23 are in. From then on each row start needs
 one line, 240 beats of the reference stream in 1,920 cycles.
 
 The next frame's configuration beat and first reference beat are accepted
@@ -423,20 +439,23 @@ A frame of ``H`` full-width lines takes
 
    T(H) = 1920 H + O
 
-cycles. The overhead ``O`` covers the fill (3,120 cycles), the
-two-thirds-row ramp of the stagger (3,840 cycles), and the start and drain of
-the frame, and it does not grow with ``H``. The rate of a shorter frame is
-therefore a lower bound on the rate of a 1080-line frame. The sustained
+cycles. The overhead ``O`` is 6,498 cycles less 32 for each row in
+``(H - 1) mod 3``, since the rows start 1,888, 1,888 and 1,984 cycles
+apart. It is made of the fill up to row 0's first vector (2,651 cycles),
+the two-thirds-row ramp of the last row, which takes 5,760 cycles against
+its share of 1,920 (3,840 cycles), and the 7 cycles from the last record to
+its south beat. It does not grow with ``H``, so the rate of a shorter frame
+is a lower bound on the rate of a 1080-line frame. The sustained
 workload of the testbench streams a 1920 x 256 frame with the south port
 always ready, and reports ``FIGURE mvectors_per_s`` from the first input beat
 to the last output beat. It stays above 124.4 Mvectors/s for any ``O`` below
 22,000 cycles.
 
-In the sign-off of run ``freeze`` (RTL at commit ``34fa9df``) the workload
-took 501,077 cycles, 127.53 Mvectors/s, so ``O`` is 9,557 cycles. A 1080-line
-frame then takes 2,083,157 cycles, 16.02 ms or 62.4 frames/s, which is
-129.4 Mvectors/s. At ``LANES = 2`` two passes take 32.0 ms of the 33.3 ms of a
-30 Hz frame.
+In the testbench's workload on the RTL as it now stands the 1920 x 256
+frame takes 498,020 cycles, 128.31 Mvectors/s, so ``O`` is 6,500 cycles. A
+1080-line frame then takes about 2,080,000 cycles, 16.00 ms or 62.5
+frames/s, which is 129.6 Mvectors/s. At ``LANES = 2`` two passes take
+32.0 ms of the 33.3 ms of a 30 Hz frame.
 
 Clocks and modes
 ----------------
@@ -790,7 +809,7 @@ Budgets
    * - throughput
      - 130 Mvectors/s peak, at least 124.4 Mvectors/s measured
      - the testbench's sustained workload
-     - 127.53 Mvectors/s
+     - 128.31 Mvectors/s
    * - IR drop
      - 3% of each rail
      - static IR analysis of the routed grid
@@ -865,8 +884,8 @@ later frame would then join stripes of two different pairs with no port
 showing it. A copy whose pass number is beyond its width's last pass is
 dropped like a frame out of step.
 
-Two passes of a 1080-line frame take about 2,083,200 cycles each, 32.0 ms of
-the 33.3 ms of a 30 Hz frame, or 64.7 Mvectors/s. The bench's workload
+Two passes of a 1080-line frame take about 2,080,000 cycles each, 32.0 ms of
+the 33.3 ms of a 30 Hz frame, or 64.8 Mvectors/s. The bench's workload
 (1920 x 256 in two passes) reaches 62.2 Mvectors/s while the overhead of each
 pass stays below about 22,000 cycles.
 

@@ -100,7 +100,6 @@ module mvr_lane_control #(
   // and the four-pixel group holding the pixel that comes after them
   logic [1:0]  primes [3];
   logic [2:0]  group_valid;
-  logic [2:0]  before_frame;
   logic [10:0] next_column [3];
   logic [71:0] window [3];
   logic [1:0]  source [3][3];
@@ -121,11 +120,27 @@ module mvr_lane_control #(
   logic [1:0]  start_index;
   logic [8:0]  last_column;
 
+  // A row's context is handed to the next row at its last vector's cycle 3,
+  // and the line of that vector is kept for its record until it retires.
+  logic [2:0]  draining;
+  logic [10:0] drain_line [3];
+
+  // The next row's left pixel on its three lines (column 0 again in stripe 0)
+  // is fetched before the row starts, so that a row that starts at its
+  // predecessor's cycle 4 needs one more fetch only and issues in the next turn.
+  logic [10:0] left_column;
+  logic        next_cur_ready;
+  logic        left_wanted;
+  logic        left_asked;
+  logic        left_valid;
+  logic [7:0]  left_pixel [3];
+
   // The decision to start a row and the new row's constants are registered,
   // and a start blocks the next two cycles so that both are always taken on
   // the state after a start.
   assign start_index = !active[0] ? 2'd0 : !active[1] ? 2'd1 : 2'd2;
-  assign start_row = start_allowed && started == 2'b00 && !(active[0] && active[1] && active[2]);
+  assign start_row = start_allowed && started == 2'b00 && left_valid
+                     && !(active[0] && active[1] && active[2]);
   assign last_column = row_last[1] ? column[2] : column[row_last[0]];
 
   // lines and memories of the new row's current neighbourhood
@@ -168,7 +183,9 @@ module mvr_lane_control #(
   logic group_asked [3];
 
   assign turn = next_slot(slot);
-  assign issue_decide = phase == 2'd2 && active[turn] && primes[turn] == 2'd0
+  // A new row may still be shifting its last two pixels in. They come from one
+  // group, which has landed or lands by cycle -1, and shift in by cycle 3.
+  assign issue_decide = phase == 2'd2 && active[turn]
                         && !all_issued[turn] && (group_valid[turn] || group_asked[turn])
                         && ref_ready[turn] && room;
 
@@ -504,6 +521,7 @@ module mvr_lane_control #(
   logic [1:0]  request_row;
   logic        request_wanted;
   logic        fetch_valid;
+  logic        fetch_left;
   logic [1:0]  fetch_row;
   logic        fetch_half;
   logic        fetch_load;
@@ -522,16 +540,24 @@ module mvr_lane_control #(
                           && !group_valid[request_row] && !group_asked[request_row]
                           && cur_ready[request_row];
 
+  // the left pixel takes a request phase that its row leaves free
+  assign left_column = (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
+  assign next_cur_ready = cur_lines == height || cur_lines > row_next + 11'd1;
+  assign left_asked = fetch_valid && fetch_left;
+  assign left_wanted = running && row_next < height && started == 2'b00 && !left_valid
+                       && !left_asked && next_cur_ready;
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
-      group_asked[r] = fetch_valid && fetch_row == 2'(r);
+      group_asked[r] = fetch_valid && !fetch_left && fetch_row == 2'(r);
     end
   end
   assign fetch_load = request_phase && fetch_valid;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      fetch_source[i] = fetch_row[1] ? source[2][i] : source[fetch_row[0]][i];
+      fetch_source[i] = fetch_left ? start_source[i]
+                      : fetch_row[1] ? source[2][i] : source[fetch_row[0]][i];
       fetch_group[i] = fetch_source[i][1] ? store_data[128 + 32 * fetch_half +: 32]
                        : store_data[64 * fetch_source[i][0] + 32 * fetch_half +: 32];
     end
@@ -541,14 +567,30 @@ module mvr_lane_control #(
     if (!rst_n) begin
       request_valid <= 1'b0;
       fetch_valid <= 1'b0;
+      fetch_left <= 1'b0;
       fetch_row <= 2'd0;
       fetch_half <= 1'b0;
+      left_valid <= 1'b0;
     end else begin
-      request_valid <= request_phase && request_wanted;
+      request_valid <= request_phase && (request_wanted || left_wanted);
       if (request_phase) begin
-        fetch_valid <= request_wanted;
+        fetch_valid <= request_wanted || left_wanted;
+        fetch_left <= !request_wanted;
         fetch_row <= request_row;
-        fetch_half <= next_column[request_row][2];
+        fetch_half <= request_wanted ? next_column[request_row][2] : left_column[2];
+      end
+      if (frame_start || start_row) begin
+        left_valid <= 1'b0;
+      end else if (fetch_load && fetch_left) begin
+        left_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_load && fetch_left) begin
+      for (int i = 0; i < 3; i++) begin
+        left_pixel[i] <= fetch_group[i][8 * left_column[1:0] +: 8];
       end
     end
   end
@@ -568,9 +610,9 @@ module mvr_lane_control #(
   end
 
   always_ff @(posedge request_clk) begin
-    request_enable <= read_enable[request_row];
-    request_half <= read_half[request_row];
-    request_word <= next_column[request_row][10:3];
+    request_enable <= request_wanted ? read_enable[request_row] : start_enable;
+    request_half <= request_wanted ? read_half[request_row] : start_half;
+    request_word <= request_wanted ? next_column[request_row][10:3] : left_column[10:3];
   end
 
   // every row below the lowest row in flight has retired, found over two
@@ -618,9 +660,16 @@ module mvr_lane_control #(
     end
   end
 
+  // a new row's priming shifts end before its first vector's cycle 4
+  for (genvar r = 0; r < 3; r++) begin : g_primed
+    assert property (@(posedge clk) !(phase == 2'd0 && stage_valid && stage_tag[12:11] == 2'(r)
+                     && primes[r] != 2'd0));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      draining <= 3'b000;
       row_next <= 11'd0;
       row_next_slot <= 5'd0;
       row_next_mod6 <= 3'd0;
@@ -634,7 +683,6 @@ module mvr_lane_control #(
         all_issued[r] <= 1'b0;
         primes[r] <= 2'd0;
         group_valid[r] <= 1'b0;
-        before_frame[r] <= 1'b0;
         ref_ready[r] <= 1'b0;
         cur_ready[r] <= 1'b0;
         column[r] <= 9'd0;
@@ -649,7 +697,7 @@ module mvr_lane_control #(
         row_next_slot <= 5'd0;
         row_next_mod6 <= 3'd0;
         start_ready <= 1'b0;
-      end else if (running && row_next == height && !active[0] && !active[1] && !active[2]) begin
+      end else if (running && row_next == height && active == 3'b000 && draining == 3'b000) begin
         running <= 1'b0;
       end
 
@@ -674,6 +722,11 @@ module mvr_lane_control #(
         ref_ready[r] <= ref_lines == height || ref_lines > row_line[r] + 11'd10;
         cur_ready[r] <= cur_lines == height || cur_lines > row_line[r] + 11'd1;
 
+        if (out_valid && out_last && out_slot == 2'(r)) begin
+          draining[r] <= 1'b0;
+        end
+
+        // the start shifts the left pixel in, and two more shifts follow
         if (start_row && start_index == 2'(r)) begin
           active[r] <= 1'b1;
           all_issued[r] <= 1'b0;
@@ -681,14 +734,14 @@ module mvr_lane_control #(
           word_quotient[r] <= 5'd0;
           word_remainder[r] <= 2'd0;
           last_issued[r] <= 1'b0;
-          primes[r] <= 2'd3;
+          primes[r] <= 2'd2;
           group_valid[r] <= 1'b0;
-          before_frame[r] <= stripe == 2'd0;
           ref_ready[r] <= 1'b0;
-          cur_ready[r] <= 1'b0;
+          cur_ready[r] <= next_cur_ready;
         end else begin
-          if (out_valid && out_last && out_slot == 2'(r)) begin
+          if (phase == 2'd3 && stage_valid && stage_tag[13] && stage_tag[12:11] == 2'(r)) begin
             active[r] <= 1'b0;
+            draining[r] <= 1'b1;
           end
           if (phase == 2'd0 && slot == 2'(r)) begin
             last_issued[r] <= issued;
@@ -709,12 +762,10 @@ module mvr_lane_control #(
             primes[r] <= primes[r] - 2'd1;
           end
           if (shift[r]) begin
-            before_frame[r] <= 1'b0;
-            if (!before_frame[r] && next_column[r] != width - 11'd1
-                && next_column[r][1:0] == 2'd3) begin
+            if (next_column[r] != width - 11'd1 && next_column[r][1:0] == 2'd3) begin
               group_valid[r] <= 1'b0;
             end
-          end else if (fetch_load && fetch_row == 2'(r)) begin
+          end else if (fetch_load && !fetch_left && fetch_row == 2'(r)) begin
             group_valid[r] <= 1'b1;
           end
         end
@@ -722,10 +773,24 @@ module mvr_lane_control #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 3; r++) begin
+      if (phase == 2'd3 && stage_valid && stage_tag[13] && stage_tag[12:11] == 2'(r)) begin
+        drain_line[r] <= row_line[r];
+      end
+    end
+  end
+
   // Rows keep their final vectors from the record registers, a cycle after
   // the datapath's outputs, so that those outputs drive only the row loop.
-  // A row's next turn and a row start both come later than that.
+  // A row's next turn and a row start both come later than that. A row's
+  // last vector is not kept, since the next row may have its context by then.
   logic retired_first;
+  logic retired_last;
+
+  always_ff @(posedge clk) begin
+    retired_last <= out_valid && out_last;
+  end
 
   // The low-power part clocks the start vector only when it loads, and each
   // row's state only in the cycles in which one of its loads is enabled.
@@ -761,8 +826,8 @@ module mvr_lane_control #(
 
       mvr_clock_gate u_state_gate (
         .clk         (clk),
-        .enable      ((start_row && start_index == 2'(r)) || (retired_valid && retired_slot == 2'(r))
-                      || shift[r]),
+        .enable      ((start_row && start_index == 2'(r))
+                      || (retired_valid && !retired_last && retired_slot == 2'(r)) || shift[r]),
         .test_enable (scan_en),
         .gated_clk   (state_clk)
       );
@@ -772,17 +837,17 @@ module mvr_lane_control #(
           state_line <= row_next;
           state_slot <= row_next_slot;
           state_held <= (row_next == 11'd0) ? 16'd0 : start_vector;
-          state_column <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
+          state_column <= stripe_start;
           state_enable <= start_enable;
           state_half <= start_half;
           for (int i = 0; i < 3; i++) begin
             state_sources[i] <= start_source[i];
           end
         end else begin
-          if (retired_valid && retired_slot == 2'(r)) begin
+          if (retired_valid && !retired_last && retired_slot == 2'(r)) begin
             state_held <= retired_vector;
           end
-          if (shift[r] && !before_frame[r] && state_column != width - 11'd1) begin
+          if (shift[r] && state_column != width - 11'd1) begin
             state_column <= state_column + 11'd1;
           end
         end
@@ -810,17 +875,17 @@ module mvr_lane_control #(
           row_line[r] <= row_next;
           row_slot[r] <= row_next_slot;
           held[r] <= (row_next == 11'd0) ? 16'd0 : start_vector;
-          next_column[r] <= (stripe == 2'd0) ? 11'd0 : stripe_start - 11'd1;
+          next_column[r] <= stripe_start;
           read_enable[r] <= start_enable;
           read_half[r] <= start_half;
           for (int i = 0; i < 3; i++) begin
             source[r][i] <= start_source[i];
           end
         end else begin
-          if (retired_valid && retired_slot == 2'(r)) begin
+          if (retired_valid && !retired_last && retired_slot == 2'(r)) begin
             held[r] <= retired_vector;
           end
-          if (shift[r] && !before_frame[r] && next_column[r] != width - 11'd1) begin
+          if (shift[r] && next_column[r] != width - 11'd1) begin
             next_column[r] <= next_column[r] + 11'd1;
           end
         end
@@ -832,17 +897,20 @@ module mvr_lane_control #(
   for (genvar r = 0; r < 3; r++) begin : g_row
     logic group_clk;
     logic window_clk;
+    logic row_start;
+
+    assign row_start = start_row && start_index == 2'(r);
 
     mvr_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (fetch_load && fetch_row == 2'(r)),
+      .enable      (fetch_load && !fetch_left && fetch_row == 2'(r)),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
 
     mvr_clock_gate u_window_gate (
       .clk         (clk),
-      .enable      (shift[r]),
+      .enable      (shift[r] || row_start),
       .test_enable (scan_en),
       .gated_clk   (window_clk)
     );
@@ -858,13 +926,20 @@ module mvr_lane_control #(
 
     always_ff @(posedge window_clk) begin
       for (int i = 0; i < 3; i++) begin
-        row_window[i] <= {row_group[i][8 * next_column[r][1:0] +: 8], row_window[i][23:8]};
+        row_window[i] <= {row_start ? left_pixel[i] : row_group[i][8 * next_column[r][1:0] +: 8],
+                          row_window[i][23:8]};
       end
     end
 
     assign window[r] = {row_window[2], row_window[1], row_window[0]};
   end
 
-  assign record_row = out_slot[1] ? row_line[2] : row_line[out_slot[0]];
+  always_comb begin
+    if (out_slot[1]) begin
+      record_row = draining[2] ? drain_line[2] : row_line[2];
+    end else begin
+      record_row = draining[out_slot[0]] ? drain_line[out_slot[0]] : row_line[out_slot[0]];
+    end
+  end
 
 endmodule
