@@ -13,6 +13,7 @@ include mk/eco.mk
 include tools/bench.mk
 include tools/lockstep.mk
 include tools/frames.mk
+include tools/lane_rate.mk
 include mk/flow_2lane.mk
 include mk/released.mk
 include mk/flow_lp.mk
