@@ -737,6 +737,13 @@ What the chip provides
   on ``clk_fabric``, holds ``scan_en`` low in functional mode and holds
   ``rst_core_n`` high while shifting.
 - A credit loop that counts the pass-through's two cycles in each direction.
+- A fetch that keeps both north streams flowing. With one stream stopped, the
+  block takes at most 24 more lines of the reference frame, or 6 more lines
+  of the current frame, than the stopped stream has delivered, and two beats
+  beyond that.
+- A fetch that never lets the reference stream run more than two pairs ahead
+  of the current stream, nor the current stream more than one pair ahead of
+  the reference stream (Interface, section Frame start and pairing).
 
 Not checked
 -----------

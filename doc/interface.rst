@@ -252,8 +252,10 @@ stripe on one line. It is sent as beats of two records, the lower column
 in bits 31:0, in column order, tagged with ``south_stripe = s`` and
 ``south_row = y``. ``south_first`` is high on the beat that holds column
 ``480s``. Beats of different stripe rows may interleave in any order. Within
-one stripe row the order is strict. The receiver restarts its column count
-at every ``south_first`` and drops a partial row of the same tag.
+one stripe row the order is strict. Beats of one stripe leave in frame order,
+so a stripe row is complete before the same stripe row of the next frame
+begins. The receiver restarts its column count at every ``south_first`` and
+drops a partial row of the same tag.
 
 Frame start and pairing
 -----------------------
@@ -268,6 +270,14 @@ beat), and a ``d`` of 3 drops the reference frame (every beat up to the next
 first beat). Dropped beats are accepted and discarded. Between frames, a
 reference beat without ``north_ref_first`` and a current beat without
 ``north_cur_cfg`` are accepted and discarded in the same way.
+
+The rule takes a ``d`` of 1 or 2 as the current stream behind and a ``d`` of 3
+as the reference stream behind, so the fetch must never let the reference
+stream run more than two pairs ahead of the current stream, nor the current
+stream more than one pair ahead of the reference stream. Beyond these limits
+the stream that is ahead is dropped instead until it is four pairs ahead, and
+the frames started after that take their reference and current pictures from
+different frame pairs.
 
 A reference beat with ``north_ref_first`` high that arrives in the middle of
 a reference frame ends nothing, so the source must send whole frames. A
@@ -303,8 +313,8 @@ never shifts the stripes of a later copy. A copy whose pass number is beyond
 the last pass of its width (any pass above 0 up to ``W = 960`` at two lanes,
 or 2 and 3 above it) is treated as a frame out of step. Its configuration
 beat and pixel beats are dropped, and the reference copy of the same pair
-number is then dropped by the next copy's pairing. At ``LANES = 4`` the
-bits are ignored.
+number is then dropped by the next copy's pairing. The pass number is judged
+only when the pair numbers are equal. At ``LANES = 4`` the bits are ignored.
 
 Reset
 -----
@@ -312,7 +322,9 @@ Reset
 ``rst_core_n`` resets the whole core domain and nothing else. While it is
 low, and until its synchronized release reaches the core registers, both
 north ready outputs and ``south_valid`` are low, so no port transfers
-anything. Every frame in flight is lost: no further beat of it is sent on the
+anything. Both north readies rise after the third ``clk_core`` edge that
+follows the release in functional mode, and after the first in shift mode.
+Every frame in flight is lost: no further beat of it is sent on the
 south port. After the release, reference beats are dropped until a first
 beat, and current beats until a configuration beat, and the pairing rule
 above then decides which frame starts. A beat offered in the first cycle after
