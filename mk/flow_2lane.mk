@@ -1,8 +1,11 @@
 # The two-lane part runs the same flow targets with its own configuration, netlist, work folder and
 # final folder. Its outline, tiles and spare cells are set in flow/config_2lane.mk.
+#
+# The routed ECO takes two rounds: after the first, an output port's buffer still drove 0.304 pF
+# at the ECO's scaled capacitance, against the 0.3 pF limit.
 LANE2_FLOW = $(MAKE) --no-print-directory FLOW_LEVEL=mvr_2lane FLOW_CONFIG=flow/config_2lane.mk \
 	FLOW_WORK=$(abspath build/mvr_2lane/flow) FLOW_NETLIST=build/mvr_2lane/synth/mvr_2lane.v \
-	FINAL_DIR=build/mvr_2lane/final FLOW_SRAMS=9 FLOW_FLAT_SRAMS=3
+	FINAL_DIR=build/mvr_2lane/final FLOW_SRAMS=9 FLOW_FLAT_SRAMS=3 ECO_ROUNDS=2
 
 LANE2_TARGETS := floorplan place cts route final flow-check flow-reports flow-route-checks scan-enable-report \
 	scan-hop-skew lane-report flow-clean
