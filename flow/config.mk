@@ -41,6 +41,7 @@ export PDN_TCL = $(MVR_ROOT)/flow/pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(MVR_ROOT)/flow/global_placed.tcl
+export MVR_RESIDUAL_REACH = 250
 export POST_DETAIL_PLACE_TCL = $(MVR_ROOT)/flow/placed.tcl
 export MVR_CHAINS ?= $(MVR_ROOT)/build/flow/chains.txt
 export MVR_SCAN_CHAINS = 16

@@ -5,6 +5,9 @@ export DESIGN_NICKNAME = mvr_2lane
 export SYNTH_NETLIST_FILES = $(MVR_ROOT)/build/mvr_2lane/synth/mvr_2lane.v
 export MVR_CHAINS = $(MVR_ROOT)/build/mvr_2lane/flow/chains.txt
 
+# the residual registers stay where global placement puts them, as in the closed layout
+export MVR_RESIDUAL_REACH =
+
 # floorplan
 export MVR_OUTLINE = $(MVR_ROOT)/flow/outline_2lane.txt
 # tiles from west to east, each with its share of the width left over; every tile has two upright

@@ -16,3 +16,8 @@ export MVR_SPARE_CLUSTER = sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2
 # Scan hops from an ungated flop into a gated one see the gate's later clock and may need hold
 # buffers, so each chain takes the flops behind one clock gate in a row.
 export MVR_SCAN_GATE_GROUPS = 1
+
+# The routed leads of the srams' clock branches came out 0.05 ns short of the aim on average
+# (0.300 to 0.400 ns at an aim of 0.40, the line store's lowest), where mvr's centre on it. The
+# aim is raised by that much, so that the routed leads centre on 0.40 ns.
+export MVR_SRAM_CLOCK_LEAD = 0.45

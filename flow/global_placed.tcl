@@ -4,6 +4,9 @@ if { [info exists ::env(MVR_CAPTURE_SRAMS)] } {
 if { [info exists ::env(MVR_PULL_BUFFERS)] } {
   source $::env(MVR_ROOT)/flow/buffer_pull.tcl
 }
+if { [info exists ::env(MVR_RESIDUAL_REACH)] && $::env(MVR_RESIDUAL_REACH) ne "" } {
+  source $::env(MVR_ROOT)/flow/residual_place.tcl
+}
 source $::env(MVR_ROOT)/flow/scan_stitch.tcl
 if { [info exists ::env(MVR_SPARE_SHARE)] } {
   source $::env(MVR_ROOT)/flow/spares_place.tcl
