@@ -415,3 +415,17 @@ The frozen check compares the layouts and the rerouted nets, not the timing
 of each new connection, which the section above reports from the sign-off
 extraction. The bench does not reach a sum of 2^17 in any golden case. The stage's choice of the
 nearest copy is by pin distance, not by routed length.
+
+On the layout of the lane-rate mend
+-----------------------------------
+
+On the first layout of the mended RTL (``cee6447``) the stage found no copy of
+lane 3's ``sum[15]`` and ``sum[16]`` within 1.75 mm of residual bits 13 and
+14, which global placement had put beside the packer, and the route check
+read setup at -1.017 ns. The released flow now places each residual register
+that lies more than 250 um from every pin of its new source bit beside the
+nearest one (``flow/residual_place.tcl``, ``runs/lane_rate.rst``). On the
+layout of ``35eb90c`` the longest new wire is 233 um, no cell is added,
+removed, moved or resized, and the sign-off command printed ``SIGNOFF PASS
+mvr_residual: 30 passed`` (run ``so-res-35eb90c``) with setup +0.335 ns and
+hold +0.011 ns, those of the released layout.

@@ -326,3 +326,8 @@ What stays open
 - Placed slack (-1.44 ns, ``placed_wns_2lane``), for the reasons above.
 - The setup margin of the closing layout is small (+0.036 ns), where the
   layout before the grid and tree changes had +0.231 ns.
+
+The layout of the lane-rate mend (``64d0f40``, ``runs/lane_rate.rst``)
+places the same scripts on the mended RTL with a placed slack of +0.05 ns,
+so ``placed_wns_2lane`` is closed there, and signs off with setup
++0.217 ns and hold +0.033 ns.

@@ -301,15 +301,27 @@ Layout
 .. image:: mvr_lp_units.png
    :width: 560
 
-The placed layout of ``lp-port`` by unit (``make unit-image-lp``), with the
-colours of the README's picture. The routed layout is ``mvr_lp_routed.png``.
+The placed layout of ``so-lp-35eb90c`` by unit (``make unit-image-lp``), with
+the colours of the README's picture. The routed layout is
+``mvr_lp_routed.png``.
+
+Layout of the lane-rate mend
+----------------------------
+
+The mended lane control (``cee6447``) adds about 1,500 cells, and the part
+was laid out again at ``35eb90c`` with its residual registers beside their
+source bits and its SRAM clock branches aimed 0.45 ns ahead
+(``runs/lane_rate.rst``). The sign-off command printed ``SIGNOFF PASS
+mvr_lp: 29 passed`` on it (run ``so-lp-35eb90c``): 140.74 mW at the
+workload, where ``mvr`` takes 168.89 mW on the same RTL, setup +0.467 ns and
+hold +0.029 ns. The power by group was not measured again on this layout,
+so the tables above are those of ``lp-port``.
 
 Open
 ----
 
-Placed slack before repair is -0.847 ns over 11 endpoints, against 5% of
+Placed slack before repair is -0.768 ns over 23 endpoints on the layout of
+``35eb90c``, all on the reset synchronizer's unbuffered net, against 5% of
 the period (-0.385 ns), and stays in ``signoff/pending`` as
-``placed_wns_lp``. It closes after the tree, repair and the routed ECO.
-Setup has +0.144 ns and hold +0.048 ns, where the release has +0.314 and
-+0.019 ns. The mutant survivors of the low-power bench, and
+``placed_wns_lp``. It closes after the tree, repair and the routed ECO. The mutant survivors of the low-power bench, and
 which of them only an argument covers, are listed in ``tb/README.rst``.

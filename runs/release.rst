@@ -1,6 +1,19 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+No release run and no whole run from a clean clone was made for release 1.5
+(``35eb90c``). Each level's sign-off command ran with ``--record`` in the
+working tree on the new layouts, one or two at a time on a machine with 15
+cores and 47 GB, and printed ``SIGNOFF PASS`` at all four levels
+(``runs/lane_rate.rst``). The record check judges nothing in such a run, and
+the lock check passed at each level. The run table ``runs/signoff.csv`` holds
+the figures of those runs. The two-lane part's rows were lost from the
+working copy by a revert and written again from that run's own report, with
+the command's number format.
+
 Release 1.4
 -----------
 

@@ -55,3 +55,14 @@ ci-dea687c,dea687c,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME bes
 whole-e424f44,e424f44,synth of c58a514 and of release 1.3's RTL (mvr_lp 104602 cells),final,0.144,0.000,0.048,,0,2105290,"make signoff with record in a clean clone with an empty build folder, four levels, 4 h 57 min (CI beside for 53 min, a release run beside for 48 min); all four layouts byte-identical to the signed-off ones (mvr DEF 7287abf2..., ECO DEF 4b68c7a8..., mvr_2lane DEF 5dc40389..., mvr_lp DEF 4cfb0834... GDS e1db2ff5...); SIGNOFF PASS mvr 28 passed; SIGNOFF PASS mvr_residual 29 passed; SIGNOFF PASS mvr_2lane 28 passed; SIGNOFF PASS mvr_lp 28 passed; every own check passes at all four levels; runs/signoff.csv rewritten unchanged; slack figures are those of mvr_lp",8
 release-mvr-e424f44,e424f44,synth of 9865fd1 (107260 cells),final,,,,,,,"signoff run --release of mvr on the build of whole-e424f44, started beside the whole run's low-power build and sign-off; killed by the machine's memory limit after 48 min with 25 checks passed and drc, lvs and record unfinished; no verdict, not counted",8
 release-lp-e424f44,e424f44,synth of c58a514 (mvr_lp 104602 cells),final,,,,,,,"signoff run --release of mvr_lp on the build of whole-e424f44, alone; stopped unfinished after 49 min with 25 checks passed and none failed (lvs, drc and record not finished); no verdict",8
+lane-rate-4644690,4644690,,,,,,,,,"make lane-rate on the RTL of 4644690 (two full-width frames of 14 and 44 lines, both north streams always valid, south always ready): 1932.00 cycles per line at mvr, at mvr_2lane in both passes and at mvr_lp; failed as it should",
+bench-cee6447,cee6447,,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants in the working tree at mvr (128.31 Mvectors/s), mvr_2lane (64.15) and mvr_lp: all pass; make lane-rate 1920.00 cycles per line at every level; 13 lockstep runs pass, their mutants and faults fail; the long frame passes and its mutant fails",
+so-mvr-cee6447,cee6447,synth of cee6447 (mvr 108904 cells),final,0.283,0.000,0.045,,0,2132400,"first layout of the mended RTL in the working tree; placed WNS +0.022 ns; signoff run --record: SIGNOFF PASS mvr 29 passed, 167.45 mW; superseded when its residual ECO failed",8
+residual-cee6447,cee6447,ECO copy of cee6447,final,-1.017,,,,0,,"residual ECO on the layout of so-mvr-cee6447: no copy of lane 3's sum[15] and sum[16] within 1.75 mm of residual bits 13 and 14; own route check setup -1.017 ns; not signed off",8
+layout-2lane-cee6447,cee6447,synth of cee6447 (mvr_2lane 56467 cells),route,,,,,,,"make final-2lane stopped in the routed ECO: one output port buffer at 0.304 pF against 0.3 after its single round (ECO extraction scaled 1.25)",8
+lp-cee6447,cee6447,synth of cee6447 (mvr_lp 106135 cells),final,0.199,,0.028,,0,,"first low-power layout of the mended RTL; placed WNS -0.751 ns; signoff run --only parasitics,slack: pass; own check: the line store's first SRAM clock lead 0.300 ns, failed (leads 0.300 to 0.400 ns)",8
+so-2lane-64d0f40,64d0f40,synth of cee6447 (mvr_2lane 56467 cells),final,0.217,0.000,0.033,,0,1157689,"routed ECO in two rounds; placed WNS +0.05 ns; own checks pass (hold buffers 0.905%, SRAM leads 0.376 to 0.423 ns, 16 chains shifted); signoff run --record in the working tree: SIGNOFF PASS mvr_2lane 29 passed, 64.15 Mvectors/s, 90.85 mW, IR 0.116%",8
+so-mvr-35eb90c,35eb90c,synth of cee6447 (mvr 108904 cells),final,0.335,0.000,0.011,,0,2135605,"residual registers beside their new source bit (61 moved); placed WNS +0.028 ns; own checks pass (hold buffers 0.968%, SRAM leads 0.372 to 0.498 ns, 16 chains shifted, equivalence proved); signoff run --record in the working tree: SIGNOFF PASS mvr 29 passed, 128.31 Mvectors/s, 168.89 mW, IR 0.075%",8
+so-lp-35eb90c,35eb90c,synth of cee6447 (mvr_lp 106135 cells),final,0.467,0.000,0.029,,0,2142903,"SRAM clock branches aimed 0.45 ns ahead, residual registers beside their source bit (62 moved); placed WNS -0.768 ns; own checks pass (hold buffers 1.067%, SRAM leads 0.385 to 0.463 ns, pins equal to mvr's, 16 chains shifted, equivalence proved); signoff run --record in the working tree: SIGNOFF PASS mvr_lp 29 passed, 140.74 mW, 128.31 Mvectors/s, IR 0.092%",8
+ci-35eb90c,35eb90c,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside the working tree's sign-off runs: 14 of 14 steps passed in 39 min 33 s",8
+so-res-35eb90c,35eb90c,ECO copy of cee6447 (108831 cells),final,0.335,0.000,0.011,,0,2135605,"residual ECO on the layout of so-mvr-35eb90c: 64 registers, the longest new wire 233 um, no cell changed; own checks pass (route checks, off-list cells, three equivalence proofs, scan shift, four-state reset); signoff run --record in the working tree: SIGNOFF PASS mvr_residual 30 passed, frozen included, 168.84 mW",8
