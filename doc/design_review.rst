@@ -356,3 +356,40 @@ unless a row names another run.
      - Every lockstep run passes on ``c58a514``. With the one-phase enable
        the ``workload`` run fails at ``clk_core`` edge 2692 (``south_data``),
        as it does with the cycle-6 gate enabled a cycle late.
+
+Row change
+----------
+
+The row change of the lane control was found wrong by measurement, not by
+review, after release 1.4. Its fix changes the row loop and has had no
+review of its own. The results are those of commit ``cee6447``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 23 20 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - Two full-width frames of 14 and 44 lines with both north streams
+       always valid and the south port always ready take 33,513 and 91,473
+       cycles, 1,932 cycles per line. A row's slot is freed only when its
+       last vector retires, and the next row then shifts in three pixels
+       (two words in stripes 1 to 3), so each slot passes two or three turns
+       empty at every row change and the overhead grows with the height.
+     - medium
+     - A row hands its slot over at its last vector's cycle 3 and keeps its
+       line for the record. The next row's left pixel is fetched before it
+       starts, so it needs one word and two shifts, which end by cycle 3 of
+       its first vector (Specification, section Row loop).
+     - The lane rate bench at every level (``make lane-rate``), the locked
+       bench and its mutants, the lockstep runs, and the workload figure of
+       each level's sign-off.
+     - 1,920.00 cycles per line at ``mvr``, ``mvr_2lane`` and ``mvr_lp``
+       (1,932.00 on ``4644690``). The workload goes from 501,077 to 498,020
+       cycles. ``make released-netlists`` no longer holds, since every
+       netlist changes with the lane control.

@@ -4,9 +4,45 @@ Releases
 ``mvr`` is the pel-recursive motion vector refiner of a 1080p frame-rate
 converter, one flat hard block on IHP SG13G2 with fifteen 512 x 64 SRAMs,
 built only from the yield-approved subset of the core cell library. Four
-update lanes retire 127.53 Mvectors/s at 130 MHz on ``clk_core``, and a
+update lanes retire 128.31 Mvectors/s at 130 MHz on ``clk_core``, and a
 two-stage pass-through carries the interpolator's read-return bus and credit
 return across the block on ``clk_fabric`` at 200 MHz.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the lane control's row change at every level. A row now
+hands its slot to the next row at its last vector's cycle 3, and the next
+row's left pixel is fetched before it starts, so the new row issues in the
+slot's next turn and a lane retires one vector every four cycles
+(Specification, section Row loop). In release 1.4 every row change passed
+two or three turns empty, and a full-width line took 1,932 cycles instead
+of 1,920. The function is unchanged: the locked bench, the golden cases and
+the lockstep runs pass as before. The workload now takes 498,020 cycles,
+128.31 Mvectors/s, at four lanes and 64.15 Mvectors/s at two, and a new
+bench run holds every level to 1,920 cycles a line (``make lane-rate``).
+
+Every level was synthesized and laid out again. The flow places each
+residual register beside its new source bit, so that the residual ECO's
+metal-only wires stay short, the two-lane part's routed ECO takes two
+rounds, and the low-power part aims its SRAM clock branches 0.45 ns ahead
+(``runs/lane_rate.rst``). Release 1.5 is built from commit ``35eb90c``. The
+sign-off command with ``--record`` in the working tree printed ``SIGNOFF
+PASS mvr: 29 passed``, ``SIGNOFF PASS mvr_residual: 30 passed``, ``SIGNOFF PASS mvr_2lane: 29
+passed`` and ``SIGNOFF PASS mvr_lp: 29 passed``, and every own check passed on the same
+layouts. Setup and hold are +0.335 and +0.011 ns at ``mvr``, the same at
+``mvr_residual``, +0.217 and +0.033 ns at ``mvr_2lane`` and +0.467 and +0.029 ns at
+``mvr_lp``. The power at the workload is 168.89 mW at ``mvr`` and 140.74 mW
+at ``mvr_lp`` against its 150 mW. The figures come from ``35eb90c``; later
+commits change only records and documents.
+
+Open in release 1.5: a whole ``make signoff`` run from a clean clone and the
+release runs, neither made on these commits; the row ``placed_wns_lp``
+(-0.768 ns at placement) and ``rtl_paired_proof`` of ``signoff/pending``;
+the mutant survivors that an argument or a lockstep run covers
+(``tb/README.rst``); and the hold margin of +0.011 ns at ``mvr``. The
+netlists no longer equal release 1.3's, so ``make released-netlists`` holds
+only at ``4644690`` and CI no longer runs it.
 
 Release 1.4
 -----------
