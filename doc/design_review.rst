@@ -390,6 +390,6 @@ review of its own. The results are those of commit ``cee6447``.
        bench and its mutants, the lockstep runs, and the workload figure of
        each level's sign-off.
      - 1,920.00 cycles per line at ``mvr``, ``mvr_2lane`` and ``mvr_lp``
-       (1,932.00 on ``4644690``). The workload goes from 501,077 to 498,020
+       (1,932.00 on ``4644690``). The workload goes from 501,077 to 498,018
        cycles. ``make released-netlists`` no longer holds, since every
        netlist changes with the lane control.

@@ -11,33 +11,37 @@ west. The two clocks are asynchronous, and no signal crosses between them
 inside the block. The port list, the stream handshake and the beat formats
 are given in the Interface document.
 
-Every figure below belongs to the closing layout, built from commit
-``1732fff``. Its database, DEF, GDS, netlist, SDC and chain list are
-byte-identical to those of the closing layout of ``9865fd1`` (Closure of the
-electrical class, section Closing layout of 9865fd1). Each figure names the
-run that made it:
+Every figure below belongs to the final layout built at ``35eb90c``
+(DEF SHA-256 beginning ``a536515f``). Each figure names the run that made
+it:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Contents
-   * - ``whole-1732fff``
-     - ``make signoff SIGNOFF_ARGS=--record`` at ``1732fff``, in the clean
-       clone that first built the layout at ``9865fd1``: the final layout,
-       the project's own checks and the whole sign-off command
-   * - ``make flow-reports`` in ``whole-1732fff``
-     - the project's clock report on the flow's own extraction
-   * - ``make handoff`` and ``make handoff-check`` on the layout of
-       ``1732fff``
-     - the hand-off views with the parasitics of ``whole-1732fff``, and their
-       readback (Hand-off views, section Readback)
+   * - ``so-mvr-35eb90c``
+     - ``make final`` at ``35eb90c`` in the working tree, the project's own
+       checks on that layout (``make flow-reports``, the floorplan, scan and
+       routed-layout checks, the cell-list check, the proofs, ``make
+       scan-shift``, the four-state check and ``make scan-enable-report``)
+       and ``signoff run signoff/mvr.toml --record`` on it
+   * - ``make handoff`` and ``make handoff-check`` on that layout
+     - the hand-off views with the parasitics of ``so-mvr-35eb90c``, and
+       their readback (Hand-off views)
 
-``whole-1732fff`` ended in ``SIGNOFF PASS``, with 29 checks passed and five
-that do not apply to this block (``frozen``, ``rebuilt``, ``levels``,
-``faults`` and ``record``). The project's own checks in the same run passed
-as well, so the block is signed off, and the views are those of the
-signed-off database.
+The sign-off command ended in ``SIGNOFF PASS mvr: 29 passed``, and five
+checks do not apply to this block (``frozen``, ``rebuilt``, ``levels``,
+``faults`` and ``record``). Every own check passed as well, so the views are
+those of a layout that passes sign-off. No whole ``make signoff`` from a
+clean clone has rebuilt this layout yet.
+
+The four lanes retire up to one vector per ``clk_core`` cycle. A 1920 x 1080
+frame takes about 2,080,000 cycles, 16.00 ms, so the block takes up to
+62.5 frames/s (129.6 Mvectors/s) of that size (Specification, section
+Throughput). The testbench's workload, a 1920 x 256 frame with the south
+port always ready, measured 128.31 Mvectors/s (498,018 cycles) in
+``so-mvr-35eb90c``.
 
 Outline
 -------
@@ -48,7 +52,7 @@ west and east edges and 11.34 um from the north and south edges. The fifteen
 SRAMs stand upright in ten columns across the middle of the die, from
 y = 281.61 to 1850.57 um, and the pass-through runs along the bottom 120 um
 of the core. These figures come from the layout and the floorplan check of
-``whole-1732fff``.
+``so-mvr-35eb90c``.
 
 Pins
 ----
@@ -56,7 +60,7 @@ Pins
 The block has 788 signal pins and two supply pins. Every signal pin is a
 0.3 x 1.0 um shape at the die edge (1.0 x 0.3 um on the west and east
 edges). Positions are pin centres in um from the block's south-west corner,
-in the layout of ``whole-1732fff``:
+in the layout of ``so-mvr-35eb90c``:
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +119,10 @@ them. The ready outputs on the north edge take the output budget and
 register them like the data. Every stream port is registered inside the
 block at the port.
 
-Worst slack of each group of ports in the ``func`` mode, ``whole-1732fff``,
-in ns at the slow, typical and fast corners:
+Worst slack of each group of ports in the ``func`` mode, in ns at the slow,
+typical and fast corners, timed through each port on the routed database of
+``so-mvr-35eb90c`` with its sign-off parasitics and the hand-off SDC of the
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -127,31 +133,31 @@ in ns at the slow, typical and fast corners:
      - Hold slack
    * - north inputs
      - input delay 0.0 to 3.8
-     - 1.027, 2.034, 2.603
-     - 0.226, 0.116, 0.041
+     - 0.990, 2.002, 2.587
+     - 0.244, 0.126, 0.062
    * - ``north_ref_ready``, ``north_cur_ready``
      - output delay 0.0 to 3.1
-     - 2.940, 3.496, 3.795
-     - 1.079, 0.633, 0.392
+     - 3.382, 3.773, 3.992
+     - 0.745, 0.427, 0.252
    * - south outputs
      - output delay 0.0 to 3.1
-     - 2.743, 3.357, 3.696
-     - 0.659, 0.383, 0.224
+     - 2.437, 3.157, 3.557
+     - 0.542, 0.309, 0.179
    * - ``south_ready``
      - input delay 0.0 to 3.8
-     - 0.862, 1.961, 2.561
-     - 0.394, 0.215, 0.111
+     - 0.714, 1.856, 2.493
+     - 0.473, 0.260, 0.135
    * - ``pass_w_*`` and ``pass_e_credit`` in
      - input delay 0.0 to 2.75
-     - 0.621, 1.226, 1.559
-     - 0.278, 0.143, 0.059
+     - 0.586, 1.203, 1.557
+     - 0.322, 0.172, 0.084
    * - ``pass_e_*`` and ``pass_w_credit`` out
      - output delay 0.0 to 2.25
-     - 0.404, 1.316, 1.839
-     - 0.684, 0.392, 0.234
+     - 0.335, 1.273, 1.813
+     - 0.719, 0.413, 0.250
    * - ``rst_core_n``
      - at most 3.0 to the synchronizer
-     - 2.332, 2.600, 2.746
+     - 1.975, 2.374, 2.589
      -
 
 Every port meets its budget at every corner. ``rst_core_n`` is bounded from
@@ -173,7 +179,7 @@ Clocks
      - north edge, x = 1602.24
      - 7.692 ns
      - 40 ns
-     - 15,309 flops and the 15 SRAMs
+     - 15,549 flops and the 15 SRAMs
    * - ``clk_fabric``
      - west edge, y = 126.84
      - 5.000 ns
@@ -184,7 +190,7 @@ Each clock has its own tree inside the block, balanced to its own registers,
 and the SRAM clock pins take a branch of ``clk_core`` that leads the
 registers. The chip supplies each clock at its pin with no phase relation
 between the two. Clock arrival at the flops, midway between early and late,
-in the sign-off timer of ``whole-1732fff`` (ns):
+in the sign-off timer of ``so-mvr-35eb90c`` (ns):
 
 .. list-table::
    :header-rows: 1
@@ -194,33 +200,33 @@ in the sign-off timer of ``whole-1732fff`` (ns):
      - Typical corner
      - Fast corner
    * - ``clk_core``, mean
-     - 2.395
-     - 1.484
-     - 0.970
+     - 2.299
+     - 1.418
+     - 0.911
    * - ``clk_core``, range
-     - 2.268 to 2.549
-     - 1.418 to 1.578
-     - 0.927 to 1.051
+     - 2.195 to 2.436
+     - 1.353 to 1.498
+     - 0.858 to 0.964
    * - ``clk_fabric``, mean
-     - 1.078
-     - 0.685
-     - 0.476
+     - 1.217
+     - 0.764
+     - 0.502
    * - ``clk_fabric``, range
-     - 1.051 to 1.095
-     - 0.668 to 0.695
-     - 0.464 to 0.482
-   * - worst port register off the ``clk_core`` mean, 452 registers
-     - 0.124
-     - 0.076
-     - 0.051
+     - 1.203 to 1.228
+     - 0.752 to 0.774
+     - 0.489 to 0.511
+   * - worst port register off the ``clk_core`` mean, 450 registers
+     - 0.105
+     - 0.065
+     - 0.053
    * - worst port register off the ``clk_fabric`` mean, 536 registers
-     - 0.027
-     - 0.017
-     - 0.012
+     - 0.014
+     - 0.011
+     - 0.013
 
 The means are the references of the port budgets and of the hand-off SDC.
-The worst clock slew at a register is 76 ps at the typical corner.
-``make flow-reports`` in ``whole-1732fff`` measures the same trees on the
+The worst clock slew at a register is 62 ps at the typical corner.
+``make flow-reports`` in ``so-mvr-35eb90c`` measures the same trees on the
 flow's own extraction:
 
 .. list-table::
@@ -229,15 +235,15 @@ flow's own extraction:
    * - Figure
      - Slow corner
      - Fast corner
-   * - ``clk_core`` insertion delay, 15,324 registers
-     - 1.792 to 2.377 ns, mean 2.256 ns, skew 0.585 ns
-     - 0.755 to 1.013 ns, mean 0.958 ns, skew 0.258 ns
+   * - ``clk_core`` insertion delay, 15,564 registers
+     - 1.672 to 2.298 ns, mean 2.169 ns, skew 0.626 ns
+     - 0.704 to 0.967 ns, mean 0.914 ns, skew 0.263 ns
    * - ``clk_fabric`` insertion delay, 536 registers
-     - 0.944 to 0.986 ns, skew 0.043 ns
-     - 0.441 to 0.458 ns, skew 0.016 ns
+     - 1.137 to 1.155 ns, skew 0.018 ns
+     - 0.491 to 0.500 ns, skew 0.009 ns
    * - SRAM clock lead over the ``clk_core`` mean, 15 pins
-     - 0.372 to 0.465 ns (aim 0.40 within 0.10)
-     - 0.165 to 0.204 ns
+     - 0.372 to 0.498 ns (aim 0.40 within 0.10)
+     - 0.148 to 0.210 ns
    * - north and south port registers within their window of the mean
      - 423 of 423
      - 423 of 423
@@ -268,9 +274,9 @@ Reset
        after power-up.
 
 What a core reset does at each port, and which beats are dropped after it,
-is given in the Interface document, section Reset. In ``whole-1732fff`` the
-synchronized release meets recovery with 1.283 ns at the slow corner and
-removal with 0.232 ns at the fast corner. In shift mode the synchronizer is
+is given in the Interface document, section Reset. In ``so-mvr-35eb90c``
+the synchronized release meets recovery with 0.962 ns at the slow corner and
+removal with 0.351 ns at the fast corner. In shift mode the synchronizer is
 bypassed, so ``rst_core_n`` drives the clear pins of the core flops directly,
 and the tester must hold it high while shifting.
 
@@ -288,7 +294,7 @@ in its credit loop.
 The pin order file (``pass_pin_order.txt``) lists one west and east pair per
 line from the south upwards: ``pass_w_valid``, the tag from bit 0, the data
 from bit 0 and the credit from bit 0, each beside its ``pass_e_*`` partner at
-the same height. In the layout of ``whole-1732fff`` the 268 rows lie 0.42 um
+the same height. In the layout of ``so-mvr-35eb90c`` the 268 rows lie 0.42 um
 apart from y = 13.44 um (2.10 um above the core's south edge) to
 y = 125.58 um, alternately on Metal3 and Metal5 from Metal3.
 ``clk_fabric`` enters on the west edge on Metal3 at y = 126.84 um, two free
@@ -306,7 +312,7 @@ must shift chain 15 on ``clk_fabric``. ``scan_en`` is high in shift mode and
 must be low in functional mode. Each core chain serves a strip of the die,
 with its pins on the south edge below the strip, except that chain 7's pins
 stand just east of the south stream pins. Lengths come from the floorplan
-and scan check of ``whole-1732fff``, and pin positions from its layout:
+and scan check of ``so-mvr-35eb90c``, and pin positions from its layout:
 
 .. list-table::
    :header-rows: 1
@@ -318,32 +324,32 @@ and scan check of ``whole-1732fff``, and pin positions from its layout:
      - ``scan_out`` x (um)
    * - 0
      - ``clk_core``
-     - 993
+     - 1,014
      - 106.56
      - 108.48
    * - 1
      - ``clk_core``
-     - 993
+     - 1,015
      - 320.64
      - 322.56
    * - 2
      - ``clk_core``
-     - 994
+     - 1,015
      - 533.76
      - 535.68
    * - 3
      - ``clk_core``
-     - 995
+     - 1,015
      - 747.84
      - 749.76
    * - 4
      - ``clk_core``
-     - 996
+     - 1,015
      - 960.96
      - 962.88
    * - 5
      - ``clk_core``
-     - 996
+     - 1,015
      - 1175.04
      - 1176.96
    * - 6
@@ -353,7 +359,7 @@ and scan check of ``whole-1732fff``, and pin positions from its layout:
      - 1390.08
    * - 7
      - ``clk_core``
-     - 1,114
+     - 1,113
      - 1640.64
      - 1641.60
    * - 8
@@ -363,32 +369,32 @@ and scan check of ``whole-1732fff``, and pin positions from its layout:
      - 1817.28
    * - 9
      - ``clk_core``
-     - 1,004
+     - 1,022
      - 2029.44
      - 2031.36
    * - 10
      - ``clk_core``
-     - 1,005
+     - 1,022
      - 2242.56
      - 2244.48
    * - 11
      - ``clk_core``
-     - 1,005
+     - 1,023
      - 2456.64
      - 2458.56
    * - 12
      - ``clk_core``
-     - 995
+     - 1,017
      - 2669.76
      - 2671.68
    * - 13
      - ``clk_core``
-     - 996
+     - 1,018
      - 2883.84
      - 2885.76
    * - 14
      - ``clk_core``
-     - 996
+     - 1,018
      - 3096.96
      - 3098.88
    * - 15
@@ -397,14 +403,15 @@ and scan check of ``whole-1732fff``, and pin positions from its layout:
      - 1068.48
      - 2136.00
 
-The chains hold 15,845 flops, and a full load takes 1,114 shift cycles
+The chains hold 16,085 flops, and a full load takes 1,114 shift cycles
 (44.56 us at 40 ns). ``make scan-shift`` in the same run shifted every chain
-of the routed netlist with no wrong or unknown bit.
+of the routed netlist, 2,244 shift cycles, with no wrong or unknown bit.
 
 In shift mode both clocks run at 40 ns. The input and output delays of the
 scan ports must lie between 0.0 and 10.0 ns from the mean clock arrival of
-their chain's clock (section Clocks). Worst slack in shift mode,
-``whole-1732fff``, in ns at the slow, typical and fast corners:
+their chain's clock (section Clocks). Worst slack in shift mode, from the
+hand-off views (``mvr_shift_ports.txt``, built on ``so-mvr-35eb90c``), in ns
+at the slow, typical and fast corners:
 
 .. list-table::
    :header-rows: 1
@@ -415,20 +422,20 @@ their chain's clock (section Clocks). Worst slack in shift mode,
      - Hold slack
    * - ``scan_in[14:0]``
      - ``clk_core``
-     - 27.330, 27.908, 28.231
-     - 0.216, 0.105, 0.042
+     - 27.441, 27.974, 28.266
+     - 0.243, 0.130, 0.065
    * - ``scan_out[14:0]``
      - ``clk_core``
-     - 27.326, 27.896, 28.212
-     - 0.680, 0.398, 0.239
+     - 27.453, 27.990, 28.302
+     - 0.497, 0.281, 0.156
    * - ``scan_in[15]``
      - ``clk_fabric``
-     - 27.759, 28.168, 28.386
-     - 0.455, 0.245, 0.121
+     - 28.046, 28.351, 28.510
+     - 0.267, 0.131, 0.056
    * - ``scan_out[15]``
      - ``clk_fabric``
-     - 27.667, 28.133, 28.393
-     - 0.894, 0.498, 0.291
+     - 27.879, 28.249, 28.455
+     - 0.735, 0.414, 0.244
 
 Every scan port meets its budget at every corner.
 
@@ -437,14 +444,13 @@ Scan enable
 
 Both modes hold ``scan_en`` constant by case analysis (0 in ``func`` and 1 in
 ``shift``), so the sign-off timing does not cover the network behind it. That
-network is a tree of 3,358 buffers from the pin to the scan enable of every
+network is a tree of 3,374 buffers from the pin to the scan enable of every
 scan flop, the test enable (``SCE``) of every clock gate and the select of the
 reset bypass (section Reset). ``make scan-enable-report`` times it on its own
 at the slow corner. It releases ``scan_en``, gives it an input delay of 0.0 ns
 from the mean arrival of each clock, as the port budgets count, and judges
-every load against its own clock. The figures below come from that target on
-the final DEF of ``9865fd1`` and the flow's extraction of it, the layout that
-``whole-1732fff`` signed off.
+every load against its own clock. The figures below come from that target in
+``so-mvr-35eb90c``, on the final DEF and the flow's extraction of it.
 Arrivals count from the change at the pin and include the delay of the
 driving cell that the constraints assume.
 
@@ -456,17 +462,17 @@ driving cell that the constraints assume.
      - Latest arrival (ns)
      - Instance
    * - scan enable of the scan flops
-     - 15,845
-     - 4.915
-     - ``u_lane_1.u_window.captured[1][9]$_DFF_P_``
+     - 16,085
+     - 5.203
+     - ``u_lane_1.u_control.in_tag[7]$_DFF_P_``
    * - test enable of the clock gates
      - 89
-     - 4.769
-     - ``u_lane_1.u_control.u_snapshot_gate.u_cell``
+     - 5.132
+     - ``u_packer.g_lane[1].u_queue.g_entry[2].u_gate.u_cell``
    * - select of the reset bypass
      - 1
-     - 3.885
-     - ``_1220_``
+     - 4.920
+     - ``_1218_``
 
 A capture edge takes the new value of ``scan_en`` only if it has settled at
 every load by the setup time of that pin. Counted back from a capture edge at
@@ -489,46 +495,46 @@ slow corner, in ns:
      - Settle before the edge
    * - scan flops
      - ``clk_core``
-     - 4.759
-     - 0.489
-     - 0.344
+     - 5.076
+     - 0.480
+     - 0.288
      - 0.231
-     - 5.823
+     - 6.075
    * - scan flops
      - ``clk_fabric``
-     - 4.452
-     - 0.376
-     - 0.140
+     - 4.828
+     - 0.373
+     - 0.134
      - 0.150
-     - 5.118
+     - 5.485
    * - clock gates
      - ``clk_core``
-     - 4.507
-     - 0.387
-     - 1.537
+     - 5.075
+     - 0.299
+     - 1.112
      - 0.231
-     - 6.662
+     - 6.717
    * - reset pins of the core flops, through the reset bypass
      - ``clk_core``
-     - 9.189
-     - 0.240 (recovery)
-     - 0.300
+     - 10.412
+     - 0.223 (recovery)
+     - 0.265
      - 0.231
-     - 9.960
+     - 11.131
 
-The clock gates take their clock near the root of the tree, 1.537 ns ahead of
+The clock gates take their clock near the root of the tree, 1.112 ns ahead of
 the reference register, so they need ``scan_en`` earliest. At the functional
 periods ``scan_en`` settles within one ``clk_core`` cycle before a capture
-edge (6.662 of 7.692 ns) but not within one ``clk_fabric`` cycle (5.118 of
+edge (6.717 of 7.692 ns) but not within one ``clk_fabric`` cycle (5.485 of
 5.000 ns), so for a capture of chain 15 at 200 MHz ``scan_en`` must change at
 least two ``clk_fabric`` cycles before the capture edge. When ``scan_en``
 falls, the reset bypass hands the core reset from ``rst_core_n`` to the
 synchronizer. Where the two differ, the reset pins of the core flops change up
-to 9.189 ns later and need 9.960 ns before a ``clk_core`` edge, which is more
-than one functional cycle. With the shift period of 40 ns and its uncertainty
-of 1.200 ns, the same pins need 6.792, 6.168, 7.631 and 10.929 ns, all within
-one cycle. Only the latest arrival is reported, so hold at these pins after a
-change of ``scan_en`` is not judged.
+to 10.412 ns later and need 11.131 ns before a ``clk_core`` edge, which is
+more than one functional cycle. With the shift period of 40 ns and its
+uncertainty of 1.200 ns, the same pins need 7.044, 6.535, 7.686 and
+12.100 ns, all within one cycle. Only the latest arrival is reported, so
+hold at these pins after a change of ``scan_en`` is not judged.
 
 Power
 -----
@@ -540,8 +546,9 @@ straps are 3.0 um wide, with one VDD and VSS pair about every 40 um, and a
 use Metal1 to Metal5, and TopMetal2 is left to the chip.
 
 Power at the testbench's workload (``test=workload``, a 1920 x 256 frame
-with the south port always ready, 3.88 ms at the functional periods),
-``whole-1732fff``, ``func`` mode at the typical corner:
+with the south port always ready, 3.83 ms at the functional periods),
+``so-mvr-35eb90c``, ``func`` mode at the typical corner, from sign-off's
+per-instance power, the clock network being the clock buffers and gates:
 
 .. list-table::
    :header-rows: 1
@@ -549,15 +556,15 @@ with the south port always ready, 3.88 ms at the functional periods),
    * - Part
      - Power (mW)
    * - clock network
-     - 25.8
+     - 27.1
    * - sequential cells
-     - 70.0
+     - 71.1
    * - combinational cells
-     - 43.1
+     - 43.6
    * - SRAMs
-     - 26.8
-   * - total (internal 110.9, switching 54.6, leakage 0.03)
-     - 165.6
+     - 27.1
+   * - total (internal 113.5, switching 55.4, leakage 0.03)
+     - 168.9
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -565,12 +572,12 @@ left out.
 The specification allows a static IR drop of 3% per rail for the chip, and
 the drops of the chip's grid and of the block add. At the workload's power
 the block's own drop, from its supply pins with ideal supplies there, is
-0.077% (0.92 mV) on ``VDD`` and 0.072% (0.87 mV) on ``VSS``
-(``whole-1732fff``). The chip's grid may therefore drop up to 2.92% of the
+0.075% (0.90 mV) on ``VDD`` and 0.073% (0.88 mV) on ``VSS``
+(``so-mvr-35eb90c``). The chip's grid may therefore drop up to 2.92% of the
 rail between its supply and the block's pins. The flow's own analysis, at a
-toggle rate of 0.2 on every net (254 mW at the slow corner), gives the block
-0.24% on ``VDD`` and 0.16% on ``VSS`` (final report of the same run), which
-leaves 2.76% to the chip for a busier load.
+toggle rate of 0.2 on every net (260 mW at the slow corner), gives the block
+0.18% on ``VDD`` and 0.20% on ``VSS`` (final report of the same run), which
+leaves 2.80% to the chip for a busier load.
 
 Hand-off views
 --------------
@@ -634,7 +641,7 @@ The port delays of each SDC refer to a register whose clock arrival is the
 mean of its clock's registers at that corner, so each SDC is read with the
 netlist and the SPEF of its own corner. Units are ns and pF. The block uses
 only the yield-approved subset of the SG13G2 core library, and the own cell
-check of ``whole-1732fff`` finds no other cell in its netlist, routed
+check of ``so-mvr-35eb90c`` finds no other cell in its netlist, routed
 database or GDS. ``make handoff-check`` reads the views back and runs the
 same cell check on the hand-off netlists, DEF and GDS. Both targets take
 ``HANDOFF_LEVEL`` (``mvr`` by default) to build the views of another level,
@@ -653,24 +660,24 @@ instance other than fill cells and antenna diodes drives a net:
    * - Instances
      - Count
    * - from the synthesized netlist, the SRAMs included
-     - 99,154
+     - 100,437
    * - logic cells added at the clock tree stage in place of synthesized ones
        (``remap*``)
-     - 359
+     - 647
    * - buffers and inverters added by the flow (clock trees, ``scan_en``
        tree, port buffers, repair and hold buffers)
-     - 25,672
+     - 26,857
    * - tie cells
-     - 4,933
+     - 4,966
    * - antenna diodes
-     - 241
+     - 244
    * - fill cells
-     - 538,974
+     - 528,026
    * - total
-     - 669,333
+     - 661,177
 
 No instance name marks a spare cell. The count was made on the final DEF of
-``whole-1732fff`` against the synthesized netlist, by instance name and by
+``so-mvr-35eb90c`` against the synthesized netlist, by instance name and by
 the connection of every output pin.
 
 A metal-only change can therefore only reconnect pins of cells that are
@@ -679,7 +686,7 @@ behind a buffer of the repair trees or the output of a tie cell. The residual
 ECO is such a change. A change that needs a new gate, an inverter where no
 inverted copy exists, or a hold buffer needs a base-layer change. The new
 cells are then placed in free sites, which the fill cells now hold
-(1.90 mm2), and new masks are made for the front-end layers as well as for the
+(1.86 mm2), and new masks are made for the front-end layers as well as for the
 metal and via layers that change.
 
 Residual ECO
@@ -693,13 +700,20 @@ interpolator's weighting must use the new scale, and no record reaches
 65,535 any more. Vectors, the record format, ports, clocks and port budgets
 are unchanged (Residual ECO run record).
 
+The ECO is made on the layout of ``35eb90c`` that the sections above
+describe, into ``build/eco/final`` (DEF SHA-256 beginning ``dcbda89d``).
 Every cell keeps its master and place, and only Metal1 to Metal5 and their
-vias change, at 128 nets. The ECO layout was signed off in ``whole-0445953``.
-Its views were built by ``make handoff HANDOFF_FINAL=build/eco/final`` with
-the parasitics of a sign-off timing run on the same layout, which equal those
-of ``whole-0445953`` but for the date line, and read back by
-``make handoff-check`` (no failed item). Compared with the views of
-release 1.1:
+vias change, at 128 nets, by a one-off comparison of the two final DEFs.
+``signoff run signoff/mvr_residual.toml --record`` on the ECO layout (run
+``so-res-35eb90c``) printed ``SIGNOFF PASS mvr_residual: 30 passed``, its
+``frozen`` check among them with no change to the base layers, ports, pins,
+pin order, outline, clock tree or the layers above Metal5. Its views were
+built by ``make handoff HANDOFF_LEVEL=mvr_residual`` into
+``build/handoff-residual`` with the parasitics of that run and read back by
+``make handoff-check HANDOFF_LEVEL=mvr_residual``, with 83 items and the
+cell-list check passed and none failed. No whole ``make signoff`` from a
+clean clone has rebuilt the ECO layout yet. Compared with the views of
+``mvr`` (section Hand-off views):
 
 .. list-table::
    :header-rows: 1
@@ -711,19 +725,21 @@ release 1.1:
    * - ``mvr.v``, ``mvr.pg.v``
      - 64 register inputs on other nets, no instance added or removed
    * - ``mvr_<corner>.spef``
-     - the 128 changed nets and the coupling beside them
+     - the 128 changed nets and the coupling beside them. The 64 nets that
+       the residual registers no longer read are left out (134,195 nets
+       against 134,259)
    * - ``mvr_<corner>.lib``
-     - arcs of ``scan_out[3]`` up to 6.5 ps at the slow corner, one
-       constraint table of ``clk_core`` 31 ps at the fast corner, every other
-       arc within 2 ps
+     - the minimum period of ``clk_core`` 10.5 ps longer at the typical
+       corner (4.523 ns) and 7.6 ps longer at the fast corner (3.092 ns), one
+       setup entry of ``south_ready`` 0.01 ps apart, every other value equal
    * - ``mvr_<mode>_<corner>.sdc``
-     - at the fast corner another ``clk_core`` register at the same mean
-       arrival (0.970 ns) is the reference pin, the delays are unchanged
-   * - ``mvr.lef``, ``pass_pin_order.txt``
+     - equal but for the date line, with the same reference registers
+   * - ``mvr.lef``, ``mvr_shift_ports.txt``, ``pass_pin_order.txt``
      - none
 
-The worst slacks of both modes at every corner are those of release 1.1,
-through the models as well as flat.
+The worst slacks of both modes at every corner are those of ``mvr``, in
+sign-off and through the models and flat timing of the views. The power at
+the workload is 168.8 mW and the IR drop that of ``mvr``.
 
 What the chip provides
 ----------------------
@@ -753,17 +769,18 @@ through LVS. The shift mode has no timing model. The ECO stage reads its own
 extraction at the slow corner alone, so hold after it is judged by sign-off
 and by the routed-layout check (``make flow-route-checks``), which reads the
 flow's final extraction at the slow and fast corners. Sign-off's comparison
-of the RTL with the routed netlist rests on 20,000 random cycles, not on a
-proof, for 473 of its 52,288 compare points.
+of the RTL with the routed netlist rests on 64 random runs of 20,000 cycles,
+not on a proof, for 1,297 of its 53,008 compare points (register next
+states).
 
 ``make handoff`` and ``make handoff-check`` were run on the layout of
-``1732fff`` with the parasitics of ``whole-1732fff``, and 84 items passed and
-none failed. Through the timing models every port of the three corners lies
-within 2.7 ps of the block's own timing, and the hand-off netlist, SDC and
-SPEF give sign-off's worst slacks within 0.01 ps in both modes. The cell-list
-check, run by hand on the hand-off views, finds no off-list instance in
-``mvr.v`` and ``mvr.pg.v`` (130,359 instances each) or in ``mvr.gds``
-(669,333).
+``35eb90c`` with the parasitics of ``so-mvr-35eb90c``, and 83 items and the
+cell-list check passed and none failed. Through the timing models every port
+of the three corners lies within 3.6 ps of the block's own timing, and the
+hand-off netlist, SDC and SPEF give sign-off's worst slacks within 1 ps in
+both modes. The cell-list check finds no off-list instance in ``mvr.v`` and
+``mvr.pg.v`` (133,151 instances each) or in ``mvr.def`` and ``mvr.gds``
+(661,177).
 
 Two-lane part
 -------------
@@ -777,48 +794,39 @@ for name and width for width (Specification, section Two-lane part).
 Everything in the sections above that this section does not restate holds
 for the two-lane part as well.
 
-The figures of this section come from the closing layout, built at
-``4e7db41`` as run ``layout-ac7acfc`` (DEF checksum beginning ``5dc40389``)
-and rebuilt byte for byte from a clean clone of ``014ea15`` by run
-``whole-014ea15``, unless they name ``whole-8ef1654``, the first full pass.
-The first pass ended in ``SIGNOFF OPEN mvr_2lane``, with setup at -0.062 ns
-and six SRAM BIST pins over their slew limit (Two-lane part: first full
-pass). On the closing layout ``whole-014ea15`` printed ``SIGNOFF PASS
-mvr_2lane: 28 passed``, with setup at +0.036 ns and hold at +0.030 ns, and
-every own check passed (Two-lane part: closure).
+The figures of this section come from the final layout built at
+``64d0f40`` (DEF SHA-256 beginning ``8ae85da1``). The flow of ``35eb90c``
+runs the same steps for this part, since its residual placement step is
+switched off here. Figures of ``mvr`` given for comparison are those of the
+sections above.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Contents
-   * - ``layout-ac7acfc``
-     - ``make final-2lane`` at ``4e7db41`` in the working tree: the closing
-       layout and the project's own checks on it
-   * - ``so-ac7acfc``
-     - the sign-off command on the closing layout with its slack,
-       electrical, grid, macros and IR checks only
-   * - ``whole-014ea15``
-     - ``make signoff SIGNOFF_ARGS=--record`` at ``014ea15`` in a clean
-       clone with an empty build folder: the closing layout rebuilt, the
-       project's own checks on it and the whole sign-off command
+   * - ``so-2lane-64d0f40``
+     - ``make final-2lane`` at ``64d0f40`` in the working tree, the
+       project's own checks on that layout and ``signoff run
+       signoff/mvr_2lane.toml --record`` on it
    * - ``make handoff HANDOFF_LEVEL=mvr_2lane`` and ``make handoff-check
-       HANDOFF_LEVEL=mvr_2lane`` on the build of ``whole-014ea15``
-     - the two-lane views of the signed-off layout with its sign-off
-       parasitics, and their readback (Hand-off views of the two-lane part)
-   * - ``whole-8ef1654``
-     - ``make signoff SIGNOFF_ARGS=--record`` at ``8ef1654`` in a clean
-       clone: the first two-lane layout, the project's own checks on it and
-       the sign-off command
+       HANDOFF_LEVEL=mvr_2lane`` on that layout
+     - the two-lane views with the parasitics of ``so-2lane-64d0f40``, and
+       their readback (Hand-off views of the two-lane part)
+
+The sign-off command printed ``SIGNOFF PASS mvr_2lane: 29 passed``, with
+setup at +0.217 ns and hold at +0.033 ns, and every own check passed. No
+whole ``make signoff`` from a clean clone has rebuilt this layout yet.
 
 Rate and passes
 ~~~~~~~~~~~~~~~
 
 Two lanes retire at most 65 Mvectors/s, half the rate of ``mvr``. A
 1920 x 1080 frame takes two passes of about 16 ms, so the part serves
-sources of up to 30 Hz only (62.2 Mvectors/s at full size). The bench's
-workload, a 1920 x 256 frame in two passes, measured 63.76 Mvectors/s in
-``whole-8ef1654`` and again in ``whole-014ea15``.
+sources of up to 30 Hz only (62.2 Mvectors/s at full size). The two passes
+take 32.0 ms of the 33.3 ms of a 30 Hz frame. The bench's workload, a
+1920 x 256 frame in two passes, measured 64.15 Mvectors/s (996,040 cycles)
+in ``so-2lane-64d0f40``.
 
 Each pass runs two stripes of 480 columns, and the frame-memory fetch sends
 every frame pair once for each pass, ``ceil(ceil(W / 480) / 2)`` times
@@ -881,9 +889,9 @@ store, lane 1). The six upright strips span y = 349.65 to 1134.13 um. The
 flat SRAMs of the lanes lie along the south side from y = 134.19 to
 325.53 um, and that of the line store along the north side from
 y = 1158.57 to 1349.91 um, so a channel of about 24 um separates each
-flat SRAM from the ends of the strips. These figures come from
-``layout-ac7acfc``. The pins are placed as in ``whole-8ef1654``, and pin
-positions are pin centres in um from the south-west corner:
+flat SRAM from the ends of the strips. These figures, and the pin
+positions below, come from the layout of ``so-2lane-64d0f40``. Positions are
+pin centres in um from the south-west corner:
 
 .. list-table::
    :header-rows: 1
@@ -941,11 +949,11 @@ need no change of pin order between the parts.
 Clocks of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_core`` clocks 8,226 flops and the nine SRAMs, and ``clk_fabric`` the
+``clk_core`` clocks 8,346 flops and the nine SRAMs, and ``clk_fabric`` the
 536 flops of the pass-through. The port budgets count from the mean clock
-arrival at the part's own registers, which is earlier than in ``mvr``
-(2.165 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
-at the flops in the sign-off timer of ``whole-014ea15`` (ns):
+arrival at the part's own registers, which differs from that of ``mvr``
+(2.310 against 2.299 ns for ``clk_core`` at the slow corner). Clock arrival
+at the flops in the sign-off timer of ``so-2lane-64d0f40`` (ns):
 
 .. list-table::
    :header-rows: 1
@@ -955,28 +963,32 @@ at the flops in the sign-off timer of ``whole-014ea15`` (ns):
      - Typical corner
      - Fast corner
    * - ``clk_core``, mean
-     - 2.165
-     - 1.344
-     - 0.871
+     - 2.310
+     - 1.456
+     - 0.964
+   * - ``clk_core``, range
+     - 2.185 to 2.560
+     - 1.371 to 1.608
+     - 0.898 to 1.066
    * - ``clk_fabric``, mean
-     - 1.056
-     - 0.653
-     - 0.422
+     - 1.092
+     - 0.682
+     - 0.443
    * - worst port register off the ``clk_core`` mean, 437 registers
-     - 0.118
-     - 0.085
-     - 0.078
+     - 0.250
+     - 0.152
+     - 0.102
    * - worst port register off the ``clk_fabric`` mean, 536 registers
-     - 0.013
-     - 0.010
-     - 0.008
+     - 0.017
+     - 0.011
+     - 0.007
 
-The worst clock slew at a register is 76 ps at the typical corner. The
-first pass had its ``clk_core`` mean at 1.986 ns and its worst port register
-0.384 ns off it, at the slow corner. The
-hand-off SDC of each corner refers the port delays to a register at these
-means. The project's clock report of ``layout-ac7acfc``, on the flow's own
-extraction, measures the trees of the closing layout:
+The worst ``clk_core`` port register at the slow and typical corners is
+``u_mvr.u_lane_0.u_window.captured[1][0]``, which drives ``scan_out[5]`` in
+shift mode, within sign-off's 0.5 ns. The worst clock slew at a register is
+64 ps at the typical corner. The hand-off SDC of each corner refers the port
+delays to a register at these means. The project's clock report in
+``so-2lane-64d0f40``, on the flow's own extraction, measures the trees:
 
 .. list-table::
    :header-rows: 1
@@ -984,15 +996,15 @@ extraction, measures the trees of the closing layout:
    * - Figure
      - Slow corner
      - Fast corner
-   * - ``clk_core`` insertion delay, 8,235 registers
-     - 1.648 to 2.158 ns, mean 2.047 ns, skew 0.511 ns
-     - 0.688 to 0.926 ns, mean 0.868 ns, skew 0.239 ns
+   * - ``clk_core`` insertion delay, 8,355 registers
+     - 1.712 to 2.351 ns, mean 2.135 ns, skew 0.640 ns
+     - 0.744 to 1.021 ns, mean 0.924 ns, skew 0.277 ns
    * - ``clk_fabric`` insertion delay, 536 registers
-     - 0.984 to 1.008 ns, skew 0.024 ns
-     - 0.416 to 0.430 ns, skew 0.014 ns
+     - 1.005 to 1.031 ns, skew 0.026 ns
+     - 0.429 to 0.440 ns, skew 0.011 ns
    * - SRAM clock lead over the ``clk_core`` mean, 9 pins
-     - 0.364 to 0.399 ns (aim 0.40 within 0.10)
-     - 0.164 to 0.180 ns
+     - 0.376 to 0.423 ns (aim 0.40 within 0.10)
+     - 0.161 to 0.180 ns
    * - north and south port registers within their window of the mean
      - 408 of 408
      - 408 of 408
@@ -1006,8 +1018,7 @@ flops, by ``clk_fabric``. Each core chain serves a strip of the die with its
 pins on the south edge below it. Chain 7's pins stand just east of the
 south stream pins, and chain 15's near a third and two thirds of the
 width, beside the two pass-through stages. Lengths come from the floorplan
-and scan check of ``whole-014ea15``, and pin positions from its layout.
-Both equal those of ``layout-ac7acfc`` and ``whole-8ef1654``:
+and scan check of ``so-2lane-64d0f40``, and pin positions from its layout:
 
 .. list-table::
    :header-rows: 1
@@ -1019,32 +1030,32 @@ Both equal those of ``layout-ac7acfc`` and ``whole-8ef1654``:
      - ``scan_out`` x (um)
    * - 0
      - ``clk_core``
-     - 496
+     - 506
      - 80.64
      - 82.56
    * - 1
      - ``clk_core``
-     - 497
+     - 507
      - 242.88
      - 244.80
    * - 2
      - ``clk_core``
-     - 497
+     - 507
      - 405.12
      - 407.04
    * - 3
      - ``clk_core``
-     - 496
+     - 506
      - 567.36
      - 569.28
    * - 4
      - ``clk_core``
-     - 497
+     - 507
      - 729.60
      - 731.52
    * - 5
      - ``clk_core``
-     - 497
+     - 507
      - 891.84
      - 893.76
    * - 6
@@ -1069,27 +1080,27 @@ Both equal those of ``layout-ac7acfc`` and ``whole-8ef1654``:
      - 1542.72
    * - 10
      - ``clk_core``
-     - 596
+     - 608
      - 1703.04
      - 1704.96
    * - 11
      - ``clk_core``
-     - 596
+     - 608
      - 1865.28
      - 1867.20
    * - 12
      - ``clk_core``
-     - 596
+     - 608
      - 2027.52
      - 2029.44
    * - 13
      - ``clk_core``
-     - 596
+     - 608
      - 2189.76
      - 2191.68
    * - 14
      - ``clk_core``
-     - 596
+     - 608
      - 2352.00
      - 2353.92
    * - 15
@@ -1098,14 +1109,14 @@ Both equal those of ``layout-ac7acfc`` and ``whole-8ef1654``:
      - 811.20
      - 1621.44
 
-The chains hold 8,762 flops, and a full load takes 596 shift cycles
-(23.84 us at 40 ns). ``make scan-shift-2lane`` in ``whole-014ea15``
-shifted every chain of the routed netlist of the closing layout, 1,208 shift
-cycles, with no wrong or unknown bit.
+The chains hold 8,882 flops, and a full load takes 608 shift cycles
+(24.32 us at 40 ns). ``make scan-shift-2lane`` in ``so-2lane-64d0f40``
+shifted every chain of the routed netlist, 1,232 shift cycles, with no
+wrong or unknown bit.
 The scan port budgets are those of ``mvr``, and every scan port meets them
-at every corner. Worst slack in shift mode, from the hand-off views of the
-signed-off layout (``mvr_2lane_shift_ports.txt``, built on
-``whole-014ea15``), in ns at the slow, typical and fast corners:
+at every corner. Worst slack in shift mode, from the hand-off views
+(``mvr_2lane_shift_ports.txt``, built on ``so-2lane-64d0f40``), in ns at
+the slow, typical and fast corners:
 
 .. list-table::
    :header-rows: 1
@@ -1116,31 +1127,31 @@ signed-off layout (``mvr_2lane_shift_ports.txt``, built on
      - Hold slack
    * - ``scan_in[14:0]``
      - ``clk_core``
-     - 26.904, 27.667, 28.105
-     - 0.277, 0.152, 0.084
+     - 27.306, 27.928, 28.254
+     - 0.342, 0.183, 0.083
    * - ``scan_out[14:0]``
      - ``clk_core``
-     - 26.824, 27.664, 28.130
-     - 0.544, 0.321, 0.198
+     - 26.481, 27.405, 27.930
+     - 0.655, 0.357, 0.209
    * - ``scan_in[15]``
      - ``clk_fabric``
-     - 28.137, 28.381, 28.528
-     - 0.228, 0.129, 0.065
+     - 28.061, 28.340, 28.506
+     - 0.289, 0.155, 0.076
    * - ``scan_out[15]``
      - ``clk_fabric``
-     - 27.629, 28.119, 28.391
-     - 0.932, 0.512, 0.294
+     - 28.029, 28.336, 28.507
+     - 0.614, 0.348, 0.203
 
-The worst, 26.824 ns at ``scan_out[11]``, equals the worst setup slack of
-sign-off's shift mode in ``whole-014ea15``, and every shift path meets
+The worst, 26.481 ns at ``scan_out[5]``, equals the worst output setup slack
+of sign-off's shift mode in ``so-2lane-64d0f40``, and every shift path meets
 setup and hold at every corner.
 
 The ``scan_en`` tree of the part measures its wires round the macros and
 keeps its buffers off them (Two-lane part: closure, section Scan enable).
-``make scan-enable-report-2lane`` on ``layout-ac7acfc`` timed it at the slow
-corner, on the flow's own extraction of the final layout, in the same way as
-section Scan enable. The pin of each group that needs ``scan_en`` earliest,
-in the ``func`` mode, in ns:
+``make scan-enable-report-2lane`` in ``so-2lane-64d0f40`` timed it at the
+slow corner, on the flow's own extraction of the final layout, in the same
+way as section Scan enable. The pin of each group that needs ``scan_en``
+earliest, in the ``func`` mode, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -1154,50 +1165,49 @@ in the ``func`` mode, in ns:
      - Settle before the edge
    * - scan flops
      - ``clk_core``
-     - 4.243
-     - 0.323
-     - 0.268
+     - 3.955
+     - 0.325
+     - 0.274
      - 0.231
-     - 5.064
+     - 4.786
    * - scan flops
      - ``clk_fabric``
-     - 2.969
-     - 0.338
-     - 0.119
+     - 3.057
+     - 0.345
+     - 0.122
      - 0.150
-     - 3.575
+     - 3.674
    * - clock gates
      - ``clk_core``
-     - 2.655
-     - 0.257
-     - 1.454
+     - 3.000
+     - 0.305
+     - 1.506
      - 0.231
-     - 4.596
+     - 5.042
    * - reset pins of the core flops, through the reset bypass
      - ``clk_core``
-     - 5.371
-     - 0.313 (recovery)
-     - 0.338
+     - 8.728
+     - 0.255 (recovery)
+     - 0.305
      - 0.231
-     - 6.254
+     - 9.519
 
-The latest scan flop is ``u_mvr.u_lane_0.u_window.data[61]``, 4.339 ns
-after the change at the pin, against 7.740 ns in ``whole-8ef1654`` and
-4.915 ns in ``mvr``. At the functional periods ``scan_en`` settles within
-one cycle of either clock before a capture edge (5.064 of 7.692 ns for
-``clk_core`` and 3.575 of 5.000 ns for ``clk_fabric``), and the reset pins
-need 6.254 ns, also within one ``clk_core`` cycle. The test controller
-therefore needs only to change ``scan_en`` one cycle of the capturing clock
-before the edge, and unlike ``mvr`` the part needs no second ``clk_fabric``
-cycle for chain 15. At the shift period of 40 ns, with its uncertainty of
-1.200 ns, the groups need 6.033, 4.625, 5.565 and 7.223 ns.
+The latest scan flop is ``u_mvr.u_lane_1.u_control.g_row[0].row_group[0][9]``,
+3.955 ns after the change at the pin, against 5.203 ns in ``mvr``. At the
+functional periods ``scan_en`` settles at the scan flops and clock gates
+within one cycle of either clock before a capture edge (5.042 of 7.692 ns
+for ``clk_core`` and 3.674 of 5.000 ns for ``clk_fabric``), so unlike
+``mvr`` the part needs no second ``clk_fabric`` cycle for chain 15. The
+reset pins need 9.519 ns, more than one ``clk_core`` cycle, as in ``mvr``.
+At the shift period of 40 ns, with its uncertainty of 1.200 ns, the groups
+need 5.755, 4.724, 6.011 and 10.488 ns, all within one cycle.
 
 Spare cells of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Unlike ``mvr``, the two-lane part carries spare gates for later metal-only
 changes, about 1% of its cell area (Specification, section Spare cells).
-There are 116 clusters, each of two ``sg13g2_inv_2``, one
+There are 117 clusters, each of two ``sg13g2_inv_2``, one
 ``sg13g2_buf_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_xor2_1``,
 ``sg13g2_mux2_1`` and ``sg13g2_a21oi_1``, and two ``sg13g2_tielo`` cells
 that tie every input of the cluster low. Every output is unconnected, and
@@ -1206,7 +1216,8 @@ every spare and tie cell is fixed. A gate is named
 ``tielo_spare_<unit>_<cluster>_<index>``, for example
 ``spare_lane_0_12_nand2_2_3`` and ``tielo_spare_lane_0_12_0``. The DEF of
 the views gives every one with its place, and the netlists with its
-connections. By unit, in ``layout-ac7acfc``:
+connections. By unit, in the final DEF of ``so-2lane-64d0f40`` (lower-left
+corners of the gates):
 
 .. list-table::
    :header-rows: 1
@@ -1219,44 +1230,42 @@ connections. By unit, in ``layout-ac7acfc``:
    * - ``lane_0``
      - 46
      - 368
-     - 16.8 to 812.2
-     - 370.4 to 1591.4
+     - 38.9 to 806.9
+     - 359.1 to 1598.9
    * - ``line_store``
      - 4
      - 32
-     - 965.8 to 1404.5
-     - 684.2 to 1152.9
+     - 1030.6 to 1367.0
+     - 638.8 to 1364.6
    * - ``ingest``
      - 7
      - 56
-     - 1122.2 to 1338.2
-     - 574.6 to 1455.3
+     - 1132.3 to 1307.0
+     - 616.1 to 1478.0
    * - ``packer``
      - 10
      - 80
-     - 815.0 to 1572.0
-     - 139.9 to 325.1
+     - 817.0 to 1536.0
+     - 136.1 to 332.6
    * - ``pass_through``
      - 4
      - 32
-     - 860.2 to 1504.8
-     - 15.1 to 143.6
+     - 853.4 to 1500.0
+     - 11.3 to 139.9
    * - ``lane_1``
-     - 45
-     - 360
-     - 1609.4 to 2415.8
-     - 378.0 to 1602.7
+     - 46
+     - 368
+     - 1642.6 to 2415.8
+     - 370.4 to 1602.7
 
 The packer's clusters lie in the pocket between the lanes' flat SRAMs,
-with the packer. The cells of a cluster lie within a box of 34 um a side,
-among the cells of their unit, except cluster 3 of the line store, which
-spans 92 um. A metal-only change takes a gate of the nearest cluster, moves
-its inputs from the tie net to the signals it needs and connects its
-output. The DEF of ``layout-ac7acfc`` holds 928 spare gates and 232 tie
-cells, all fixed. The hand-off netlist of the signed-off layout holds the
-same counts in the same 116 clusters, with no spare output connected and
-every spare input on a tie net of its own cluster, counted by a one-off
-script that is not part of the checks.
+with the packer. The lower-left corners of a cluster's cells lie within
+40 um of each other in x and in y, among the cells of their unit. A
+metal-only change takes a gate of the nearest cluster, moves its inputs from
+the tie net to the signals it needs and connects its output. The final DEF
+holds 936 spare gates and 234 tie cells, all fixed, with no spare output
+connected and every one of the 1,755 spare inputs on the tie net of its own
+cluster, counted by a one-off script that is not part of the checks.
 
 Power of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1269,9 +1278,9 @@ the straps are not evenly spaced. As in ``mvr``, signals use Metal1 to
 Metal5 and TopMetal2 is left to the chip.
 
 Power at the testbench's workload (``test=workload``, a 1920 x 256 frame in
-two passes, 7.73 ms at the functional periods), ``func`` mode at the
-typical corner, from sign-off's power check in ``whole-014ea15``, by
-group:
+two passes, 7.66 ms at the functional periods), ``func`` mode at the
+typical corner, from sign-off's per-instance power in ``so-2lane-64d0f40``,
+by group as for ``mvr``:
 
 .. list-table::
    :header-rows: 1
@@ -1279,34 +1288,33 @@ group:
    * - Part
      - Power (mW)
    * - clock network
-     - 14.2
+     - 15.4
    * - sequential cells
-     - 41.1
+     - 41.4
    * - combinational cells
-     - 20.1
+     - 20.6
    * - SRAMs
-     - 13.2
-   * - total (internal 61.3, switching 27.4, leakage 0.02)
-     - 88.6
+     - 13.4
+   * - total (internal 62.4, switching 28.4, leakage 0.02)
+     - 90.8
 
 The activity comes from a simulation without cell delays, so glitch power
-is left out. At this power, sign-off's static analysis in ``whole-014ea15``,
-with ideal supplies at the 189 pin shapes of each net, gives a worst drop
-of 0.097% (1.16 mV) on ``VDD`` and 0.105% (1.26 mV) on ``VSS``, both near
-x = 1,410 um at the south edge of the pocket. That leaves the chip's grid
-up to 2.89% of the rail. Sign-off's grid check finds no pin or shape of
-either net cut off.
+is left out. At this power, sign-off's static analysis in
+``so-2lane-64d0f40``, with ideal supplies at the 189 pin shapes of each net,
+gives a worst drop of 0.116% (1.39 mV) on ``VDD`` and 0.109% (1.31 mV) on
+``VSS``, both near x = 1,410 um at the south edge of the pocket. That leaves
+the chip's grid up to 2.88% of the rail. Sign-off's grid check finds no pin
+or shape of either net cut off.
 
-The flow's own analysis at a toggle rate of 0.2 on every net (142 mW at the
-slow corner) gives 0.19% on ``VDD`` and 0.29% on ``VSS`` (final report of
-``layout-ac7acfc``), which leaves 2.71% to the chip for a busier load. The
-same analysis still warns that the metal of six ``VDD!`` and three ``VSS!``
+The flow's own analysis at a toggle rate of 0.2 on every net (144 mW at the
+slow corner) gives 0.18% on ``VDD`` and 0.30% on ``VSS`` (final report of
+``so-2lane-64d0f40``), which leaves 2.70% to the chip for a busier load. The
+same analysis warns that the metal of six ``VDD!`` and three ``VSS!``
 pins of SRAMs, most of all those of lane 0's flat SRAM, is joined to no
 source by a wire or via, and that its drops take that metal as joined to
 the pin's nearest metal inside the SRAM, so its figures count on the
 SRAM's own metal for those pins. Sign-off's analysis gives no such warning.
-Both analyses now leave the chip more than 2.7% of the rail, so the earlier
-limit of 1.53% is withdrawn.
+Both analyses leave the chip at least 2.70% of the rail.
 
 Views of the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1316,8 +1324,8 @@ Views of the two-lane part
 parasitics of the sign-off run in ``build/signoff/mvr_2lane``, with the
 same steps, corners and checks as for ``mvr``. Every file takes the name
 ``mvr_2lane`` where those of ``mvr`` take ``mvr``. The figures of this
-subsection are those of the views of the signed-off layout, built on
-``whole-014ea15``. Compared with the views of ``mvr``:
+subsection are those of the views built on ``so-2lane-64d0f40``. Compared
+with the views of ``mvr``:
 
 .. list-table::
    :header-rows: 1
@@ -1333,14 +1341,14 @@ subsection are those of the views of the signed-off layout, built on
    * - ``mvr_2lane.gds``, ``mvr_2lane.def``, ``mvr_2lane.odb``
      - top cell ``mvr_2lane``, nine SRAMs, the spare clusters
    * - ``mvr_2lane.v``, ``mvr_2lane.pg.v``
-     - module ``mvr_2lane``, 69,431 instances (189 antenna diodes and 1,160
+     - module ``mvr_2lane``, 71,664 instances (207 antenna diodes and 1,170
        spare and tie cells among them), instance names under ``u_mvr.``,
        the wrapper's instance of the block
    * - ``mvr_2lane_<corner>.lib``
      - library ``mvr_2lane_<corner>``, cell ``mvr_2lane``, the same pins and
        kinds of arc with the part's own values
    * - ``mvr_2lane_<corner>.spef``
-     - design ``mvr_2lane``, 69,288 nets
+     - design ``mvr_2lane``, 71,495 nets
    * - ``mvr_2lane_<mode>_<corner>.sdc``
      - the same constraints, with the port delays referred to registers of
        the part at its own mean arrivals
@@ -1349,12 +1357,12 @@ subsection are those of the views of the signed-off layout, built on
    * - ``pass_pin_order.txt``
      - none
 
-``make handoff-check HANDOFF_LEVEL=mvr_2lane`` read the views of the
-signed-off layout back with no failed item. Through the timing models
-every port of the three corners lies within 4.5 ps of the part's own
-timing. The hand-off netlist, SDC and SPEF give the worst slacks of
-sign-off within 0.1 ps in both modes, and the cell-list check finds no off-list instance in the
-netlists, the DEF or the GDS (Hand-off views of the two-lane part).
+``make handoff-check HANDOFF_LEVEL=mvr_2lane`` read these views back with
+no failed item. Through the timing models every port of the three corners
+lies within 4.9 ps of the part's own timing. The hand-off netlist, SDC and
+SPEF give the worst slacks of sign-off within 0.05 ps in both modes, and
+the cell-list check finds no off-list instance in the netlists, the DEF or
+the GDS (Hand-off views of the two-lane part).
 
 What the chip provides to the two-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1391,39 +1399,29 @@ of release 1.2 for the same inputs in every cycle. Everything in the sections
 above that this section does not restate holds for the low-power part as
 well.
 
-The figures of this section come from the layout ``lp-port`` unless they
-name another run: the frozen RTL of ``c58a514`` laid out with the flow of
-``86a654e`` in the working tree (DEF checksum beginning ``4cfb0834``). On
-its first layout timing repair had moved ``rst_core_n``'s load off the port
-buffer, and the routed ECO now buffers such a port again. The sign-off
-command on ``lp-port`` (run ``so-lp-port``) printed ``SIGNOFF PASS mvr_lp: 29 passed``. Figures of
-``mvr`` given for comparison come from ``whole-014ea15``, which rebuilt the
-released layout byte for byte and gives the figures of ``whole-1732fff``.
+The figures of this section come from the final layout built at
+``35eb90c`` (DEF SHA-256 beginning ``94618248``). Figures of ``mvr`` given
+for comparison are those of the sections above, from the same commit.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Contents
-   * - ``lp-port``
-     - ``make signoff-lp`` in the working tree with the RTL of ``c58a514``,
-       its layout rebuilt with the routed ECO of ``86a654e`` (``make
-       final-lp``), the flow reports, the pin check, the scan-enable report,
-       the scan shift, the proofs, the cell-list check and the sign-off
-       command's lock, design, electrical, parasitics, slack, power, clocks
-       and IR checks
-   * - ``so-lp-port``
-     - ``signoff run signoff/mvr_lp.toml --record`` on the same layout, every
-       check
+   * - ``so-lp-35eb90c``
+     - ``make final-lp`` at ``35eb90c`` in the working tree, the project's
+       own checks on that layout (the flow reports, the pin check, the
+       scan-enable report, the scan shift, the proofs and the cell-list
+       check) and ``signoff run signoff/mvr_lp.toml --record`` on it
    * - ``make handoff HANDOFF_LEVEL=mvr_lp`` and ``make handoff-check
-       HANDOFF_LEVEL=mvr_lp`` on ``lp-port``
-     - the part's views with the parasitics of ``lp-port``'s sign-off
-       command, and their readback (Hand-off views of the low-power part)
-   * - ``make handoff`` on the released layout in the same build folder
-     - the views of ``mvr`` from its layout, rebuilt there byte for byte
-       (DEF ``7287abf2``), with the sign-off parasitics of
-       ``whole-014ea15``, for the comparison of section Views of the
-       low-power part
+       HANDOFF_LEVEL=mvr_lp`` on that layout
+     - the part's views with the parasitics of ``so-lp-35eb90c``, and their
+       readback (Hand-off views of the low-power part)
+
+The sign-off command printed ``SIGNOFF PASS mvr_lp: 29 passed``, with
+setup at +0.467 ns, hold at +0.029 ns and 140.74 mW at the workload, and
+every own check passed. No whole ``make signoff`` from a clean clone has
+rebuilt this layout yet.
 
 Taking the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1451,9 +1449,8 @@ own views for them:
 Pins of the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make pin-check-lp`` compares every pin of the part's final DEF with the
-released layout's. In ``lp-port`` it found every pin equal, on both
-layouts of the run::
+``make pin-check-lp`` compares every pin of the part's final DEF with that
+of ``mvr``. In ``so-lp-35eb90c`` it found every pin equal::
 
    PASS pins: 790 pins (788 signal, 2 supply) with 1286 shapes equal to build/flow/final/mvr.def in name, direction, layer, rectangle, place and order; die (0 0) (3204000 2135700) equal
 
@@ -1467,7 +1464,7 @@ The part has 166 clock gates (``sg13g2_slgcp_1``), against 89 in ``mvr``.
 The 89 gates of ``mvr`` stay, and ``LOW_POWER`` adds 77. Each gate's test
 enable is on ``scan_en``. Counts and power at the workload come from
 ``scripts/power_groups.py`` on sign-off's per-instance power of
-``lp-port`` and the part's final netlist, with each flop counted under
+``so-lp-35eb90c`` and the part's final netlist, with each flop counted under
 its nearest gate:
 
 .. list-table::
@@ -1481,14 +1478,14 @@ its nearest gate:
    * - lane gate (as ``mvr``)
      - 1
      - 4
-     - 1,524
-     - 9.55
+     - 1,764
+     - 10.71
    * - lane control (as ``mvr``): stage, turn, snapshot, select, room, row
        group and row window gates
      - 11
      - 44
      - 4,088
-     - 6.82
+     - 6.63
    * - configuration (as ``mvr``)
      - 1
      - 4
@@ -1498,57 +1495,58 @@ its nearest gate:
      -
      - 37
      - 2,249
-     - 1.01
+     - 1.02
    * - lane datapath (new): inputs, cycles 6 to 8, tree partial sums and
        sums, step, ``out_vy``
      - 9
      - 36
      - 2,976
-     - 11.83
+     - 11.74
    * - window (new): read captures, first and second read, writes
      - 4
      - 16
      - 1,812
-     - 7.47
+     - 7.53
    * - lane control (new): line-store requests, row state, start vector
      - 5
      - 20
      - 760
-     - 0.70
+     - 0.66
    * - lane records (new)
      - 1
      - 4
      - 220
-     - 0.56
+     - 0.58
    * - line store read registers (new)
      -
      - 1
      - 191
-     - 0.53
+     - 0.54
    * - no gate, ``clk_core``
      -
      -
      - 1,127
-     - 5.78
+     - 5.85
    * - no gate, ``clk_fabric`` (the pass-through)
      -
      -
      - 536
-     - 6.59
+     - 6.62
 
-The gates themselves take 0.68 mW (0.29 mW in ``mvr``). In ``mvr`` 3,348
-flops of ``clk_core`` had no gate and 5,260 sat behind the lane gate alone.
-The clock tree is balanced through the gates. Its skew in sign-off's timer
-is 0.424 ns, against 0.281 ns in ``mvr``.
+The gates themselves take 0.69 mW (0.29 mW in ``mvr``). In ``mvr`` 3,348
+flops of ``clk_core`` have no gate and 5,500 sit behind the lane gate alone.
+The clock tree is balanced through the gates. The ``clk_core`` arrivals at
+the flops in sign-off's timer span 0.375 ns at the slow corner, against
+0.241 ns in ``mvr``.
 
 Clocks of the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk_core`` clocks 15,311 flops and the 15 SRAMs, and ``clk_fabric`` the
+``clk_core`` clocks 15,551 flops and the 15 SRAMs, and ``clk_fabric`` the
 536 flops of the pass-through. The port budgets count from the mean clock
 arrival at the part's own registers, which is later than in ``mvr``
-(2.516 against 2.395 ns for ``clk_core`` at the slow corner). Clock arrival
-at the flops in the sign-off timer of ``lp-port`` (ns):
+(2.420 against 2.299 ns for ``clk_core`` at the slow corner). Clock arrival
+at the flops in the sign-off timer of ``so-lp-35eb90c`` (ns):
 
 .. list-table::
    :header-rows: 1
@@ -1558,29 +1556,33 @@ at the flops in the sign-off timer of ``lp-port`` (ns):
      - Typical corner
      - Fast corner
    * - ``clk_core``, mean
-     - 2.516
-     - 1.559
-     - 1.009
+     - 2.420
+     - 1.510
+     - 0.992
+   * - ``clk_core``, range
+     - 2.289 to 2.664
+     - 1.425 to 1.646
+     - 0.924 to 1.060
    * - ``clk_fabric``, mean
-     - 1.220
-     - 0.757
-     - 0.490
+     - 1.009
+     - 0.650
+     - 0.444
    * - worst port register off the ``clk_core`` mean, 453 registers
-     - 0.203
-     - 0.119
-     - 0.072
+     - 0.130
+     - 0.068
+     - 0.035
    * - worst port register off the ``clk_fabric`` mean, 536 registers
+     - 0.015
      - 0.011
      - 0.009
-     - 0.009
 
-The worst ``clk_core`` port register is
-``u_mvr.u_packer.g_lane[1].u_queue.g_entry[4].value[63]`` at every corner,
-against 0.124 ns in ``mvr`` at the slow corner, and within sign-off's
-0.5 ns. The worst clock slew at a register is 62 ps at the typical corner.
-The hand-off SDC of each corner refers the port delays to a register at
-these means. The project's clock report (``make flow-reports-lp`` in
-``lp-port``, on the flow's own extraction) measures the trees:
+At the slow and typical corners the worst ``clk_core`` port register is
+``u_mvr.u_packer.g_lane[0].u_queue.count[0]``, 0.130 ns off the mean at the
+slow corner against 0.105 ns in ``mvr``, and within sign-off's 0.5 ns. The
+worst clock slew at a register is 66 ps at the typical corner. The hand-off
+SDC of each corner refers the port delays to a register at these means. The
+project's clock report (``make flow-reports-lp`` in ``so-lp-35eb90c``, on
+the flow's own extraction) measures the trees:
 
 .. list-table::
    :header-rows: 1
@@ -1588,15 +1590,15 @@ these means. The project's clock report (``make flow-reports-lp`` in
    * - Figure
      - Slow corner
      - Fast corner
-   * - ``clk_core`` insertion delay, 15,326 registers
-     - 1.916 to 2.569 ns, mean 2.361 ns, skew 0.653 ns
-     - 0.797 to 1.081 ns, mean 0.998 ns, skew 0.283 ns
+   * - ``clk_core`` insertion delay, 15,566 registers
+     - 1.806 to 2.457 ns, mean 2.269 ns, skew 0.651 ns
+     - 0.758 to 1.042 ns, mean 0.973 ns, skew 0.284 ns
    * - ``clk_fabric`` insertion delay, 536 registers
-     - 1.131 to 1.147 ns, skew 0.016 ns
-     - 0.486 to 0.496 ns, skew 0.010 ns
+     - 0.905 to 0.926 ns, skew 0.021 ns
+     - 0.411 to 0.421 ns, skew 0.009 ns
    * - SRAM clock lead over the ``clk_core`` mean, 15 pins
-     - 0.354 to 0.445 ns (aim 0.40 within 0.10)
-     - 0.153 to 0.200 ns
+     - 0.385 to 0.463 ns (0.40 within 0.10 required, the tree aims at 0.45)
+     - 0.174 to 0.214 ns
    * - north and south port registers within their window of the mean
      - 423 of 423
      - 423 of 423
@@ -1607,7 +1609,7 @@ Scan of the low-power part
 The part has the 16 chains of ``mvr`` on the same pins, with chain 15 on
 ``clk_fabric`` and the others on ``clk_core``. Each chain takes the flops
 behind one clock gate in a row, and the lengths differ from those of ``mvr``.
-From ``build/mvr_lp/final/chains.txt`` of ``lp-port``:
+From ``build/mvr_lp/final/chains.txt`` of ``so-lp-35eb90c``:
 
 .. list-table::
    :header-rows: 1
@@ -1615,34 +1617,37 @@ From ``build/mvr_lp/final/chains.txt`` of ``lp-port``:
    * - Chains
      - Clock
      - Flops each
-   * - 0, 3
+   * - 0
      - ``clk_core``
-     - 994
-   * - 1, 2, 4, 5
+     - 1,014
+   * - 1, 2
      - ``clk_core``
-     - 995
-   * - 6, 7, 8
+     - 1,015
+   * - 3, 4, 5
      - ``clk_core``
-     - 1,106
+     - 1,018
+   * - 6, 7
+     - ``clk_core``
+     - 1,102
+   * - 8
+     - ``clk_core``
+     - 1,103
    * - 9
      - ``clk_core``
-     - 1,006
+     - 1,027
    * - 10, 11
      - ``clk_core``
-     - 1,007
-   * - 12
+     - 1,028
+   * - 12, 13, 14
      - ``clk_core``
-     - 1,001
-   * - 13, 14
-     - ``clk_core``
-     - 1,002
+     - 1,021
    * - 15
      - ``clk_fabric``
      - 536
 
-The chains hold 15,847 flops, and a full load takes 1,106 shift cycles
-(44.24 us at 40 ns). ``make scan-shift-lp`` in ``lp-port`` shifted
-every chain of the routed netlist, 2,228 shift cycles, with no wrong or
+The chains hold 16,087 flops, and a full load takes 1,103 shift cycles
+(44.12 us at 40 ns). ``make scan-shift-lp`` in ``so-lp-35eb90c`` shifted
+every chain of the routed netlist, 2,222 shift cycles, with no wrong or
 unknown bit.
 
 ``make scan-enable-report-lp`` timed the ``scan_en`` tree of the final
@@ -1662,36 +1667,36 @@ in the ``func`` mode, in ns:
      - Settle before the edge
    * - scan flops
      - ``clk_core``
-     - 5.090
-     - 0.326
-     - 0.368
+     - 4.975
+     - 0.605
+     - 0.329
      - 0.231
-     - 6.015
+     - 6.140
    * - scan flops
      - ``clk_fabric``
-     - 4.394
-     - 0.379
-     - 0.137
+     - 4.264
+     - 0.380
+     - 0.148
      - 0.150
-     - 5.059
+     - 4.943
    * - clock gates, 166
      - ``clk_core``
-     - 4.921
-     - 0.356
-     - 1.752
+     - 4.747
+     - 0.401
+     - 1.692
      - 0.231
-     - 7.259
+     - 7.071
    * - reset pins of the core flops, through the reset bypass
      - ``clk_core``
-     - 8.828
-     - 0.258 (recovery)
-     - 0.374
+     - 9.158
+     - 0.303 (recovery)
+     - 0.360
      - 0.231
-     - 9.691
+     - 10.052
 
 The scan port budgets are those of ``mvr``, and every scan port meets them
 at every corner. Worst slack in shift mode, from the hand-off views
-(``mvr_lp_shift_ports.txt``, built on ``lp-port``), in ns at the
+(``mvr_lp_shift_ports.txt``, built on ``so-lp-35eb90c``), in ns at the
 slow, typical and fast corners:
 
 .. list-table::
@@ -1703,37 +1708,37 @@ slow, typical and fast corners:
      - Hold slack
    * - ``scan_in[14:0]``
      - ``clk_core``
-     - 27.033, 27.739, 28.116
-     - 0.356, 0.190, 0.101
+     - 26.881, 27.616, 28.036
+     - 0.334, 0.142, 0.044
    * - ``scan_out[14:0]``
      - ``clk_core``
-     - 27.361, 27.960, 28.301
-     - 0.447, 0.256, 0.150
+     - 27.239, 27.906, 28.257
+     - 0.589, 0.355, 0.215
    * - ``scan_in[15]``
      - ``clk_fabric``
-     - 28.085, 28.366, 28.520
-     - 0.234, 0.116, 0.048
+     - 27.984, 28.285, 28.464
+     - 0.308, 0.146, 0.061
    * - ``scan_out[15]``
      - ``clk_fabric``
-     - 28.151, 28.402, 28.543
-     - 0.518, 0.299, 0.176
+     - 28.131, 28.392, 28.539
+     - 0.534, 0.305, 0.178
 
-The latest scan flop is ``u_mvr.g_lane_2.u_lane_2.u_window.captured[2][14]``,
-5.094 ns after the change at the pin. The rules of section Scan enable hold
-for the part: ``scan_en`` settles within one ``clk_core`` cycle before a
-capture edge (7.259 of 7.692 ns), chain 15 needs two ``clk_fabric`` cycles
-(5.059 of 5.000 ns), and the reset pins need 9.691 ns, more than one
-functional cycle. At the shift period of 40 ns the four groups need 6.984,
-6.109, 8.228 and 10.660 ns.
+The latest scan flop is ``u_mvr.u_lane_1.u_control.turn_low_address[14]``,
+4.977 ns after the change at the pin. ``scan_en`` settles within one
+``clk_core`` cycle before a capture edge (7.071 of 7.692 ns) and, unlike in
+``mvr``, within one ``clk_fabric`` cycle (4.943 of 5.000 ns, a margin of
+57 ps). The reset pins need 10.052 ns, more than one functional cycle, as in
+``mvr``. At the shift period of 40 ns the four groups need 7.109, 5.993,
+8.040 and 11.021 ns.
 
 Spare cells of the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The part carries spare clusters like those of the two-lane part (section
 Spare cells of the two-lane part), with the same cells, names and tie cells,
-fixed in place, at about 1% of its cell area. There are 215 clusters. By
-unit, in the final DEF of ``lp-port`` (lower-left corners of the
-cells):
+fixed in place, at about 1% of its cell area. There are 219 clusters. By
+unit, in the final DEF of ``so-lp-35eb90c`` (lower-left corners of the
+gates):
 
 .. list-table::
    :header-rows: 1
@@ -1744,89 +1749,87 @@ cells):
      - Placed within x (um)
      - Placed within y (um)
    * - ``lane_0``
-     - 45
-     - 360
-     - 32.2 to 639.8
-     - 147.4 to 2105.5
+     - 46
+     - 368
+     - 28.3 to 637.9
+     - 151.2 to 2101.7
    * - ``lane_1``
-     - 45
-     - 360
-     - 651.4 to 1235.5
-     - 151.2 to 2120.6
+     - 46
+     - 368
+     - 683.0 to 1201.0
+     - 143.6 to 2113.0
    * - ``ingest``
      - 7
      - 56
-     - 1446.7 to 1743.4
-     - 1111.3 to 1965.6
+     - 1428.0 to 1693.4
+     - 1455.3 to 1999.6
    * - ``line_store``
      - 4
      - 32
-     - 1510.6 to 1869.1
-     - 616.1 to 1848.4
+     - 1509.1 to 1825.0
+     - 623.7 to 1920.2
    * - ``packer``
      - 20
      - 160
-     - 1401.6 to 2005.4
-     - 34.0 to 2071.4
+     - 1308.0 to 1999.7
+     - 49.1 to 2026.1
    * - ``pass_through``
      - 4
      - 32
-     - 921.6 to 2155.2
-     - 22.7 to 124.7
+     - 927.8 to 2157.6
+     - 30.2 to 128.5
    * - ``lane_2``
-     - 45
-     - 360
-     - 1890.2 to 2439.8
-     - 151.2 to 2120.6
+     - 46
+     - 368
+     - 1978.1 to 2525.3
+     - 151.2 to 2109.2
    * - ``lane_3``
-     - 45
-     - 360
-     - 2567.0 to 3183.4
-     - 189.0 to 2120.6
+     - 46
+     - 368
+     - 2558.4 to 3133.0
+     - 147.4 to 2120.6
 
-The DEF holds 1,720 spare gates and 430 tie cells, all fixed. In the final
-netlist no spare output drives a load, and every spare input lies on a tie
-net of its own cluster, counted by a one-off script that is not part of the
-checks. Unlike ``mvr``, the part therefore allows metal-only changes that
-need a new gate.
+The DEF holds 1,752 spare gates and 438 tie cells, all fixed. No spare
+output drives a load, and every one of the 3,285 spare inputs lies on the
+tie net of its own cluster, counted in the final DEF by a one-off script
+that is not part of the checks. Unlike ``mvr``, the part therefore allows
+metal-only changes that need a new gate.
 
 Power of the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are those of ``mvr``: 83 TopMetal1 straps of each net, 249
 pin shapes a net. Power at the testbench's workload (``test=workload``,
-3.88 ms at the functional periods), ``func`` mode at the typical corner, from
-sign-off's power check, by group:
+3.83 ms at the functional periods), ``func`` mode at the typical corner, from
+sign-off's per-instance power, by group as in section Power:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - ``mvr`` (mW), ``whole-1732fff``
-     - ``mvr_lp`` (mW), ``lp-port``
+     - ``mvr`` (mW), ``so-mvr-35eb90c``
+     - ``mvr_lp`` (mW), ``so-lp-35eb90c``
    * - clock network
-     - 25.8
-     - 20.1
+     - 27.1
+     - 21.3
    * - sequential cells
-     - 70.0
-     - 50.8
+     - 71.1
+     - 51.9
    * - combinational cells
-     - 43.1
-     - 40.1
+     - 43.6
+     - 41.1
    * - SRAMs
-     - 26.8
-     - 26.1
+     - 27.1
+     - 26.4
    * - total
-     - 165.6
-     - 137.1
+     - 168.9
+     - 140.7
    * - internal, switching, leakage
-     - 110.9, 54.6, 0.03
-     - 89.0, 48.1, 0.03
+     - 113.5, 55.4, 0.03
+     - 89.6, 51.1, 0.03
 
 The specification's limit is 150 mW. By cell class, from
-``scripts/power_groups.py`` on the per-instance power of both runs
-(``whole-014ea15`` for ``mvr``, whose figures equal those of
-``whole-1732fff``):
+``scripts/power_groups.py`` on the per-instance power of both runs:
 
 .. list-table::
    :header-rows: 1
@@ -1835,36 +1838,36 @@ The specification's limit is 150 mW. By cell class, from
      - ``mvr`` (mW)
      - ``mvr_lp`` (mW)
    * - flops
-     - 69.96
-     - 50.84
+     - 71.13
+     - 51.88
    * - clock buffers, leaf
-     - 16.26
-     - 13.08
+     - 17.73
+     - 11.94
    * - clock buffers, other levels and SRAM branch
-     - 9.23
-     - 6.36
+     - 9.05
+     - 8.69
    * - clock gates
      - 0.29
-     - 0.68
+     - 0.69
    * - repair, port and hold buffers
-     - 17.68
-     - 15.94
+     - 18.15
+     - 17.32
    * - other logic
-     - 25.39
-     - 24.18
+     - 25.47
+     - 23.82
    * - SRAMs
-     - 26.76
-     - 26.08
+     - 27.08
+     - 26.40
    * - total
-     - 165.58
-     - 137.15
+     - 168.89
+     - 140.74
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. At this power the part's own static drop, with ideal supplies at
-its pins, is 0.061% (0.73 mV) on ``VDD`` and 0.062% (0.74 mV) on ``VSS``
-(``lp-port``), against 0.077% and 0.072% for ``mvr``. The chip's
-grid may therefore drop up to 2.93% of the rail between its supply and the
-part's pins, so the share of section Power holds.
+its pins, is 0.092% (1.11 mV) on ``VDD`` and 0.065% (0.79 mV) on ``VSS``
+(``so-lp-35eb90c``), against 0.075% and 0.073% for ``mvr``. The chip's grid
+may therefore drop up to 2.90% of the rail between its supply and the part's
+pins, 0.02 points less than section Power allows for ``mvr``.
 
 Views of the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1873,8 +1876,9 @@ Views of the low-power part
 ``build/mvr_lp/handoff`` from ``build/mvr_lp/final`` and the parasitics of
 the sign-off run in ``build/signoff/mvr_lp``, with the same steps, corners
 and checks as for ``mvr``. Every file takes the name ``mvr_lp`` where those
-of ``mvr`` take ``mvr``. Compared with the views of ``mvr`` (Hand-off views
-of the low-power part):
+of ``mvr`` take ``mvr``. The figures of this subsection are those of the
+views built on ``so-lp-35eb90c``. Compared with the views of ``mvr`` (Hand-off
+views of the low-power part):
 
 .. list-table::
    :header-rows: 1
@@ -1888,13 +1892,14 @@ of the low-power part):
    * - ``mvr_lp.gds``, ``mvr_lp.def``, ``mvr_lp.odb``
      - top cell ``mvr_lp``, the 166 clock gates and the spare clusters
    * - ``mvr_lp.v``, ``mvr_lp.pg.v``
-     - module ``mvr_lp``, 129,099 instances, names under ``u_mvr.``
+     - module ``mvr_lp``, 132,637 instances (238 antenna diodes and 2,190
+       spare and tie cells among them), names under ``u_mvr.``
    * - ``mvr_lp_<corner>.lib``
      - library ``mvr_lp_<corner>``, cell ``mvr_lp``, the same pins, pin
        directions and timing arcs, with the part's own values. Pin
-       capacitances differ by up to 0.28 pF
+       capacitances differ by up to 0.42 pF
    * - ``mvr_lp_<corner>.spef``
-     - design ``mvr_lp``, 128,495 nets
+     - design ``mvr_lp``, 131,999 nets
    * - ``mvr_lp_<mode>_<corner>.sdc``
      - the same constraints, with the port delays referred to registers of
        the part at its own mean arrivals
@@ -1904,19 +1909,18 @@ of the low-power part):
      - none
 
 ``make handoff-check HANDOFF_LEVEL=mvr_lp`` read the views back with no
-failed item, once its SDC check took ``source`` only as a command (Hand-off
-views of the low-power part, section Helper words). Through the timing
-models every port of the three corners lies within 4.4 ps of the part's own
-timing. The hand-off netlist, SDC and SPEF give the worst slacks of sign-off
-within 0.05 ps in both modes, and the cell-list check finds no off-list
-instance in the netlists, the DEF or the GDS.
+failed item. Through the timing models every port of the three corners lies
+within 3.9 ps of the part's own timing. The hand-off netlist, SDC and SPEF
+give the worst slacks of sign-off within 0.05 ps in both modes, and the
+cell-list check finds no off-list instance in the netlists, the DEF or the
+GDS.
 
 Not checked in the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The part's layout passed the sign-off command in the working tree
-(``so-lp-port``) and in release 1.4's whole run from a clean clone
-(``whole-e424f44``), which rebuilt it byte for byte. Its release run was not finished (``runs/release.rst``).
+(``so-lp-35eb90c``). No whole ``make signoff`` from a clean clone and no
+release run has been made on it.
 
 As for ``mvr``, no chip-level route was run over the abstract,
 ``mvr_lp.pg.v`` was not run through LVS, and the shift mode has no timing

@@ -452,7 +452,7 @@ to the last output beat. It stays above 124.4 Mvectors/s for any ``O`` below
 22,000 cycles.
 
 In the testbench's workload on the RTL as it now stands the 1920 x 256
-frame takes 498,020 cycles, 128.31 Mvectors/s, so ``O`` is 6,500 cycles. A
+frame takes 498,018 cycles, 128.31 Mvectors/s, so ``O`` is 6,498 cycles. A
 1080-line frame then takes about 2,080,000 cycles, 16.00 ms or 62.5
 frames/s, which is 129.6 Mvectors/s. At ``LANES = 2`` two passes take
 32.0 ms of the 33.3 ms of a 30 Hz frame.

@@ -18,7 +18,7 @@ slot's next turn and a lane retires one vector every four cycles
 (Specification, section Row loop). In release 1.4 every row change passed
 two or three turns empty, and a full-width line took 1,932 cycles instead
 of 1,920. The function is unchanged: the locked bench, the golden cases and
-the lockstep runs pass as before. The workload now takes 498,020 cycles,
+the lockstep runs pass as before. The workload now takes 498,018 cycles,
 128.31 Mvectors/s, at four lanes and 64.15 Mvectors/s at two, and a new
 bench run holds every level to 1,920 cycles a line (``make lane-rate``).
 

@@ -38,16 +38,17 @@ lane part the views are rebuilt with::
    make handoff HANDOFF_LEVEL=mvr_2lane
    make handoff-check HANDOFF_LEVEL=mvr_2lane
 
-Views of the signed-off layout
-------------------------------
+Views of so-2lane-64d0f40
+-------------------------
 
-The views below were built in the clean clone of ``014ea15`` on the build
-of run ``whole-014ea15``, whose ``make signoff`` printed ``SIGNOFF PASS
-mvr_2lane: 28 passed`` on this layout (``mvr_2lane.def`` 5dc40389...,
-``mvr_2lane.gds`` 2dcaa271..., the closing layout ``layout-ac7acfc`` byte
-for byte). The parasitics are those of that sign-off run, taken by the
-report's checksum of the DEF. Both commands ran beside the release run of
-``mvr``:
+The views now in ``build/mvr_2lane/handoff`` were built in the working tree
+from the layout of ``64d0f40`` (``mvr_2lane.def`` 8ae85da1...) and the
+parasitics of ``so-2lane-64d0f40``, the sign-off command with ``--record``
+on that layout, which printed ``SIGNOFF PASS mvr_2lane: 29 passed``. The
+flow of ``35eb90c`` runs the same steps for this part. The SPEF files are
+newer than the DEF. Both targets ran with ``-o`` on the synthesized netlists
+and the ECO's sources, so that make rebuilt nothing upstream of the views,
+and beside the sign-off command of the low-power part:
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +58,14 @@ report's checksum of the DEF. Both commands ran beside the release run of
      - Time
    * - ``make handoff HANDOFF_LEVEL=mvr_2lane``
      - pass, shift ports checked at every corner
-     - 2 min 52 s
+     - 3 min 53 s
    * - ``make handoff-check HANDOFF_LEVEL=mvr_2lane``
      - pass, 83 items and the cell-list check
-     - 2 min 41 s
+     - 4 min 15 s
 
-The 20 views, SHA-256, first 16 digits (the SDC files hold the date line
-that ``write_sdc`` writes):
+The 20 views, SHA-256, first 16 digits. The SDC files hold the date line
+that ``write_sdc`` writes, and the SPEF files the date of the sign-off
+extraction (``*DATE "23:43:16 Thursday December 24, 2026"``):
 
 .. list-table::
    :header-rows: 1
@@ -71,43 +73,43 @@ that ``write_sdc`` writes):
    * - View
      - SHA-256
    * - ``mvr_2lane.odb``
-     - ``ff75969b258a1505``
+     - ``e5c29f5c7fe1cc63``
    * - ``mvr_2lane.def``
-     - ``5dc40389105ff579``
+     - ``8ae85da122cf87d9``
    * - ``mvr_2lane.gds``
-     - ``2dcaa271a9599f1a``
+     - ``e3614d499945e1c0``
    * - ``mvr_2lane.lef``
-     - ``e0ff1192b0d542fd``
+     - ``3dc69c427a365420``
    * - ``mvr_2lane.v``
-     - ``9bc098cf30662fa4``
+     - ``e6b32b183d7ee9fc``
    * - ``mvr_2lane.pg.v``
-     - ``b551df5f76120b8a``
+     - ``642bb9690d89bbac``
    * - ``mvr_2lane_slow_1p08V_125C.lib``
-     - ``e1c5c710d3cdc2fa``
+     - ``0a4d2f47b4da5b9f``
    * - ``mvr_2lane_typ_1p20V_25C.lib``
-     - ``3956185260015684``
+     - ``f270f51641d92f81``
    * - ``mvr_2lane_fast_1p32V_m40C.lib``
-     - ``d52afa69faba662e``
+     - ``c1813dd0fc9264fd``
    * - ``mvr_2lane_slow_1p08V_125C.spef``
-     - ``a0d65e1a036fb891``
+     - ``690c950d3d9b85a4``
    * - ``mvr_2lane_typ_1p20V_25C.spef``
-     - ``e671843553f10893``
+     - ``d80bfcc814904d41``
    * - ``mvr_2lane_fast_1p32V_m40C.spef``
-     - ``046864931ca534ea``
+     - ``f8663fb1a9a02608``
    * - ``mvr_2lane_func_slow_1p08V_125C.sdc``
-     - ``a06b1b9ff5e7adc7``
+     - ``7bbb4b2029275960``
    * - ``mvr_2lane_func_typ_1p20V_25C.sdc``
-     - ``0be41be430676dd7``
+     - ``e5c003bb3386e394``
    * - ``mvr_2lane_func_fast_1p32V_m40C.sdc``
-     - ``ebf5aec9b2fc8823``
+     - ``8fed810ca462426d``
    * - ``mvr_2lane_shift_slow_1p08V_125C.sdc``
-     - ``1d6190117ccff2df``
+     - ``c66e40125cba4bdd``
    * - ``mvr_2lane_shift_typ_1p20V_25C.sdc``
-     - ``466db947bdb47ee2``
+     - ``e54933ebb2eedb38``
    * - ``mvr_2lane_shift_fast_1p32V_m40C.sdc``
-     - ``050d716c57f0c3de``
+     - ``67108fb33c22aec0``
    * - ``mvr_2lane_shift_ports.txt``
-     - ``c623d0ce0bb90739``
+     - ``896f24d6cc2f486b``
    * - ``pass_pin_order.txt``
      - ``5f39f7bd1399fe65``
 
@@ -117,16 +119,17 @@ on all 752 ports of the north, south and pass-through interfaces. The
 largest gap of each corner is on an output, with the model below the
 block; inputs agree within 0.05 ps::
 
-   PASS model_slow_1p08V_125C_clk_core_output_setup: largest gap -4.5 ps at north_ref_ready (block -0.4307 ns, model -0.4352 ns), tolerance 10 ps
-   PASS model_typ_1p20V_25C_clk_core_output_setup: largest gap -2.0 ps at south_data[41] (block 2.3100 ns, model 2.3080 ns), tolerance 10 ps
-   PASS model_fast_1p32V_m40C_clk_core_output_setup: largest gap -1.6 ps at south_data[43] (block 3.0539 ns, model 3.0523 ns), tolerance 10 ps
+   PASS model_slow_1p08V_125C_clk_core_output_setup: largest gap -4.9 ps at north_cur_ready (block -0.5130 ns, model -0.5179 ns), tolerance 10 ps
+   PASS model_typ_1p20V_25C_clk_fabric_output_setup: largest gap -2.0 ps at pass_e_data[27] (block 0.8798 ns, model 0.8778 ns), tolerance 10 ps
+   PASS model_fast_1p32V_m40C_clk_core_output_hold: largest gap -1.4 ps at north_cur_ready (block 1.6047 ns, model 1.6033 ns), tolerance 10 ps
 
 Each corner's model was written in a session of its own, so the fast model
 carries the fast corner's clock-to-output times.
 
 Flat timing of the routed netlist with each mode's SDC and each corner's
 SPEF, in a timer without the sign-off helper, read with no warning, against
-the sign-off report of ``whole-014ea15`` (ns):
+the sign-off report of ``so-2lane-64d0f40`` (ns). They agree within
+0.05 ps:
 
 .. list-table::
    :header-rows: 1
@@ -137,63 +140,56 @@ the sign-off report of ``whole-014ea15`` (ns):
      - Hold, hand-off views
      - Hold, sign-off
    * - func, slow
-     - 0.0357
-     - 0.035684
-     - 0.1874
-     - 0.187429
+     - 0.2167
+     - 0.216709
+     - 0.1465
+     - 0.146488
    * - func, typical
-     - 1.1638
-     - 1.163809
-     - 0.0756
-     - 0.075574
+     - 1.1999
+     - 1.199852
+     - 0.0692
+     - 0.06918
    * - func, fast
-     - 1.5245
-     - 1.524478
-     - 0.0298
-     - 0.029846
+     - 1.5344
+     - 1.534428
+     - 0.0330
+     - 0.032965
    * - shift, slow
-     - 26.8239
-     - 26.82393
-     - 0.1874
-     - 0.187423
+     - 26.4812
+     - 26.481231
+     - 0.1465
+     - 0.146486
    * - shift, typical
-     - 27.6643
-     - 27.66428
-     - 0.0755
-     - 0.075547
+     - 27.4045
+     - 27.404521
+     - 0.0692
+     - 0.069156
    * - shift, fast
-     - 28.1053
-     - 28.10534
-     - 0.0299
-     - 0.02987
+     - 27.9296
+     - 27.929635
+     - 0.0330
+     - 0.032989
 
 The scan ports in shift mode, as sign-off times them (96 port and corner
-pairs): the worst input hold slack is 0.065 ns at the fast corner and the
-worst output hold slack 0.198 ns; setup slack is at least 26.8 ns.
+pairs): the worst input hold slack is 0.076 ns at ``scan_in[15]`` at the
+fast corner and the worst output hold slack 0.203 ns; setup slack is at
+least 26.4 ns.
 
-The views check found the LEF outline equal to the DEF's, 788 signal pins
-at one edge each (north 138, south 113, west 269, east 268), ``VDD`` and
-``VSS`` with 189 shapes each on TopMetal1 (the first pass had 108 for
-``VSS``, before the grid built all its straps), no shape on TopMetal2,
-67.472% of TopMetal1 closed, the 268 pass-through pairs in the file's order,
-and the GDS with nine SRAMs holding the kit's 5,141,239 shapes. The cell-list
-check::
+The views check found the LEF outline equal to the DEF's (2432.64 x
+1621.62 um), 788 signal pins at one edge each (north 138, south 113, west
+269, east 268), ``VDD`` and ``VSS`` with 189 shapes each on TopMetal1, no
+shape on TopMetal2, 67.472% of TopMetal1 closed, the 268 pass-through pairs
+in the file's order, and the GDS with one top cell ``mvr_2lane`` and nine
+SRAMs holding the kit's 5,141,239 shapes. The cell-list check::
 
-   build/mvr_2lane/handoff/mvr_2lane.v: 69431 instances, none off the list
-   build/mvr_2lane/handoff/mvr_2lane.pg.v: 69431 instances, none off the list
-   build/mvr_2lane/handoff/mvr_2lane.def: 362188 instances, none off the list
-   build/mvr_2lane/handoff/mvr_2lane.gds: 362188 instances, none off the list
+   build/mvr_2lane/handoff/mvr_2lane.v: 71664 instances, none off the list
+   build/mvr_2lane/handoff/mvr_2lane.pg.v: 71664 instances, none off the list
+   build/mvr_2lane/handoff/mvr_2lane.def: 359101 instances, none off the list
+   build/mvr_2lane/handoff/mvr_2lane.gds: 359101 instances, none off the list
 
-The views of ``mvr`` were built again on the same build, from the
-released layout of that run and its sign-off parasitics: ``make handoff``
-passed in 4 min 42 s and ``make handoff-check`` in 4 min 6 s, with no failed
-item and no off-list instance (flat setup slack 0.3141 ns at func, slow,
-against sign-off's 0.314105 ns; models within 2.7 ps). Seventeen of the 20
-views have the SHA-256 of section Released views unchanged, the SDC files
-without their date line. The three SPEF files differ: each holds the date
-of the sign-off extraction that wrote it (``*DATE "22:52:14 Wednesday
-December 23, 2026"`` in this build). The earlier build's SPEF files are not
-on this machine, so the rest of each file was not compared with them.
+The netlists count 207 more instances than the flow's ``mvr_2lane.v``
+(71,457), the antenna diodes that the SPEF names. The views of ``mvr`` built
+in the same working tree are those of Hand-off views.
 
 First pass
 ----------
@@ -438,10 +434,10 @@ HANDOFF_LEVEL bogus is not one of mvr, mvr_residual, mvr_2lane``.
 Not checked
 -----------
 
-The first-pass views above were replaced by those of the signed-off layout
-(section Views of the signed-off layout). ``HANDOFF_LEVEL=mvr_residual`` was only expanded by
-``make -n``, since the ECO layout was built with its folders named on the
-command line. As for ``mvr``, no chip route was run over the abstract,
+The first-pass views above were replaced by those of ``so-2lane-64d0f40``
+(section Views of so-2lane-64d0f40). ``HANDOFF_LEVEL=mvr_residual`` was
+first run on the ECO layout of ``35eb90c`` (Hand-off views, section Residual
+ECO). As for ``mvr``, no chip route was run over the abstract,
 ``mvr_2lane.pg.v`` was not run through LVS and the shift mode has no timing
 model. The spare cells were counted in the netlist, with every input on a
 tie net of its own cluster and no output connected, by a one-off script

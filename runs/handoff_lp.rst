@@ -11,22 +11,16 @@ cell name in ``tests/cases/handoff/mvr_lp_top.v``. For ``mvr``,
 handoff-check`` print the same commands as before, and only the message for
 an unknown level now lists four levels.
 
-Views of ``lp-port``
---------------------
+Views of ``so-lp-35eb90c``
+--------------------------
 
-The views were built on the build of run ``lp-port`` (``make
-signoff-lp`` with the RTL of ``c58a514``), from the layout that the run
-rebuilt with the routed ECO of ``86a654e`` (``mvr_lp.def`` 4cfb0834...)
-and the parasitics of the sign-off command on that layout, which are newer
-than the DEF. That command ran only its lock, design, electrical,
-parasitics, slack, power, clocks, IR and goals checks, and printed
-``SIGNOFF FAIL mvr_lp (not signed off): 8 passed; failed: goals``, since
-the goals check found no throughput or die figure in a run without the
-bench and placement checks. The whole command on the same layout afterwards
-(run ``so-lp-port``) printed ``SIGNOFF PASS mvr_lp: 29 passed``, with the
-same slack, power and drop figures, so the views are those of a layout that
-passes sign-off in the working tree. Release 1.4's whole run has not yet
-rebuilt it from a clean clone.
+The views now in ``build/mvr_lp/handoff`` were built in the working tree
+from the layout of ``35eb90c`` (``mvr_lp.def`` 94618248...) and the
+parasitics of ``so-lp-35eb90c``, the sign-off command with ``--record`` on
+that layout, which printed ``SIGNOFF PASS mvr_lp: 29 passed``. The SPEF
+files are newer than the DEF. Both targets ran only after that command had
+ended, and with ``-o`` on the synthesized netlists and the ECO's sources, so
+that make rebuilt nothing upstream of the views:
 
 .. list-table::
    :header-rows: 1
@@ -36,17 +30,14 @@ rebuilt it from a clean clone.
      - Time
    * - ``make handoff HANDOFF_LEVEL=mvr_lp``
      - pass, shift ports checked at every corner
-     - 5 min 10 s
-   * - ``make handoff-check HANDOFF_LEVEL=mvr_lp``, first
-     - fail, two SDC items (section Helper words), every other item and the
-       cell-list check passed
-     - 4 min 21 s
-   * - ``make handoff-check HANDOFF_LEVEL=mvr_lp``, after the fix
+     - 6 min 9 s
+   * - ``make handoff-check HANDOFF_LEVEL=mvr_lp``
      - pass, 83 items and the cell-list check
-     - 5 min 41 s
+     - 6 min 44 s
 
-The 20 views, SHA-256, first 16 digits (the SDC files hold the date line
-that ``write_sdc`` writes):
+The 20 views, SHA-256, first 16 digits. The SDC files hold the date line
+that ``write_sdc`` writes, and the SPEF files the date of the sign-off
+extraction (``*DATE "00:59:58 Friday December 25, 2026"``):
 
 .. list-table::
    :header-rows: 1
@@ -54,55 +45,54 @@ that ``write_sdc`` writes):
    * - View
      - SHA-256
    * - ``mvr_lp.odb``
-     - ``e0b692d814d36929``
+     - ``b706c8d4378ea555``
    * - ``mvr_lp.def``
-     - ``4cfb083406e93cdb``
+     - ``946182485cc00de1``
    * - ``mvr_lp.gds``
-     - ``e1db2ff5824db676``
+     - ``c2c23ccce9fbd876``
    * - ``mvr_lp.lef``
-     - ``9c0a85ae4731b392``
+     - ``25100ddc2598017e``
    * - ``mvr_lp.v``
-     - ``b775f6ba5480c955``
+     - ``8fddcf7cee4f6344``
    * - ``mvr_lp.pg.v``
-     - ``710831a41b07573e``
+     - ``b71dc2ac26c05c71``
    * - ``mvr_lp_slow_1p08V_125C.lib``
-     - ``e3e03c899ac79f31``
+     - ``36e6ca0dcb7624f6``
    * - ``mvr_lp_typ_1p20V_25C.lib``
-     - ``cbac66b3030470b4``
+     - ``2209cd66122d97e0``
    * - ``mvr_lp_fast_1p32V_m40C.lib``
-     - ``f7a5f62c5a3f8619``
+     - ``472d4f51032c836f``
    * - ``mvr_lp_slow_1p08V_125C.spef``
-     - ``20e6fbeaa9aba978``
+     - ``dd1776f3e7e28527``
    * - ``mvr_lp_typ_1p20V_25C.spef``
-     - ``77f8e23167540c91``
+     - ``68e689c6fc2d857a``
    * - ``mvr_lp_fast_1p32V_m40C.spef``
-     - ``f27a752abe6ea914``
+     - ``d442d0af3b622545``
    * - ``mvr_lp_func_slow_1p08V_125C.sdc``
-     - ``0ddb335d4cbc3408``
+     - ``f405074878e4946d``
    * - ``mvr_lp_func_typ_1p20V_25C.sdc``
-     - ``779e80c4eb58fb5a``
+     - ``428a2f702bc9bd18``
    * - ``mvr_lp_func_fast_1p32V_m40C.sdc``
-     - ``cedba0ff3b491db7``
+     - ``23c02a21acfb306d``
    * - ``mvr_lp_shift_slow_1p08V_125C.sdc``
-     - ``adfd0b9704628acf``
+     - ``401c11a3c5b3a48b``
    * - ``mvr_lp_shift_typ_1p20V_25C.sdc``
-     - ``e53f7cc95847c9a6``
+     - ``1165323aace546d5``
    * - ``mvr_lp_shift_fast_1p32V_m40C.sdc``
-     - ``e5a2739933faf2e1``
+     - ``7af8a8d91fdb3e7a``
    * - ``mvr_lp_shift_ports.txt``
-     - ``74093a6aa62e2ba2``
+     - ``554b6228c326979e``
    * - ``pass_pin_order.txt``
      - ``5f39f7bd1399fe65``
 
 Each corner's model, read with the abstract under ``mvr_lp_top``, was held
 to the routed database on all 752 ports of the north, south and
-pass-through interfaces. As for the other parts, inputs agree within
-0.6 ps, and the largest gap of each corner is on an output, with the model
-below the block::
+pass-through interfaces. Inputs agree within 0.05 ps, and the largest gap
+of each corner is on an output, with the model below the block::
 
-   PASS model_slow_1p08V_125C_clk_fabric_output_setup: largest gap -4.4 ps at pass_e_data[6] (block -0.1918 ns, model -0.1961 ns), tolerance 10 ps
-   PASS model_typ_1p20V_25C_clk_core_output_setup: largest gap -2.3 ps at south_data[36] (block 2.0695 ns, model 2.0672 ns), tolerance 10 ps
-   PASS model_fast_1p32V_m40C_clk_core_output_setup: largest gap -1.6 ps at south_row[10] (block 2.8559 ns, model 2.8543 ns), tolerance 10 ps
+   PASS model_slow_1p08V_125C_clk_core_output_setup: largest gap -3.9 ps at south_data[21] (block 0.3255 ns, model 0.3215 ns), tolerance 10 ps
+   PASS model_typ_1p20V_25C_clk_core_output_hold: largest gap -1.9 ps at south_data[62] (block 1.8017 ns, model 1.7998 ns), tolerance 10 ps
+   PASS model_fast_1p32V_m40C_clk_core_output_hold: largest gap -1.4 ps at north_ref_ready (block 1.1500 ns, model 1.1486 ns), tolerance 10 ps
 
 The readback's constraints count the budgets from the clock edge at each
 clock pin, not from the mean arrival at the registers as sign-off does, so
@@ -110,7 +100,7 @@ these slacks are not sign-off's.
 
 Flat timing of the routed netlist with each mode's SDC and each corner's
 SPEF, in a timer without the sign-off helper, read with no warning, against
-the sign-off report of ``lp-port`` (ns):
+the sign-off report of ``so-lp-35eb90c`` (ns). They agree within 0.05 ps:
 
 .. list-table::
    :header-rows: 1
@@ -121,40 +111,40 @@ the sign-off report of ``lp-port`` (ns):
      - Hold, hand-off views
      - Hold, sign-off
    * - func, slow
-     - 0.1435
-     - 0.143507
-     - 0.2247
-     - 0.224663
+     - 0.4670
+     - 0.466984
+     - 0.1294
+     - 0.129448
    * - func, typical
-     - 1.1749
-     - 1.174942
-     - 0.1157
-     - 0.115723
+     - 1.1424
+     - 1.142363
+     - 0.0775
+     - 0.077522
    * - func, fast
-     - 1.5380
-     - 1.53798
-     - 0.0482
-     - 0.048174
+     - 1.5106
+     - 1.510631
+     - 0.0286
+     - 0.028584
    * - shift, slow
-     - 27.0330
-     - 27.03295
-     - 0.2247
-     - 0.224707
+     - 26.8805
+     - 26.880508
+     - 0.1295
+     - 0.129451
    * - shift, typical
-     - 27.7387
-     - 27.738716
-     - 0.1157
-     - 0.115723
+     - 27.6160
+     - 27.615958
+     - 0.0775
+     - 0.077501
    * - shift, fast
-     - 28.1164
-     - 28.116371
-     - 0.0482
-     - 0.048174
+     - 28.0360
+     - 28.035977
+     - 0.0286
+     - 0.028606
 
 The scan ports in shift mode, as sign-off times them (96 port and corner
-pairs): the worst input hold slack is 0.048 ns at ``scan_in[15]`` at the
-fast corner, the worst output hold slack 0.150 ns, and setup slack is at
-least 27.0 ns.
+pairs): the worst input hold slack is 0.044 ns at ``scan_in[3]`` at the
+fast corner, the worst output hold slack 0.178 ns, and setup slack is at
+least 26.8 ns.
 
 The views check found the LEF outline equal to the DEF's (3204.00 x
 2135.70 um), the 788 signal pins at one edge each (north 138, south 113,
@@ -164,31 +154,20 @@ pass-through pairs in the file's order, and the GDS with one top cell
 ``mvr_lp`` of the outline and 15 SRAMs holding the kit's 5,141,239 shapes.
 The cell-list check found no off-list instance::
 
-   build/mvr_lp/handoff/mvr_lp.v: 129099 instances, none off the list
-   build/mvr_lp/handoff/mvr_lp.pg.v: 129099 instances, none off the list
-   build/mvr_lp/handoff/mvr_lp.def: 664865 instances, none off the list
-   build/mvr_lp/handoff/mvr_lp.gds: 664865 instances, none off the list
+   build/mvr_lp/handoff/mvr_lp.v: 132637 instances, none off the list
+   build/mvr_lp/handoff/mvr_lp.pg.v: 132637 instances, none off the list
+   build/mvr_lp/handoff/mvr_lp.def: 658442 instances, none off the list
+   build/mvr_lp/handoff/mvr_lp.gds: 658442 instances, none off the list
+
+The netlists count 238 more instances than the flow's ``mvr_lp.v``
+(132,399), the antenna diodes that the SPEF names.
 
 Against the views of ``mvr``
 ----------------------------
 
-The released layout in the same build folder is that of release 1.3 byte for
-byte (``mvr.def`` 7287abf2..., ``mvr.gds`` c52e1188...). Its views were
-built into a folder of their own with the parasitics of ``whole-014ea15``,
-which were taken by the report's checksum of the DEF::
-
-   make handoff HANDOFF_LEVEL=mvr HANDOFF_DIR=build/mvr_lp/handoff-mvr \
-       HANDOFF_PARASITICS=<build of whole-014ea15>/signoff/mvr/parasitics
-
-The build passed in 6 min 29 s. Seventeen of its 20 views have the SHA-256
-of Hand-off views of the two-lane part (section Released views unchanged),
-the SDC files without their date line. The three SPEF files, which hold the
-date of their extraction, equal those of the build of ``whole-014ea15``
-byte for byte. The scripts of this change therefore give the released views
-unchanged.
-
-The views of the two parts were compared by a one-off script that is not
-part of the checks:
+The views of ``mvr`` in ``build/handoff``, built from ``so-mvr-35eb90c`` in
+the same working tree (Hand-off views), and those of the part were
+compared by a one-off script that is not part of the checks:
 
 .. list-table::
    :header-rows: 1
@@ -199,16 +178,16 @@ part of the checks:
      - ``MACRO mvr_lp`` and ``FOREIGN mvr_lp``, with the same size, class,
        790 pins (direction, use, layer and every rectangle), supply shapes
        and obstructions. The antenna figures of the pins differ, since the
-       wires behind them differ: the largest ``ANTENNAMAXAREACAR`` is 1078.5
-       against 1123.7, and the largest ``ANTENNAGATEAREA`` 0.725 against
-       1.934 um2
+       wires behind them differ: the largest ``ANTENNAMAXAREACAR`` is 1064.2
+       against 1055.0, and the largest ``ANTENNAGATEAREA`` 1.934 against
+       0.725 um2
    * - Liberty, each corner
      - library and cell ``mvr_lp``, the same 802 pin and bus entries with
        the same directions, and the same 1,577 timing arcs (pin, related
        pin, timing type and sense). Values differ: pin capacitances, which
-       hold the wire to the first cell, by up to 0.28 pF at the slow corner
-       (``south_data[0]``, 0.310 against 0.028 pF), and the delay and
-       constraint tables, some with other index points
+       hold the wire to the first cell, by up to 0.42 pF at the slow corner
+       (``south_row[1]``, 0.034 against 0.450 pF), and the delay and
+       constraint tables
    * - SDC
      - the same constraints, with the port references resolved to the
        part's own registers at its own mean arrivals
@@ -221,7 +200,8 @@ part of the checks:
 Helper words
 ------------
 
-The first readback failed two items::
+The first readback of the part's views, on its earlier layout ``lp-port``
+(RTL of ``c58a514``, ``mvr_lp.def`` 4cfb0834...), failed two items::
 
    FAIL sdc_func_typ_1p20V_25C_plain: reference pins resolved, helper words left: ['source']
    FAIL sdc_shift_typ_1p20V_25C_plain: reference pins resolved, helper words left: ['source']
@@ -241,10 +221,7 @@ two-lane views hold no ``source`` at all, so their results do not change.
 Not checked
 -----------
 
-The sign-off command did not run its bench, gate-level, equivalence, RTL,
-structure, crossings, placement, macros, grid, routing, antenna, DRC, LVS,
-corners, SDC, constrained and exceptions checks on the layout of these
-views. As for the other parts, no chip route was run over the abstract,
+As for the other parts, no chip route was run over the abstract,
 ``mvr_lp.pg.v`` was not run through LVS and the shift mode has no timing
-model. ``HANDOFF_LEVEL=mvr_residual`` and ``mvr_2lane`` were only expanded
-by ``make -n``.
+model. No whole ``make signoff`` from a clean clone has rebuilt the layout of
+these views.

@@ -39,7 +39,7 @@ The row issues in the slot's next turn.
      - 1,920.00
    * - workload 1920 x 256, four lanes
      - 501,077 cycles, 127.53 Mvectors/s
-     - 498,020 cycles, 128.31 Mvectors/s
+     - 498,018 cycles, 128.31 Mvectors/s
    * - workload, two lanes (two passes)
      - 1,002,160 cycles, 63.76 Mvectors/s
      - 996,040 cycles, 64.15 Mvectors/s
