@@ -36,8 +36,12 @@ layouts. Setup and hold are +0.335 and +0.011 ns at ``mvr``, the same at
 at ``mvr_lp`` against its 150 mW. The figures come from ``35eb90c``; later
 commits change only records and documents.
 
-Open in release 1.5: a whole ``make signoff`` run from a clean clone and the
-release runs, neither made on these commits; the row ``placed_wns_lp``
+``signoff run --release`` on the same builds printed ``SIGNOFF PASS`` at all
+four levels, each with 30 checks and the record check among them
+(``runs/release.rst``).
+
+Open in release 1.5: a whole ``make signoff`` run from a clean clone, not
+made on these commits; the row ``placed_wns_lp``
 (-0.768 ns at placement) and ``rtl_paired_proof`` of ``signoff/pending``;
 the mutant survivors that an argument or a lockstep run covers
 (``tb/README.rst``); and the hold margin of +0.011 ns at ``mvr``. The

@@ -134,6 +134,6 @@ failed, and the first low-power layout passed the sign-off slack check alone
 Not run
 -------
 
-No ``make signoff`` from a clean clone was run on these commits, and no
-``signoff run --release``. The hold margin at ``mvr``, +0.011 ns at the fast
+No ``make signoff`` from a clean clone was run on these commits. The release
+runs on the same builds are recorded in ``runs/release.rst``. The hold margin at ``mvr``, +0.011 ns at the fast
 corner into a window SRAM's data input, is the thinnest of the four levels.

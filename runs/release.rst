@@ -4,15 +4,44 @@ Release runs
 Release 1.5
 -----------
 
-No release run and no whole run from a clean clone was made for release 1.5
-(``35eb90c``). Each level's sign-off command ran with ``--record`` in the
-working tree on the new layouts, one or two at a time on a machine with 15
-cores and 47 GB, and printed ``SIGNOFF PASS`` at all four levels
-(``runs/lane_rate.rst``). The record check judges nothing in such a run, and
-the lock check passed at each level. The run table ``runs/signoff.csv`` holds
-the figures of those runs. The two-lane part's rows were lost from the
-working copy by a revert and written again from that run's own report, with
-the command's number format.
+No whole run from a clean clone was made for release 1.5 (``35eb90c``).
+Each level's sign-off command ran with ``--record`` in the working tree on
+the new layouts and printed ``SIGNOFF PASS`` at all four levels
+(``runs/lane_rate.rst``). The two-lane part's rows of ``runs/signoff.csv``
+were lost from the working copy by a revert and written again from that
+run's own report, in the command's number format.
+
+``signoff run --release`` then ran in the working tree on the same builds,
+each with its own ``--out`` folder, after ``runs/signoff.csv`` was committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Note
+   * - ``mvr_2lane``
+     - ``SIGNOFF PASS mvr_2lane: 30 passed``
+     - record included, beside the first ``mvr`` run below
+   * - ``mvr``
+     - none
+     - killed by the machine's memory limit after 26 min, in DRC and LVS
+       beside the low-power run's bench, with every check it had judged
+       passing
+   * - ``mvr_lp``
+     - ``SIGNOFF PASS mvr_lp: 30 passed``
+     - record included, alone after the kill
+   * - ``mvr``
+     - ``SIGNOFF PASS mvr: 30 passed``
+     - record included, run again alone
+   * - ``mvr_residual``
+     - ``SIGNOFF PASS mvr_residual: 31 passed``
+     - record and frozen included, alone
+
+Every figure of the passing runs equals that of the level's sign-off run,
+which the record check confirms within its 2%. The kit's extra DRC rules
+and the density rules were not run, as the command leaves them out for a
+release of over 10,000 cells, and the SRAMs are black boxes in DRC and LVS.
 
 Release 1.4
 -----------

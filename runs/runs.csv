@@ -66,3 +66,8 @@ so-mvr-35eb90c,35eb90c,synth of cee6447 (mvr 108904 cells),final,0.335,0.000,0.0
 so-lp-35eb90c,35eb90c,synth of cee6447 (mvr_lp 106135 cells),final,0.467,0.000,0.029,,0,2142903,"SRAM clock branches aimed 0.45 ns ahead, residual registers beside their source bit (62 moved); placed WNS -0.768 ns; own checks pass (hold buffers 1.067%, SRAM leads 0.385 to 0.463 ns, pins equal to mvr's, 16 chains shifted, equivalence proved); signoff run --record in the working tree: SIGNOFF PASS mvr_lp 29 passed, 140.74 mW, 128.31 Mvectors/s, IR 0.092%",8
 ci-35eb90c,35eb90c,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, beside the working tree's sign-off runs: 14 of 14 steps passed in 39 min 33 s",8
 so-res-35eb90c,35eb90c,ECO copy of cee6447 (108831 cells),final,0.335,0.000,0.011,,0,2135605,"residual ECO on the layout of so-mvr-35eb90c: 64 registers, the longest new wire 233 um, no cell changed; own checks pass (route checks, off-list cells, three equivalence proofs, scan shift, four-state reset); signoff run --record in the working tree: SIGNOFF PASS mvr_residual 30 passed, frozen included, 168.84 mW",8
+release-2lane-35eb90c,64d0f40,synth of cee6447 (mvr_2lane 56467 cells),final,0.217,0.000,0.033,,0,1157689,"signoff run --release in the working tree on the build of so-2lane-64d0f40, beside the first mvr release run; SIGNOFF PASS mvr_2lane 30 passed with record",8
+release-mvr-killed-35eb90c,35eb90c,synth of cee6447 (mvr 108904 cells),final,,,,,,,"signoff run --release of mvr in the working tree beside the two-lane and then the low-power release runs; killed by the machine's memory limit after 26 min in DRC and LVS, every judged check passing; no verdict, not counted",8
+release-lp-35eb90c,35eb90c,synth of cee6447 (mvr_lp 106135 cells),final,0.467,0.000,0.029,,0,2142903,"signoff run --release in the working tree on the build of so-lp-35eb90c; SIGNOFF PASS mvr_lp 30 passed with record",8
+release-mvr-35eb90c,35eb90c,synth of cee6447 (mvr 108904 cells),final,0.335,0.000,0.011,,0,2135605,"signoff run --release in the working tree on the build of so-mvr-35eb90c, run alone, 29 min; SIGNOFF PASS mvr 30 passed with record",8
+release-res-35eb90c,35eb90c,ECO copy of cee6447 (108831 cells),final,0.335,0.000,0.011,,0,2135605,"signoff run --release in the working tree on the build of so-res-35eb90c, run alone, 35 min; SIGNOFF PASS mvr_residual 31 passed with record and frozen",8
