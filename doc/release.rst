@@ -37,7 +37,8 @@ at ``mvr_lp`` against its 150 mW. The figures come from ``35eb90c``; later
 commits change only records and documents.
 
 ``signoff run --release`` on the same builds printed ``SIGNOFF PASS`` at all
-four levels, each with 30 checks and the record check among them
+four levels, each with 30 checks (31 at ``mvr_residual``) and the record
+check among them
 (``runs/release.rst``).
 
 Open in release 1.5: a whole ``make signoff`` run from a clean clone, not
