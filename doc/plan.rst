@@ -416,10 +416,13 @@ cycles after the first reference beat of a full-width frame at one beat per
 cycle), in every active lane within a few cycles of the others. Rows 1 and
 2 issue their first vectors 1,888 and 3,776 cycles after row 0, and row 3 at
 5,760, when row 0 hands over its slot. Once row 0 runs, the window takes the
-reference stream only in the cycles that the lanes' reads leave free, 240
-beats in 320 cycles with one row of each lane running, 480 with two and 960
-with three, until lines 0 to 23 are in. From then on each row start needs
-one line, 240 beats of the reference stream in 1,920 cycles.
+reference stream only in the cycles that the lanes' reads leave free. At
+``LANES = 4`` that is 240 beats in 320 cycles with one row of each lane
+running, 480 with two and 960 with three, until lines 0 to 23 are in. At
+``LANES = 2`` a pass writes only the beats of its own stripes and takes the
+others at once, so a full-width line takes about 280 cycles with one row of
+each lane running and 360 with two. From then on each row start needs one
+line, 240 beats of the reference stream in 1,920 cycles.
 
 The next frame's configuration beat and first reference beat are accepted
 only after every lane has retired the last vector of the current frame, so a
@@ -862,10 +865,9 @@ Sources
 ~~~~~~~
 
 The derivative is built from the residual ECO's sources. The checkout holds
-the RTL, model, bench, cases and documents of release 1.1, from which the
-released layout rebuilds byte for byte, and the residual change stays in the
-patches of the ECO, which the build applies to a copy of those files. The
-two-lane part is synthesized and simulated from that patched copy, with the
+the RTL, model, bench, cases and documents of ``mvr`` without the residual
+change, which stays in the patches of the ECO that the build applies to a
+copy of those files. The two-lane part is synthesized and simulated from that patched copy, with the
 wrapper, so each file has one source and the derivative follows every later
 change to it. The wrapper and the pass number below are the only RTL that
 the derivative adds. Both lie in code that the four-lane part does not
@@ -976,8 +978,7 @@ Its throughput on the same run must stay at least 124.4 Mvectors/s.
 The low-power part is built from the same patched sources as the two-lane
 part. Every power change lies behind the parameter ``LOW_POWER`` (default 0),
 in code that the released levels do not elaborate, and outside the hunks of
-the residual change, so ``out_residual`` stays ungated. ``mvr``, the residual
-ECO's reference and ``mvr_2lane`` synthesize to the netlists of release 1.3.
+the residual change, so ``out_residual`` stays ungated.
 
 Clock gates
 ~~~~~~~~~~~
