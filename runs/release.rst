@@ -4,12 +4,45 @@ Release runs
 Release 1.5
 -----------
 
-No whole run from a clean clone was made for release 1.5 (``35eb90c``).
-Each level's sign-off command ran with ``--record`` in the working tree on
-the new layouts and printed ``SIGNOFF PASS`` at all four levels
-(``runs/lane_rate.rst``). The two-lane part's rows of ``runs/signoff.csv``
-were lost from the working copy by a revert and written again from that
-run's own report, in the command's number format.
+The whole run ``whole-1f376a2`` was made in a clean clone of ``1f376a2``,
+the release commit, with an empty build folder on a machine with 15 cores
+and 47 GB, with ``env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty
+folder> make signoff SIGNOFF_ARGS=--record``, alone, from 05:34 to 07:57
+(2 h 23 min). It rebuilt all four levels from synthesis to GDS, the
+residual ECO and the routed ECOs included, and every layout came out
+byte-identical to the one that the working tree's sign-off runs judged
+(``runs/lane_rate.rst``): ``mvr.def`` a536515f... and ``mvr.gds``
+84267ee1..., the ECO's ``mvr.def`` dcbda89d... and ``mvr.gds``
+6678cf55..., ``mvr_2lane.def`` 8ae85da1... and ``mvr_2lane.gds``
+e3614d49..., ``mvr_lp.def`` 94618248... and ``mvr_lp.gds`` c2c23ccc...
+(sha256). Every own check passed at every level (the run printed no
+``FAIL`` line and make ended with status 0), and the sign-off command
+printed::
+
+   SIGNOFF PASS mvr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_residual: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_2lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mvr_lp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clone lies outside the project's working area, so the lock check is not
+applicable there; ``signoff run --only lock`` in the working tree passed at
+each level on the same commit. The record option rewrote the clone's
+``runs/signoff.csv`` unchanged (the clone showed no change after the run),
+so the committed table is the whole run's at all four levels. Its main
+figures: setup +0.3345 ns and hold +0.0112 ns at ``mvr`` and
+``mvr_residual``, +0.2167 and +0.0330 ns at ``mvr_2lane``, +0.4670 and
++0.0286 ns at ``mvr_lp``; power at the workload 168.89, 168.84, 90.85 and
+140.74 mW; 128.31 Mvectors/s (64.15 at two lanes). Own checks at ``mvr``
+in that run: hold buffers 2,741 cells, 0.968% of cell area; SRAM clock
+leads 0.372 to 0.498 ns at the slow corner; 16,085 of 16,085 scan flops on
+the chains.
+
+Before that run, each level's sign-off command ran with ``--record`` in the
+working tree on the same layouts and printed ``SIGNOFF PASS`` at all four
+levels (``runs/lane_rate.rst``). The two-lane part's rows of
+``runs/signoff.csv`` were lost from the working copy by a revert and written
+again from that run's own report, in the command's number format; the whole
+run wrote them again unchanged.
 
 ``signoff run --release`` then ran in the working tree on the same builds,
 each with its own ``--out`` folder, after ``runs/signoff.csv`` was committed:
