@@ -33,8 +33,10 @@ it:
 The sign-off command ended in ``SIGNOFF PASS mvr: 29 passed``, and five
 checks do not apply to this block (``frozen``, ``rebuilt``, ``levels``,
 ``faults`` and ``record``). Every own check passed as well, so the views are
-those of a layout that passes sign-off. No whole ``make signoff`` from a
-clean clone has rebuilt this layout yet.
+those of a layout that passes sign-off. ``make signoff`` in a clean clone
+of ``1f376a2`` (run ``whole-1f376a2``) rebuilt this layout byte for byte and
+passed at every level, with parasitics equal to these but for their date
+line.
 
 The four lanes retire up to one vector per ``clk_core`` cycle. A 1920 x 1080
 frame takes about 2,080,000 cycles, 16.00 ms, so the block takes up to
@@ -711,8 +713,9 @@ pin order, outline, clock tree or the layers above Metal5. Its views were
 built by ``make handoff HANDOFF_LEVEL=mvr_residual`` into
 ``build/handoff-residual`` with the parasitics of that run and read back by
 ``make handoff-check HANDOFF_LEVEL=mvr_residual``, with 83 items and the
-cell-list check passed and none failed. No whole ``make signoff`` from a
-clean clone has rebuilt the ECO layout yet. Compared with the views of
+cell-list check passed and none failed. ``make signoff`` in a clean clone
+of ``1f376a2`` (run ``whole-1f376a2``) rebuilt the ECO layout byte for byte
+and passed. Compared with the views of
 ``mvr`` (section Hand-off views):
 
 .. list-table::
@@ -815,8 +818,9 @@ sections above.
        their readback (Hand-off views of the two-lane part)
 
 The sign-off command printed ``SIGNOFF PASS mvr_2lane: 29 passed``, with
-setup at +0.217 ns and hold at +0.033 ns, and every own check passed. No
-whole ``make signoff`` from a clean clone has rebuilt this layout yet.
+setup at +0.217 ns and hold at +0.033 ns, and every own check passed.
+``make signoff`` in a clean clone of ``1f376a2`` (run ``whole-1f376a2``)
+rebuilt this layout byte for byte and passed.
 
 Rate and passes
 ~~~~~~~~~~~~~~~
@@ -1420,8 +1424,8 @@ for comparison are those of the sections above, from the same commit.
 
 The sign-off command printed ``SIGNOFF PASS mvr_lp: 29 passed``, with
 setup at +0.467 ns, hold at +0.029 ns and 140.74 mW at the workload, and
-every own check passed. No whole ``make signoff`` from a clean clone has
-rebuilt this layout yet.
+every own check passed. ``make signoff`` in a clean clone of ``1f376a2``
+(run ``whole-1f376a2``) rebuilt this layout byte for byte and passed.
 
 Taking the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1919,8 +1923,9 @@ Not checked in the low-power part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The part's layout passed the sign-off command in the working tree
-(``so-lp-35eb90c``). No whole ``make signoff`` from a clean clone and no
-release run has been made on it.
+(``so-lp-35eb90c``), the release run on the same build
+(``release-lp-35eb90c``) and ``make signoff`` in a clean clone of
+``1f376a2`` (``whole-1f376a2``), which rebuilt it byte for byte.
 
 As for ``mvr``, no chip-level route was run over the abstract,
 ``mvr_lp.pg.v`` was not run through LVS, and the shift mode has no timing

@@ -26,28 +26,31 @@ Every level was synthesized and laid out again. The flow places each
 residual register beside its new source bit, so that the residual ECO's
 metal-only wires stay short, the two-lane part's routed ECO takes two
 rounds, and the low-power part aims its SRAM clock branches 0.45 ns ahead
-(``runs/lane_rate.rst``). Release 1.5 is built from commit ``35eb90c``. The
-sign-off command with ``--record`` in the working tree printed ``SIGNOFF
-PASS mvr: 29 passed``, ``SIGNOFF PASS mvr_residual: 30 passed``, ``SIGNOFF PASS mvr_2lane: 29
-passed`` and ``SIGNOFF PASS mvr_lp: 29 passed``, and every own check passed on the same
-layouts. Setup and hold are +0.335 and +0.011 ns at ``mvr``, the same at
-``mvr_residual``, +0.217 and +0.033 ns at ``mvr_2lane`` and +0.467 and +0.029 ns at
+(``runs/lane_rate.rst``). Release 1.5 is built from commit ``1f376a2``,
+whose layouts are those of ``35eb90c``. ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of ``1f376a2`` with an empty build
+folder (run ``whole-1f376a2``) rebuilt all four layouts byte for byte
+equal to those that the working tree's sign-off runs judged, passed every
+own check at each level and printed ``SIGNOFF PASS mvr: 28 passed``,
+``SIGNOFF PASS mvr_residual: 29 passed``, ``SIGNOFF PASS mvr_2lane: 28
+passed`` and ``SIGNOFF PASS mvr_lp: 28 passed``. The run table that the
+record option rewrote equals the committed ``runs/signoff.csv``. Setup and
+hold are +0.335 and +0.011 ns at ``mvr``, the same at ``mvr_residual``,
++0.217 and +0.033 ns at ``mvr_2lane`` and +0.467 and +0.029 ns at
 ``mvr_lp``. The power at the workload is 168.89 mW at ``mvr`` and 140.74 mW
-at ``mvr_lp`` against its 150 mW. The figures come from ``35eb90c``; later
-commits change only records and documents.
+at ``mvr_lp`` against its 150 mW. Later commits change only records and
+documents.
 
-``signoff run --release`` on the same builds printed ``SIGNOFF PASS`` at all
-four levels, each with 30 checks (31 at ``mvr_residual``) and the record
-check among them
-(``runs/release.rst``).
+``signoff run --release`` in the working tree on the same layouts printed
+``SIGNOFF PASS`` at all four levels, each with 30 checks (31 at
+``mvr_residual``) and the record check among them (``runs/release.rst``).
 
-Open in release 1.5: a whole ``make signoff`` run from a clean clone, not
-made on these commits; the row ``placed_wns_lp``
-(-0.768 ns at placement) and ``rtl_paired_proof`` of ``signoff/pending``;
-the mutant survivors that an argument or a lockstep run covers
-(``tb/README.rst``); and the hold margin of +0.011 ns at ``mvr``. The
-netlists no longer equal release 1.3's, so ``make released-netlists`` holds
-only at ``4644690`` and CI no longer runs it.
+Open in release 1.5: the row ``placed_wns_lp`` (-0.768 ns at placement) and
+``rtl_paired_proof`` of ``signoff/pending``; the mutant survivors that an
+argument or a lockstep run covers (``tb/README.rst``); and the hold margin
+of +0.011 ns at ``mvr``. The netlists no longer equal release 1.3's, so
+``make released-netlists`` holds only at ``4644690`` and CI no longer runs
+it.
 
 Release 1.4
 -----------

@@ -28,8 +28,9 @@ the low-power part:
 
 The views are therefore those of a layout that passes sign-off, and the DEF
 that was copied is the one that sign-off read. No SPEF of the flow's own
-extraction is used. No whole ``make signoff`` from a clean clone has built
-this layout yet.
+extraction is used. ``make signoff`` in a clean clone of ``1f376a2`` (run
+``whole-1f376a2``) rebuilt this layout byte for byte, with parasitics equal
+but for their date line.
 
 The hand-off steps were first brought up on two earlier layouts that were
 never signed off. The first was the final layout built on ``dd867dc``, with

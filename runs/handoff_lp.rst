@@ -223,5 +223,6 @@ Not checked
 
 As for the other parts, no chip route was run over the abstract,
 ``mvr_lp.pg.v`` was not run through LVS and the shift mode has no timing
-model. No whole ``make signoff`` from a clean clone has rebuilt the layout of
-these views.
+model. ``make signoff`` in a clean clone of ``1f376a2`` (run
+``whole-1f376a2``) rebuilt the layout of these views byte for byte, with
+parasitics equal but for their date line.

@@ -131,9 +131,11 @@ passed, setup +0.283 ns, hold +0.045 ns, 167.45 mW) before its residual ECO
 failed, and the first low-power layout passed the sign-off slack check alone
 (+0.199 ns, +0.028 ns) before its SRAM lead failed.
 
-Not run
--------
+Later runs
+----------
 
-No ``make signoff`` from a clean clone was run on these commits. The release
-runs on the same builds are recorded in ``runs/release.rst``. The hold margin at ``mvr``, +0.011 ns at the fast
+These layouts were later rebuilt byte for byte and signed off by ``make
+signoff`` in a clean clone of ``1f376a2`` (run ``whole-1f376a2``). That run
+and the release runs on the same builds are recorded in
+``runs/release.rst``. The hold margin at ``mvr``, +0.011 ns at the fast
 corner into a window SRAM's data input, is the thinnest of the four levels.
