@@ -72,3 +72,4 @@ release-lp-35eb90c,35eb90c,synth of cee6447 (mvr_lp 106135 cells),final,0.467,0.
 release-mvr-35eb90c,35eb90c,synth of cee6447 (mvr 108904 cells),final,0.335,0.000,0.011,,0,2135605,"signoff run --release in the working tree on the build of so-mvr-35eb90c, run alone, 29 min; SIGNOFF PASS mvr 30 passed with record",8
 release-res-35eb90c,35eb90c,ECO copy of cee6447 (108831 cells),final,0.335,0.000,0.011,,0,2135605,"signoff run --release in the working tree on the build of so-res-35eb90c, run alone, 35 min; SIGNOFF PASS mvr_residual 31 passed with record and frozen",8
 whole-1f376a2,1f376a2,synth of 1f376a2 (mvr 108904; ECO copy 108831; mvr_2lane 56467; mvr_lp 106135 cells),final,0.335,0.000,0.011,,0,2135605,"make signoff SIGNOFF_ARGS=--record in a clean clone with an empty build folder and an empty HOME, alone, 2 h 23 min; every layout byte-identical to the working tree's of 35eb90c (2lane 64d0f40); every own check passed at every level; SIGNOFF PASS mvr 28, mvr_residual 29, mvr_2lane 28 (+0.217/+0.033 ns, 90.85 mW), mvr_lp 28 (+0.467/+0.029 ns, 140.74 mW); runs/signoff.csv rewritten unchanged; figures in the row are mvr's",8
+ci-209b033,209b033,,,,,,,,,"bash .ci/run in a clean clone with an empty HOME, alone: 14 of 14 steps passed in about 25 min",8
